@@ -1,0 +1,44 @@
+{
+  "top": "mcp_top",
+  "files": [
+    "rtl/mcp_sync.sv",
+    "rtl/mcp_clock_gate.sv",
+    "rtl/mcp_clock_mux.sv",
+    "rtl/mcp_delay_line.sv",
+    "rtl/mcp_sram_2p.sv",
+    "rtl/mcp_clocking.sv",
+    "rtl/mcp_regs.sv",
+    "rtl/mcp_cfg.sv",
+    "rtl/mcp_init.sv",
+    "rtl/mcp_link_in.sv",
+    "rtl/mcp_fill.sv",
+    "rtl/mcp_lane.sv",
+    "rtl/mcp_ingress.sv",
+    "rtl/mcp_split.sv",
+    "rtl/mcp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.690, "target_ns": 0.690},
+    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "scan_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mcp_tb",
+    "files": ["tb/mcp_model.sv", "tb/mcp_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mcp_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mcp_top.func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_cell", "claimed": 2.0},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,350 @@
+Mortirolo-MCP plan
+==================
+
+Mortirolo-MCP is the multicast pruning unit of a fabric element. It takes a
+header, picks one output link for every present destination group, merges the
+groups that picked the same link and sends one copy per link. The fabric
+element carries four instances, each serving 64 output links. We harden it
+flat in ASAP7 as one level, ``mcp_top``, at 690 ps (SS, 0.63 V, 100 C). The
+ports, registers and ordering rules are in :doc:`interface`; this note is the
+specification of how the block does it, with its floorplan and clocking.
+
+Sizing
+------
+
+The sizing parameter ``LANES`` is 8, the top of the accepted range of 4 to 8.
+At 8 lanes a header passes each lane as two half-cells (groups 0 to 7, then 8
+to 15), so a header can start every second cycle: 725 Mcells/s at 1.45 GHz with
+up to eight copies a cell. At 4 lanes a cell takes four cycles. Lane ``l``
+serves the groups with ``g mod LANES = l``. The RTL also elaborates at
+``LANES = 4``, where each lane owns two SRAMs of each kind; the block always has
+16 SRAMs.
+
+Each lane owns one reachability SRAM and one usage SRAM (fakeregfile_128x64,
+one read and one write port, 8.36 x 33.6 um). Row ``{s, g div LANES}`` of lane
+``g mod LANES`` holds global group ``G = 16s + g``. 1,024 groups by 64 links
+fill eight SRAMs of each kind.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``mcp_ingress``
+     - header register, credit check, half-cell issue, row addresses, start
+       offsets, cell context queue (bitmap and handle) to the split unit
+   * - link input
+     - ``mcp_link_in``
+     - registers ``link_live`` and ``link_deq`` at the north edge and repeats
+       them to the lanes and counters
+   * - fill counters
+     - ``mcp_fill``
+     - 64 pending counters, fill classes, hot-link mask
+   * - group lane
+     - ``mcp_lane`` (x ``LANES``)
+     - reachability AND live, load filter, usage filter with bypass, hash
+       picker, usage write-back
+   * - split
+     - ``mcp_split``
+     - copy queue, link equality matrix, merge, four copies a beat
+   * - register file
+     - ``mcp_regs``, ``mcp_cfg``
+     - APB slave and handshake (APB side); configuration, reachability writes,
+       status counters (core side)
+   * - init
+     - ``mcp_init``
+     - clears all 16 SRAMs after a core reset, and the usage SRAMs on a usage
+       clear
+   * - clocking
+     - ``mcp_clocking``
+     - stagger delay line, group clock muxes, per-group scan enable registers,
+       reset synchronizers
+
+Kit cells stay behind wrappers: ``mcp_sram_2p`` (one SRAM),
+``mcp_clock_gate`` (ICG), ``mcp_sync`` (two-flop synchronizer),
+``mcp_clock_mux`` and ``mcp_delay_line``. Registers use synchronous resets,
+because no ASAP7 scan flop has an asynchronous reset.
+
+Pipeline
+--------
+
+Cycle 0 is the header handshake. Cycles are those of half-cell 0; half-cell 1
+trails by one cycle in the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - handshake
+     - ``hdr_valid`` and ``hdr_ready`` high
+   * - 1
+     - ingress
+     - header register drives the row address, buffered, to all 16 SRAMs,
+       which capture it at the end of the cycle; group fields and start offsets
+       go to lane-side registers at the same edge
+   * - 2
+     - L1
+     - SRAM read data; candidates = reach AND live; load filter; register
+   * - 3
+     - L2
+     - usage filter with bypass; rotate candidates by the start offset;
+       register
+   * - 4
+     - L3
+     - find first; rotate back to a link number; pick and usage write data
+       registered
+   * - 5
+     - write
+     - usage SRAM written at the end of the cycle (half-cell 1: cycle 6)
+   * - 6
+     - split 1
+     - picks of both half-cells registered at the split input (copy queue)
+   * - 7
+     - split 2
+     - link equality matrix and first-occurrence flags for 16 groups
+   * - 8
+     - split 3
+     - select the next four first-occurrence groups, merge their sub-bitmaps
+   * - 9
+     - output
+     - ``cp_valid`` and ``cp_data`` from the output register
+
+Header to first copy is 9 cycles against a budget of 12. The lanes never
+stall.
+
+Credit loop. The ingress issues a header only when the copy queue has room for
+it and for every header already issued and not yet popped. A header issued in
+cycle 1 is written to the queue at the end of cycle 6, popped at the earliest
+in cycle 7, and its credit is back at the ingress register two cycles later, so
+the loop is about nine cycles. At one header every two cycles the queue needs
+at least five entries; we give it six. Back-pressure from ``cp_ready`` stops
+headers at ``hdr_ready`` and nothing in between.
+
+Pick rule
+---------
+
+Per present group: candidates are reach AND live; the load filter removes hot
+links unless that leaves none; the usage filter removes links already in the
+group's usage row unless that leaves none, and then the usage row restarts
+from the new pick alone; the pick is the first remaining link at or after the
+start offset. The offset of group ``g`` is bits [5:0] of the flow hash rotated
+right by ``2g``, so each group of a flow starts at its own place and a flow
+keeps its links while they stay live and cool. A group with no candidate is
+dropped and counted. :doc:`interface` gives the exact rule.
+
+Fill loop
+---------
+
+A link's counter rises by one for each header that sends it a copy and falls
+by one for each ``link_deq`` strobe. Counters are 8 bits and saturate at 0 and
+255, and a rise and a fall at the same event time cancel. Counting is per
+half-cell: half-cell 0 raises the links it picked, and half-cell 1 raises only
+those that half-cell 0 of the same header did not, so a header raises each link
+once.
+
+A pick registered at the end of cycle ``t`` is counted in the hot mask that
+every L1 uses from cycle ``t+4`` on. The path has three register stages: pick
+codes to the counters (end of ``t+1``), counter update with the class compare
+done on the new value (end of ``t+2``), and the hot mask repeated to the lanes
+(end of ``t+3``). A dequeue strobe in cycle ``d`` is registered at the north
+edge at the end of ``d`` and repeated to the counters at the end of ``d+1``,
+so it meets the picks registered at the end of ``d`` in the same update.
+
+Half-cell ``h`` of a header accepted in cycle ``c`` registers its picks at the
+end of ``c+4+h``, and they reach the hot mask of cycle ``c+8+h``. At full rate
+half-cell ``h`` of header N+3 is the first to see the picks of half-cell ``h``
+of header N, and half-cell 1 of N+3 sees all of N. The requirement that a
+cell's load filter sees the previous cell's picks within four cycles is met as
+this four-cycle loop latency (pick register to load filter), which is the
+shortest that three register stages and the lane-to-centre distance allow.
+
+Usage read-modify-write
+-----------------------
+
+The usage SRAM is written at the end of cycle 5, one cycle after the pick
+(half-cell 1: cycle 6). A later header on the same row that captures its read
+address at the end of cycle 5 or earlier reads a row without this write: at
+full rate header N+1 reads before the write and header N+2 reads at the write
+edge, where the SRAM returns old data. Each lane therefore keeps its usage
+writes of the last three cycles, with their rows, and bypasses a matching one
+into L2, newest first. A half-cell in L2 in cycle ``k`` needs every write whose
+pick was registered at the end of ``k-3``, ``k-2`` or ``k-1``; earlier writes
+are already in the row that it read. Since the two half-cells of a lane use
+different rows, at most two of the three entries can match one half-cell,
+which are the "last two writes per half-cell". A usage clear invalidates all
+entries.
+
+Live mask
+---------
+
+``link_live`` is registered at the north edge and repeated once to the lanes,
+so a value present in cycle ``d`` is used by L1 from cycle ``d+2`` on.
+
+Split and copies
+----------------
+
+The copy queue takes both half-cells' picks (link and valid for 16 groups) at
+the end of cycle 6 and the matching bitmap and handle from the ingress context
+queue. The split unit compares the links of all 16 groups, flags the first
+group of each distinct link, and sends four flagged groups a beat in group
+order, each with the OR of the bitmap bytes of every group that picked its
+link. It never mixes two headers in a beat, so a header of up to eight copies
+takes two beats, which matches the two-cycle header rate.
+
+Usage clear and init
+--------------------
+
+After a core reset ``mcp_init`` writes zeros to the 128 rows of all 16 SRAMs,
+one row a cycle in parallel, and only then is ``hdr_ready`` raised. A usage
+clear stops issue, waits until the last issued header has written its usage
+rows, clears the 128 rows of the eight usage SRAMs, invalidates the bypass
+entries and reopens. Reachability is never cleared by it.
+
+Resets
+------
+
+``rst_n`` and ``apb_rst_n`` are asynchronous at the pins and synchronized by
+two flops in each domain that they affect; every register then resets
+synchronously. ``hdr_ready`` and ``cp_valid`` are ANDed with the raw ``rst_n``
+pin and ``apb_pready`` with the raw ``apb_rst_n`` pin, so that no port accepts
+a transfer during the synchronizer delay. These gates are bounded by
+``set_max_delay`` of one core period. Either reset clears both sides of the
+APB to core handshake: the core's edge detector follows the synchronized
+request level while the APB reset is seen, and the APB side follows the
+acknowledge level while the core reset is seen, so a reset never creates a
+request or an acknowledge. The minimum reset length (20 ns) covers a two-flop
+synchronizer of the slower clock, one cycle to clear the handshake and one
+cycle of margin.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock at the registers
+   * - func
+     - 0
+     - 0
+     - ``clk`` (690 ps) for the core, ``apb_clk`` (5 ns) for the APB side
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` (4 ns), group ``g`` delayed by ``g`` stagger steps
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk`` (4 ns), no stagger, APB side included
+
+``clk`` and ``scan_clk`` enter at the southwest corner. ``mcp_clocking`` sits
+there and holds a delay line on ``scan_clk`` (taps 0 to 3) and one clock mux
+per stagger group, which selects ``clk`` in func, tap ``g`` in shift and tap 0
+in capture. The APB clock mux selects ``apb_clk`` in func and, in test, the
+clock of the stagger group whose region holds the APB side; its tree is built
+to that group's insertion. Every group tree starts at its mux and carries both
+clocks.
+
+``scan_en`` is registered for each group on the falling edge of that group's
+tap and ANDed with ``scan_mode``; the result drives the group's scan-enable
+pins, its clock-gate test enables and its mux select, so each group sees a
+change of ``scan_en`` at its own next rising edge and its mux switches while
+both inputs are low. These registers are not on a chain.
+
+Each stagger step is sized so that the latest arrival in group ``g`` and the
+earliest in group ``g+1`` are at least 200 ps apart at FF: about 260 ps of
+delay per step with 60 ps of skew inside a group. At SS the three steps add
+about 1.5 ns, inside the 4 ns shift period.
+
+The shift to capture switch. After the last shift edge the group enables fall
+at each group's own falling tap edge, and the capture edge is tap 0's next
+rising edge for every group. Group ``g``'s enable nets therefore have half a
+period minus ``g`` steps plus its insertion to settle, and data launched by
+group ``g``'s last shift edge has a period less ``g`` steps. Both are timed in
+the capture constraints: paths launched by group ``g`` are limited to 4 ns
+less its stagger, and the enable nets are timed from tap ``g``'s falling edge
+to tap 0's capture edge.
+
+Scan
+----
+
+Every flop is a scan flop. The flow swaps flops after the floorplan and
+stitches 16 chains by placement after global placement, four starting in each
+stagger group, balanced within 5% of the longest. Stagger groups are four
+placement regions of equal flop count, west to east; each clock-gating
+cluster joins the group whose region holds its centre. A chain that runs out
+of its group continues in the next through a DLLx1 lockup latch clocked by the
+sending group. The SRAM clocks are stopped and their enables held low in
+shift. In shift the constraints cut functional D and clock-gate enable pins,
+because the ASAP7 scan flops carry unconditioned D arcs and those paths are
+not sampled while ``scan_en`` is high; scan-in, lockup and enable paths stay
+timed.
+
+Floorplan
+---------
+
+The outline is 1.2 wide to 1 high, sized at the first synthesis for 62%
+utilization counting standard cells after scan insertion and the macros. Data
+flows west to east.
+
+- The SRAMs stand in two rows of eight, north and south, each a port strip
+  away from its edge. Lanes below ``LANES/2`` use the north row. A lane's two
+  SRAMs face each other with their pins across a channel of about 18 um,
+  which holds the lane's logic and the SRAM hold buffers. Neighbouring lanes
+  stand back to back. Macros stay R0 or MY because their pins are horizontal
+  M4 shapes on a vertical edge.
+- The ingress sits at the west end of the middle band, the split unit at the
+  east end, and the fill counters in the centre between all eight lanes.
+  ``mcp_link_in`` lines the north port strip and ``mcp_regs`` the south one.
+- ``mcp_clocking`` is placed at the southwest corner beside the clock ports.
+- Taps are placed in every channel row by the flow, and macro halos are set
+  by the flow.
+
+Signals route on M1 to M7. M8 and M9 carry only power: VDD and VSS bumps
+alternate on a 50 um grid centred on the die, each a 16 um square pad on M9
+modelled as supply pins over the straps under it. The static drop limit is 3%
+at 1.25 times each workload's power, that is 2.4% at the workload's own power.
+SRAMs count 1.5 mW each in func and 0.2 mW in shift.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core clock
+     - 690 ps at SS, setup uncertainty 25 ps, hold 8 ps, 5% OCV
+   * - Headers (west)
+     - 300 ps in and out
+   * - Link state (north)
+     - 380 ps in
+   * - Copies (east)
+     - 310 ps out, 310 ps in for ``cp_ready``
+   * - APB (south)
+     - 2.2 ns each way on 5 ns
+   * - Scan ports
+     - 1.0 ns each way against the ``scan_clk`` pin, in shift
+   * - Core insertion
+     - at most 380 ps, skew at most 60 ps; each stagger group 60 ps in shift
+   * - Stagger
+     - at least 200 ps between groups at every corner
+   * - Hold buffers
+     - under 7% of cell area
+   * - SLVT
+     - at most 28% of cells
+   * - Static IR drop
+     - 2.4% of the supply per rail at each workload's own power
