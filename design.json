@@ -12,6 +12,7 @@
     "rtl/mcp_init.sv",
     "rtl/mcp_link_in.sv",
     "rtl/mcp_fill.sv",
+    "rtl/mcp_find_first.sv",
     "rtl/mcp_lane.sv",
     "rtl/mcp_ingress.sv",
     "rtl/mcp_split.sv",
@@ -19,26 +20,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.690, "target_ns": 0.690},
-    {"port": "apb_clk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.69,
+      "target_ns": 0.69
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mcp_tb",
-    "files": ["tb/mcp_model.sv", "tb/mcp_tb.sv"],
+    "files": [
+      "tb/mcp_model.sv",
+      "tb/mcp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcp_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/mcp_top.func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cell", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/mcp_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_cell",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

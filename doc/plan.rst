@@ -97,12 +97,11 @@ trails by one cycle in the lanes.
      - SRAM read data; candidates = reach AND live; load filter; register
    * - 3
      - L2
-     - usage filter with bypass; rotate candidates by the start offset;
-       register
+     - usage filter with bypass; register
    * - 4
      - L3
-     - find first; rotate back to a link number; pick and usage write data
-       registered
+     - two find-first searches (links at or above the start offset, and all
+       links); the first wins if it finds one; pick registered
    * - 5
      - write
      - usage SRAM written at the end of the cycle (half-cell 1: cycle 6)
@@ -123,12 +122,15 @@ Header to first copy is 9 cycles against a budget of 12. The lanes never
 stall.
 
 Credit loop. The ingress issues a header only when the copy queue has room for
-it and for every header already issued and not yet popped. A header issued in
-cycle 1 is written to the queue at the end of cycle 6, popped at the earliest
-in cycle 7, and its credit is back at the ingress register two cycles later, so
-the loop is about nine cycles. At one header every two cycles the queue needs
-at least five entries; we give it six. Back-pressure from ``cp_ready`` stops
-headers at ``hdr_ready`` and nothing in between.
+it and for every header already issued and not yet popped. A queue entry is
+taken when the header is accepted (its context is written in cycle 1) and
+freed when its last beat moves. For a header of two beats accepted in cycle
+``c`` the last beat moves in cycle ``c+10``, ``credit_return`` is high in
+``c+11`` and the ingress can raise ``hdr_ready`` again for ``c+12``, so an
+entry is held for 12 cycles. At one header every two cycles that needs six
+entries, which is the queue depth, with no margin: a further register stage
+anywhere in the loop needs a seventh entry. Back-pressure from ``cp_ready``
+stops headers at ``hdr_ready`` and nothing in between.
 
 Pick rule
 ---------
@@ -176,8 +178,12 @@ The usage SRAM is written at the end of cycle 5, one cycle after the pick
 address at the end of cycle 5 or earlier reads a row without this write: at
 full rate header N+1 reads before the write and header N+2 reads at the write
 edge, where the SRAM returns old data. Each lane therefore keeps its usage
-writes of the last three cycles, with their rows, and bypasses a matching one
-into L2, newest first. A half-cell in L2 in cycle ``k`` needs every write whose
+writes of the last three cycles, with their rows, and applies every matching one
+over the read data in L2, oldest first, so that the newest wins. An entry holds
+the link, the restart flag and the row, not a whole row: the usage SRAM is
+written with its bit mask, so a pick without restart sets one bit and a restart
+or a clear writes the whole row. Row matches are made one cycle early, in L1,
+on the registers that become the entries. A half-cell in L2 in cycle ``k`` needs every write whose
 pick was registered at the end of ``k-3``, ``k-2`` or ``k-1``; earlier writes
 are already in the row that it read. Since the two half-cells of a lane use
 different rows, at most two of the three entries can match one half-cell,
@@ -299,9 +305,18 @@ The outline is 1.2 wide to 1 high, sized at the first synthesis for 62%
 utilization counting standard cells after scan insertion and the macros. Data
 flows west to east.
 
+The first synthesis at ``LANES = 8`` gives 29,737 cells, 6,475 of them flops
+(23,601 and 5,396 at ``LANES = 4``). After the scan swap the standard cells
+cover 4,700 um2 and the sixteen SRAMs 4,494 um2, so 62% needs a core of
+14,830 um2, which at 1.2:1 is 133.4 x 111.2 um inside a 1.08 um margin (a die
+of 135.6 x 113.4 um). A row of four lane pairs with 3 um left at each end then
+leaves 15.1 um for each channel rather than the 18 um first planned, and the
+channel rows, 13.1 um long inside the 1 um macro halos, get their taps from
+the flow. The port strips are 5.4 um deep.
+
 - The SRAMs stand in two rows of eight, north and south, each a port strip
   away from its edge. Lanes below ``LANES/2`` use the north row. A lane's two
-  SRAMs face each other with their pins across a channel of about 18 um,
+  SRAMs face each other with their pins across a channel of about 15 um,
   which holds the lane's logic and the SRAM hold buffers. Neighbouring lanes
   stand back to back. Macros stay R0 or MY because their pins are horizontal
   M4 shapes on a vertical edge.
@@ -317,6 +332,17 @@ alternate on a 50 um grid centred on the die, each a 16 um square pad on M9
 modelled as supply pins over the straps under it. The static drop limit is 3%
 at 1.25 times each workload's power, that is 2.4% at the workload's own power.
 SRAMs count 1.5 mW each in func and 0.2 mW in shift.
+
+The grid has the M1 and M2 rails, 0.12 um M5 and 0.288 um M6 stripes at a
+2.7 um pitch, 0.544 um M7 stripes at 5.4 um, and 2.0 um M8 and M9 straps at
+6.0 um, so that each rail covers 33% of M8 and of M9. The bump grid keeps every
+bump whose centre lies over the core, which is 3 x 3 on this die (five VDD and
+four VSS). The outer rows overhang the die by about 1 um and keep only the
+strap pins under them. At the floorplan we spread 60 mW of logic evenly over
+the taps, add 1.5 mW for each SRAM, scale the load by 1.25 and solve with the
+bump pins as the only sources. The drop is then 2.1% on VDD and 2.5% on VSS,
+against 3%. This is an estimate from a uniform load, and the workloads give
+the sign-off figure.
 
 Budgets
 -------
