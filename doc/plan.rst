@@ -224,7 +224,8 @@ two flops in each domain that they affect; every register then resets
 synchronously. ``hdr_ready`` and ``cp_valid`` are ANDed with the raw ``rst_n``
 pin and ``apb_pready`` with the raw ``apb_rst_n`` pin, so that no port accepts
 a transfer during the synchronizer delay. These gates are bounded by
-``set_max_delay`` of one core period. Either reset clears both sides of the
+``set_max_delay`` of one core period (for ``apb_pready`` up to the gate's
+input, since its 2.2 ns output budget is longer than the bound). Either reset clears both sides of the
 APB to core handshake: the core's edge detector follows the synchronized
 request level while the APB reset is seen, and the APB side follows the
 acknowledge level while the core reset is seen, so a reset never creates a

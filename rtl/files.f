@@ -2,6 +2,7 @@ rtl/mcp_sync.sv
 rtl/mcp_clock_gate.sv
 rtl/mcp_clock_mux.sv
 rtl/mcp_delay_line.sv
+rtl/mcp_reset_gate.sv
 rtl/mcp_sram_2p.sv
 rtl/mcp_clocking.sv
 rtl/mcp_regs.sv

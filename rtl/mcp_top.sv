@@ -108,7 +108,12 @@ module mcp_top #(
     .core_rst_apb (core_rst_apb)
   );
 
-  assign apb_pready = regs_pready & apb_rst_n;
+  // The raw reset pins close the ports at once, ahead of their synchronizers.
+  mcp_reset_gate u_pready_gate (
+    .data    (regs_pready),
+    .reset_n (apb_rst_n),
+    .gated   (apb_pready)
+  );
 
   logic [7:0]   thresh1;
   logic [7:0]   thresh2;
@@ -224,8 +229,11 @@ module mcp_top #(
     .pick_part_index (part_index)
   );
 
-  // The raw reset pin closes the port at once, ahead of its synchronizer.
-  assign hdr_ready = ingress_ready & rst_n;
+  mcp_reset_gate u_hdr_ready_gate (
+    .data    (ingress_ready),
+    .reset_n (rst_n),
+    .gated   (hdr_ready)
+  );
 
   // LANES
 
@@ -315,6 +323,12 @@ module mcp_top #(
     .copy_inc      (copy_inc)
   );
 
-  assign cp_valid = split_valid & {4{rst_n}};
+  for (genvar slot = 0; slot < 4; slot++) begin : g_cp_valid
+    mcp_reset_gate u_cp_valid_gate (
+      .data    (split_valid[slot]),
+      .reset_n (rst_n),
+      .gated   (cp_valid[slot])
+    );
+  end
 
 endmodule

@@ -54,3 +54,14 @@ module INVx1_ASAP7_75t_SL (
   assign Y = ~A;
 
 endmodule
+
+// RESET GATE
+module AND2x2_ASAP7_75t_L (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule
