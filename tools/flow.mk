@@ -1,0 +1,13 @@
+# SYNTHESIS
+# gatesyn runs tools/synth.tcl, which takes its inputs from the environment.
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# LAYOUT
+# laypnr takes OpenROAD's Tcl; the thread count is pinned in flow/setup.tcl.
+LAYOUT_CMD = laypnr -exit
+
+# OPEN TOOLS
+# Pictures and the floorplan check read DEF, since OpenROAD cannot read
+# laypnr's database.
+OPENROAD_CMD = openroad -exit -no_init
+SIGNOFF_CMD = signoff
