@@ -306,13 +306,13 @@ The outline is 1.2 wide to 1 high, sized at the first synthesis for 62%
 utilization counting standard cells after scan insertion and the macros. Data
 flows west to east.
 
-The first synthesis at ``LANES = 8`` gives 29,737 cells, 6,475 of them flops
-(23,601 and 5,396 at ``LANES = 4``). After the scan swap the standard cells
-cover 4,700 um2 and the sixteen SRAMs 4,494 um2, so 62% needs a core of
-14,830 um2, which at 1.2:1 is 133.4 x 111.2 um inside a 1.08 um margin (a die
-of 135.6 x 113.4 um). A row of four lane pairs with 3 um left at each end then
-leaves 15.1 um for each channel rather than the 18 um first planned, and the
-channel rows, 13.1 um long inside the 1 um macro halos, get their taps from
+The first synthesis at ``LANES = 8`` gives 30,093 cells, 6,484 of them flops
+(23,490 and 5,405 at ``LANES = 4``). After the scan swap the standard cells
+cover 4,716 um2 and the sixteen SRAMs 4,494 um2, so 62% needs a core of
+14,890 um2, which at 1.2:1 is 133.5 x 111.5 um inside a 1.08 um margin (a die
+of 135.7 x 113.7 um). A row of four lane pairs with 3 um left at each end then
+leaves 15.2 um for each channel rather than the 18 um first planned, and the
+channel rows, 13.2 um long inside the 1 um macro halos, get their taps from
 the flow. The port strips are 5.4 um deep.
 
 - The SRAMs stand in two rows of eight, north and south, each a port strip

@@ -1,0 +1,113 @@
+# PLATFORM
+set design_top     mcp_top
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set lib_dir        $platform_dir/lib/NLDM
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name      asap7sc7p5t
+set thread_count   8
+
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+set macro_master   fakeregfile_128x64
+set macro_lef      $platform_dir/lef/fakeregfile_128x64.lef
+set macro_lib      $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+
+# LIBRARIES
+# The slow corner is the design corner. Synthesis maps to RVT and LVT only,
+# and layout repair may also take SLVT, whose share the placement report gives.
+set corner_tag     SS
+set synth_vts      {RVT LVT}
+set layout_vts     {RVT LVT SLVT}
+
+proc corner_libs {vts corner} {
+  set libs {}
+  foreach vt $vts {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      set found [glob -nocomplain $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+      lappend libs [lindex [lsort $found] 0]
+    }
+  }
+  return $libs
+}
+
+# Plain flops with Q (DFFHQx4, DFFLQx4) and the set/reset flop have no scan
+# twin, so synthesis must not use them. Scan flops come in at the scan swap.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+  SDF*
+}
+
+# Once the scan swap is done, repair may size scan flops but never bring in
+# a plain one.
+set layout_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN*
+}
+
+# SYNTHESIS
+set synth_effort   medium
+set synth_lanes    8
+
+# FLOORPLAN
+set core_utilization  0.62
+set core_aspect       1.2
+set core_margin       1.08
+set port_strip        5.4
+set lane_channel_max  18.0
+set lane_channel_min  12.0
+set row_side_margin   3.0
+set macro_halo        {1.0 1.0}
+
+set tap_master_vt     R
+set tap_distance      25
+set clocking_inst     u_clocking
+set clocking_density  0.5
+
+# Ports by interface, on their edges
+set pin_sides {
+  hdr_*   left
+  link_*  top
+  cp_*    right
+  apb_*   bottom
+  scan_*  bottom
+}
+set corner_ports {clk scan_clk rst_n}
+set corner_span   12.0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical   {M5 M7}
+
+# ROUTING LAYERS
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set supply_layers  {M8 M9}
+
+# POWER GRID
+set rail_width     0.018
+set stripe_m5      {0.12 0.072 2.7 0.300}
+set stripe_m6      {0.288 0.096 2.7 0.513}
+set stripe_m7      {0.544 0.256 5.4 1.0}
+set strap_m8       {2.0 1.0 6.0 1.0}
+set strap_m9       {2.0 1.0 6.0 1.0}
+set via_cut_pitch_m6_m7 0.078
+set via_cut_pitch_m8_m9 0.114
+set layer_resistance_m8 8.4e-3
+set layer_resistance_m9 8.9e-3
+
+# Bumps on a 50 um grid centred on the die, VDD and VSS alternating
+set bump_pitch     50.0
+set bump_size      16.0
+
+# IR ESTIMATE
+# Rough loads at the typical supply, scaled by the 1.25 of the drop limit
+set ir_supply_volts 0.70
+set ir_logic_mw    60.0
+set ir_macro_mw    1.5
+set ir_power_scale 1.25
+
+# PLACEMENT
+set place_density  0.70
+set report_paths   5
