@@ -1,0 +1,210 @@
+// Scan shift, capture and unload through every chain of the mcp_top netlist.
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam realtime PERIOD = 4.0;        // 250 MHz shift clock
+  localparam realtime INPUT_DELAY = 1.0;   // scan inputs change after the pin edge
+  localparam realtime STROBE = 3.0;        // scan outputs are read before the next edge
+  localparam int GROUPS = 4;
+  localparam realtime ALIGNED = 0.1;       // capture edges of all groups within this
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         hdr_valid;
+  wire          hdr_ready;
+  logic [181:0] hdr_data;
+  logic [63:0]  link_live;
+  logic [63:0]  link_deq;
+  wire  [3:0]   cp_valid;
+  logic         cp_ready;
+  wire  [599:0] cp_data;
+  logic         apb_clk = 1'b0;
+  logic         apb_rst_n = 1'b1;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_clk = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  mcp_top dut (.*);
+
+  int break_chain = -1;
+  logic capturing = 1'b0;
+
+  `include "scan_chains.svh"
+
+  // CHAIN MODEL
+  // Every scan flop has only QN, so each one hands on the complement of what
+  // it holds. Unknown bits are not compared.
+  logic model [CHAINS][MAX_LENGTH];
+  int compared [CHAINS];
+  int unknown [CHAINS];                    // flops that captured X
+  int errors = 0;
+
+  function automatic void shift_model(input logic [15:0] data);
+    for (int k = 0; k < CHAINS; k++) begin
+      for (int j = CHAIN_LENGTH[k] - 1; j > 0; j--) begin
+        model[k][j] = !model[k][j-1];
+      end
+      model[k][0] = data[k];
+    end
+  endfunction
+
+  function automatic void capture_model();
+    for (int k = 0; k < CHAINS; k++) begin
+      for (int j = 0; j < CHAIN_LENGTH[k]; j++) begin
+        model[k][j] = captured[k][j];
+        if (captured[k][j] === 1'bx) begin
+          unknown[k]++;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void compare_outputs(input string phase);
+    for (int k = 0; k < CHAINS; k++) begin
+      logic expected;
+      expected = !model[k][CHAIN_LENGTH[k]-1];
+      if (expected !== 1'bx) begin
+        compared[k]++;
+        if (scan_out[k] !== expected) begin
+          errors++;
+          if (errors <= 20) begin
+            $error("%s: scan_out[%0d] is %b, expected %b at %0t", phase, k, scan_out[k], expected, $time);
+          end
+        end
+      end
+    end
+  endfunction
+
+  // STAGGER
+  // Edge times at the root of each group clock, for the last shift edge and
+  // for the capture edge.
+  realtime group_edge [GROUPS];
+  realtime shift_edge [GROUPS];
+  realtime capture_edge [GROUPS];
+
+  always @(posedge dut.\u_clocking.g_group[0].u_clock_mux.u_mux .Y) group_edge[0] = $realtime;
+  always @(posedge dut.\u_clocking.g_group[1].u_clock_mux.u_mux .Y) group_edge[1] = $realtime;
+  always @(posedge dut.\u_clocking.g_group[2].u_clock_mux.u_mux .Y) group_edge[2] = $realtime;
+  always @(posedge dut.\u_clocking.g_group[3].u_clock_mux.u_mux .Y) group_edge[3] = $realtime;
+
+  // One shift clock period. Inputs change INPUT_DELAY after the rising edge
+  // and take effect at the next one.
+  task automatic cycle(input logic [15:0] data, input logic enable, input string phase,
+                       input bit capture_edge_now = 1'b0);
+    scan_clk = 1'b1;
+    #(INPUT_DELAY);
+    scan_in = data;
+    scan_en = enable;
+    #(PERIOD / 2 - INPUT_DELAY);
+    scan_clk = 1'b0;
+    #(STROBE - PERIOD / 2);
+    if (capture_edge_now) begin
+      capturing = 1'b0;
+      capture_model();
+      capture_edge = group_edge;
+    end
+    compare_outputs(phase);
+    #(PERIOD - STROBE);
+  endtask
+
+  task automatic shift(input int cycles, input string phase);
+    logic [15:0] data;
+    for (int n = 0; n < cycles; n++) begin
+      data = $urandom;
+      cycle(data, 1'b1, phase);
+      shift_model(data);
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("break_chain=%d", break_chain));
+    for (int k = 0; k < CHAINS; k++) begin
+      compared[k] = 0;
+      unknown[k] = 0;
+      for (int j = 0; j < MAX_LENGTH; j++) begin
+        model[k][j] = 1'bx;
+      end
+    end
+
+    // Static functional inputs, so that the capture edge takes known data.
+    hdr_valid = $urandom;
+    hdr_data = {6{$urandom}};
+    link_live = {$urandom, $urandom};
+    link_deq = {$urandom, $urandom};
+    cp_ready = $urandom;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = $urandom;
+
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #(PERIOD);
+
+    // Group enables settle, then the first load
+    for (int n = 0; n < 3; n++) begin
+      cycle('0, 1'b1, "settle");
+    end
+    shift(2 * MAX_LENGTH, "load");
+
+    // Capture: scan_en is low for exactly one edge
+    cycle($urandom, 1'b0, "load");
+    shift_edge = group_edge;
+
+    // A flop behind a closed clock gate gets no capture edge and keeps its bit
+    for (int k = 0; k < CHAINS; k++) begin
+      for (int j = 0; j < CHAIN_LENGTH[k]; j++) begin
+        captured[k][j] = model[k][j];
+      end
+    end
+    capturing = 1'b1;
+    cycle($urandom, 1'b1, "capture", 1'b1);
+    shift_model(scan_in);
+
+    shift(2 * MAX_LENGTH, "unload");
+
+    // RESULT
+    for (int g = 1; g < GROUPS; g++) begin
+      $display("group %0d: shift edge %0.3f ns after group 0, capture edge %0.3f ns after group 0", g,
+               shift_edge[g] - shift_edge[0], capture_edge[g] - capture_edge[0]);
+      if (shift_edge[g] <= shift_edge[g-1]) begin
+        errors++;
+        $error("group %0d does not shift after group %0d", g, g - 1);
+      end
+      if (capture_edge[g] - capture_edge[0] > ALIGNED || capture_edge[0] - capture_edge[g] > ALIGNED) begin
+        errors++;
+        $error("group %0d does not capture with group 0", g);
+      end
+    end
+    // Two full flushes and the captured bits that were known
+    for (int k = 0; k < CHAINS; k++) begin
+      $display("chain %2d: %4d flops, %5d bits compared, %3d captured X", k, CHAIN_LENGTH[k], compared[k],
+               unknown[k]);
+      if (compared[k] < 3 * CHAIN_LENGTH[k] - unknown[k]) begin
+        errors++;
+        $error("chain %0d: only %0d bits compared", k, compared[k]);
+      end
+    end
+    if (errors == 0) begin
+      $display("scan shift: %0d chains passed", CHAINS);
+    end else begin
+      $fatal(1, "scan shift: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
