@@ -61,7 +61,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=fill_loop",
+      "+test=counters",
+      "+test=usage_clear",
+      "+test=backpressure",
+      "+test=reach_race",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=shift_power",
+      "+test=random"
     ]
   },
   "spec": "doc/interface.rst",
