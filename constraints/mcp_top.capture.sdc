@@ -93,9 +93,10 @@ set_input_delay {*}$test -min 0 $reset_in
 
 # STAGGER EXCEPTIONS
 # After the switch every group takes its edges from tap 0, so no register
-# captures on a tap clock. The shift relation between groups is timed in the
-# shift constraints.
-set_false_path -to [get_clocks scan_tap*]
+# captures on a tap clock after a capture edge. Paths launched by a tap clock
+# and captured by a tap clock stay timed, since they only repeat a shift
+# relation with a whole period.
+set_false_path -from [get_clocks scan_clk] -to [get_clocks scan_tap*]
 # The last shift edge has no hold relation with the capture edge. Hold on the
 # chains is timed in the shift constraints.
 set_false_path -hold -from [get_clocks scan_tap*]

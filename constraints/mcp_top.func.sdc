@@ -58,10 +58,15 @@ set_output_delay {*}$apb -min 0 $apb_out
 # SCAN PORTS
 # The chains are idle in this mode, so the chain ends get the general budget
 # of a quarter period.
-set_input_delay {*}$core -max 175 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 175 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The scan inputs reach only scan-in pins and lockup latches, which no
+# register samples while scan_en is held low. They are bounded like the other
+# asynchronous inputs, without a hold check, because their hold buffers are
+# sized in shift, where the chains start up to three stagger steps after the
+# pin.
+set_max_delay 690 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
 
 # RESETS
 # Both resets are asynchronous at the pins. The synchronizers of rst_n and its

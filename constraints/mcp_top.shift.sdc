@@ -85,11 +85,12 @@ set_output_delay {*}$apb -max 1000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # RESETS
-# The tester drives both resets like any other input in scan tests.
-set_input_delay {*}$west -max 1000 [get_ports rst_n]
-set_input_delay {*}$west -min 0 [get_ports rst_n]
-set_input_delay {*}$apb -max 1000 [get_ports apb_rst_n]
-set_input_delay {*}$apb -min 0 [get_ports apb_rst_n]
+# The tester holds both resets inactive while shifting, as the shift
+# simulation does. Their synchronous paths end at functional D pins, which are
+# not sampled here, and the raw gates on hdr_ready, cp_valid and apb_pready
+# would otherwise time a group 0 input against a group 3 output, a hold
+# relation of three stagger steps that no layout can give.
+set_case_analysis 1 [get_ports {rst_n apb_rst_n}]
 
 # UNSAMPLED PINS
 # ASAP7 scan flops check D against the clock whatever SE holds, and in shift

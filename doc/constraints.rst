@@ -79,13 +79,14 @@ scan enable registers take a constant, so ``scan_clk`` times no path.
      - 2200
      - 2200
    * - scan ports
-     - ``scan_in``, ``scan_out``
+     - ``scan_out``
      - ``clk``
-     - 175
+     - 
      - 175
 
-Every ``-min`` is 0. The scan ports carry nothing in this mode and get the
-general budget of a quarter period.
+Every ``-min`` is 0. The scan ports carry nothing in this mode. ``scan_out``
+gets the general budget of a quarter period, and ``scan_in`` is bounded like
+an asynchronous input (see the exceptions).
 
 Shift
 -----
@@ -192,6 +193,16 @@ Exceptions
        Timed, a path from group 0 into group 3 would need three stagger steps
        of hold buffers. The synchronizer first stages take D in shift, but
        only the next stage reads them and it takes SI
+   * - func
+     - ``set_max_delay 690 -ignore_clock_latency`` and no hold check from
+       ``scan_in``
+     - the scan inputs reach only scan-in pins and lockup latches, which are
+       not sampled while ``scan_en`` is low; their hold buffers are sized in
+       shift
+   * - shift
+     - case analysis 1 on ``rst_n`` and ``apb_rst_n``
+     - the tester holds the resets inactive while shifting; otherwise the raw
+       gates time a group 0 input against a group 3 output
    * - shift
      - false path to the SRAM inputs
      - the SRAM clocks are stopped and the macro enables held low in shift
@@ -200,9 +211,9 @@ Exceptions
        the clock muxes
      - the shift to capture switch, see above
    * - capture
-     - false path to the ``scan_tap`` clocks
-     - after the switch no register takes a stagger edge. The shift relation
-       between groups is timed in shift
+     - false path from ``scan_clk`` to the ``scan_tap`` clocks
+     - after the switch no register takes a stagger edge. Paths from one tap
+       clock to another stay timed, with a whole period
    * - capture
      - false path for hold from the ``scan_tap`` clocks
      - the last shift edge has no hold relation with the capture edge. Chain

@@ -268,7 +268,9 @@ set plain {}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match DFF* $name]} {
+  # The scan-enable registers of the clocking unit clock on a tap's falling
+  # edge and stay off the chains by design.
+  if {[string match DFF* $name] && ![string match *shift_enable* [$inst getName]]} {
     lappend plain [$inst getName]
   } elseif {[string match SDF* $name]} {
     incr scan_flops

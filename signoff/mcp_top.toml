@@ -35,3 +35,63 @@ hold = { scan_mode = 0, scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain leaves its stagger group or starts in a later group than its scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decodes a transfer in its setup phase, where every APB input is already stable, and registers pready into the access phase, so penable carries nothing it uses"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack_toggle", "u_cfg.core_up", "u_init.clear_busy", "u_init.init_busy", "u_regs.req_toggle"]
+reason = "request and acknowledge toggles and the core status levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocking.u_core_reset_apb_sync.first_stage", "u_clocking.u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and synchronized into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_clocking.u_apb_reset_core_sync.first_stage", "u_clocking.u_apb_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the APB reset pin is asynchronous and synchronized into both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_addr", "u_regs.req_write", "u_regs.req_wdata"]
+to = ["u_cfg.access_addr", "u_cfg.access_write", "u_cfg.access_wdata"]
+reason = "held from the request toggle until the next request, and captured by the core only on a synchronized toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ack_rdata"]
+to = ["u_regs.apb_prdata"]
+reason = "held from the acknowledge toggle until the next one, and taken by the APB side only on a synchronized toggle edge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_regs.apb_prdata"]
+to = ["scan_lockup_chain*", "scan_out"]
+modes = ["func"]
+reason = "scan chain paths: the scan inputs and the scan-in pins are not sampled while scan_en is held low, and in shift one group clock drives both ends"
+
+# TIMING
+[[timing.offset]]
+name = ["u_clocking.g_group*.shift_enable*"]
+reason = "each group's scan enable register clocks on the falling edge of its own stagger tap, up to three steps after tap 0, by design"
