@@ -417,4 +417,6 @@ Modes
 In functional mode ``scan_mode`` is 0 and ``scan_en`` and ``scan_in`` are
 ignored. Shift (``scan_mode`` 1, ``scan_en`` 1) and capture (``scan_mode`` 1,
 ``scan_en`` 0) clock every register from ``scan_clk``; the plan gives the
-stagger groups and the chains. A functional reset is needed after test mode.
+stagger groups and the chains. In capture every register, the APB side
+included, takes tap 0 of ``scan_clk``, so the block works as in functional
+mode with ``scan_clk`` as its only clock. A functional reset is needed after test mode.
