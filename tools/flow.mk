@@ -4,10 +4,13 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 
 # LAYOUT
 # laypnr takes OpenROAD's Tcl; the thread count is pinned in flow/setup.tcl.
-LAYOUT_CMD = laypnr -exit
+LAYOUT_CMD = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit
 
 # OPEN TOOLS
 # Pictures and the floorplan check read DEF, since OpenROAD cannot read
 # laypnr's database.
 OPENROAD_CMD = openroad -exit -no_init
 SIGNOFF_CMD = signoff
+
+# GDS MERGE
+KLAYOUT_CMD = klayout -zz
