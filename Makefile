@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/scan.mk
 -include tools/sim.mk
 
 .DEFAULT_GOAL := all
@@ -8,6 +9,9 @@ DESIGN    := mcp_top
 BUILD     := build
 LANES     ?= 8
 FUNC_SDC  ?= constraints/mcp_top.func.sdc
+SHIFT_SDC ?= constraints/mcp_top.shift.sdc
+CAPT_SDC  ?= constraints/mcp_top.capture.sdc
+TEST_SDC  := $(SHIFT_SDC) $(CAPT_SDC)
 RTL_LIST  := rtl/files.f
 
 RTL_WORDS := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
@@ -19,7 +23,15 @@ SYNTH_DIR := $(BUILD)/synth
 FLOOR_DIR := $(BUILD)/floorplan
 SCAN_DIR  := $(BUILD)/scan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR   := $(BUILD)/cts
+GRT_DIR   := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR   := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
 EARLY_DIR := $(BUILD)/flow/early
+CHECK_DIR := $(BUILD)/scan-check
+SIM_SCAN  := $(BUILD)/scan-sim
+SIGN_DIR  := $(BUILD)/backend
 
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).synth.v
 FLOOR_DB  := $(FLOOR_DIR)/$(DESIGN).floorplan.odb
@@ -27,12 +39,25 @@ SCAN_DB   := $(SCAN_DIR)/$(DESIGN).scan.odb
 PLACE_DB  := $(PLACE_DIR)/$(DESIGN).place.odb
 PLACE_DEF := $(PLACE_DIR)/$(DESIGN).place.def
 PICTURE   := $(PLACE_DIR)/$(DESIGN).place.png
+CTS_DB    := $(CTS_DIR)/$(DESIGN).cts.odb
+GRT_DB    := $(GRT_DIR)/$(DESIGN).grt.odb
+ROUTE_DB  := $(ROUTE_DIR)/$(DESIGN).route.odb
+ECO_DB    := $(ECO_DIR)/$(DESIGN).eco.odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).final.def
+FINAL_V   := $(FINAL_DIR)/$(DESIGN).final.v
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).final.gds
+CHAINS    := $(PLACE_DIR)/$(DESIGN).chains.json
+
+PLATFORM  := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place ir picture check-floorplan check-floorplan-bad \
-        early cell-counts clean-flow FORCE
+.PHONY: all synth floorplan scan place cts grt route eco final gds ir picture pictures clocks \
+        check-floorplan check-floorplan-bad check-scan check-scan-bad scan-sim scan-sim-broken \
+        early signoff-stage signoff-full cell-counts clean-flow FORCE
 
-all: place
+all: gds
 
 FORCE:
 
@@ -44,6 +69,15 @@ define content_stamp
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call layout_stage,NAME,DATABASE) runs flow/NAME.tcl on the database of
+# the stage before.
+define layout_stage
+	FLOW_DB_IN=$(2) FLOW_SDC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) FLOW_SDC_CAPTURE=$(CAPT_SDC) \
+	  FLOW_OUT=$(basename $@) \
+	  $(LAYOUT_CMD) flow/$(1).tcl > $(@D)/$(1).log 2>&1 || (tail -20 $(@D)/$(1).log; false)
+	@cat $(@D)/summary.rpt
 endef
 
 # SYNTHESIS
@@ -100,16 +134,112 @@ $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
 # PLACEMENT
 place: $(PLACE_DB)
 
-$(PLACE_DIR)/inputs.sha256: $(SCAN_DB) $(FUNC_SDC) $(FLOW_LIB) flow/place.tcl FORCE
+$(PLACE_DIR)/inputs.sha256: $(SCAN_DB) $(FUNC_SDC) $(FLOW_LIB) flow/place.tcl flow/stagger.tcl \
+                            flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	FLOW_DB_IN=$(SCAN_DB) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(basename $@) \
 	  $(LAYOUT_CMD) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
+	@grep -E '^(Stagger groups|  group|  APB side|Scan chains)' $(@D)/place.log
 	@cat $(@D)/summary.rpt
 	@grep -A12 'Final congestion report' $(@D)/place.log
 
-$(PLACE_DEF): $(PLACE_DB)
+$(PLACE_DEF) $(PLACE_DIR)/$(DESIGN).place.v $(CHAINS): $(PLACE_DB)
+
+# CLOCK TREE
+# Trees from the group and APB clock muxes, then setup and hold repair with
+# both corners loaded.
+cts: $(CTS_DB)
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/cts.tcl FORCE
+	$(content_stamp)
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	$(call layout_stage,cts,$(PLACE_DB))
+	@grep -aE '^Clock tree' $(@D)/cts.log
+
+# GLOBAL ROUTE
+# Overflow must be 0 and timing nearly met before the detailed route.
+grt: $(GRT_DB)
+
+$(GRT_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/grt.tcl FORCE
+	$(content_stamp)
+
+$(GRT_DB): $(GRT_DIR)/inputs.sha256
+	$(call layout_stage,grt,$(CTS_DB))
+	@overflow=$$(grep -a '^Total ' $(@D)/grt.log | tail -1 | awk '{print $$NF}'); \
+	  echo "global route overflow $$overflow" | tee -a $(@D)/summary.rpt; \
+	  if [ "$$overflow" != 0 ]; then echo "global route ends with overflow"; rm -f $@; exit 1; fi
+
+# DETAILED ROUTE AND FILL
+route: $(ROUTE_DB)
+
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/route.tcl FORCE
+	$(content_stamp)
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	$(call layout_stage,route,$(GRT_DB))
+	@grep -aE 'DRT-0199' $(@D)/route.log | tail -1 | tee -a $(@D)/summary.rpt
+
+# ECO
+# Last setup, hold and slew repairs on the routed database, then the routes
+# are mended and filled again. It runs on every build, also when it changes
+# nothing.
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	$(call layout_stage,eco,$(ROUTE_DB))
+	@grep -aE 'DRT-0199' $(@D)/eco.log | tail -1 | tee -a $(@D)/summary.rpt
+
+# FINAL VIEWS
+final: $(FINAL_DEF) $(FINAL_V)
+
+$(FINAL_DEF) $(FINAL_V) &: $(ECO_DB)
+	@mkdir -p $(FINAL_DIR)
+	cp $(ECO_DIR)/$(DESIGN).eco.def $(FINAL_DEF)
+	cp $(ECO_DIR)/$(DESIGN).eco.v $(FINAL_V)
+
+# The cells' layouts are merged into the routed DEF by KLayout. The SRAM has
+# no layout in the kit and stays an empty cell.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	$(KLAYOUT_CMD) -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  -rd cells="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd allowed_empty='fakeregfile_.*' \
+	  -r flow/merge_gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
+	@tail -2 $(FINAL_DIR)/gds.log
+
+# STAGE VIEWS
+# A picture of each stage, and its clock figures in func and shift at both
+# corners.
+LAYOUT_STAGES := place cts grt route eco
+
+define stage_views
+$(BUILD)/$(1)/$(DESIGN).$(1).png: $(BUILD)/$(1)/$(DESIGN).$(1).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(1)/$(DESIGN).$(1).def IMAGE_PNG=$$@ \
+	  $(OPENROAD_CMD) flow/image.tcl > $(BUILD)/$(1)/picture.log 2>&1 || (tail -20 $(BUILD)/$(1)/picture.log; false)
+
+$(BUILD)/$(1)/clocks.rpt: $(BUILD)/$(1)/$(DESIGN).$(1).odb flow/clock_report.tcl
+	@rm -f $$@.new
+	@for mode in func shift; do for corner in slow fast; do \
+	  FLOW_DB_IN=$(BUILD)/$(1)/$(DESIGN).$(1).odb FLOW_SDC=constraints/$(DESIGN).$$$$mode.sdc \
+	  FLOW_OUT=$(BUILD)/$(1)/clocks CLOCK_CORNER=$$$$corner CLOCK_REPORT=$$@.part \
+	    $(LAYOUT_CMD) flow/clock_report.tcl > $(BUILD)/$(1)/clocks.log 2>&1 || \
+	    { tail -20 $(BUILD)/$(1)/clocks.log; exit 1; }; \
+	  cat $$@.part >> $$@.new; done; done
+	@rm -f $$@.part
+	@mv $$@.new $$@
+	@cat $$@
+endef
+$(foreach stage,$(filter-out place,$(LAYOUT_STAGES)),$(eval $(call stage_views,$(stage))))
+
+pictures: $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage)/$(DESIGN).$(stage).png)
+clocks: $(foreach stage,$(filter-out place,$(LAYOUT_STAGES)),$(BUILD)/$(stage)/clocks.rpt)
 
 picture: $(PICTURE)
 
@@ -133,5 +263,74 @@ check-floorplan-bad: $(PLACE_DEF)
 early: $(PLACE_DEF)
 	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j 8 --early $(PLACE_DEF) --out $(EARLY_DIR)
 
+# SCAN CHECK
+# The chains, groups and enables are traced in a netlist, by default the
+# placed one, and held to the chain description.
+SCAN_NETLIST ?= $(PLACE_DIR)/$(DESIGN).place.v
+
+check-scan: $(PLACE_DB)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_scan.py $(SCAN_NETLIST) --lef $(CELL_LEFS) --chains $(CHAINS) \
+	  --report $(CHECK_DIR)/check.rpt
+
+# The check must fail on this case, where chain 3 enters group 1 without a
+# lockup latch.
+check-scan-bad:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/check_scan.py tests/cases/scan_missing_lockup.v --lef $(CELL_LEFS) \
+	    > $(CHECK_DIR)/check_bad.log 2>&1; then \
+	  echo "scan check passed a chain without its lockup latch"; exit 1; \
+	fi
+	@grep -i 'lockup' $(CHECK_DIR)/check_bad.log | head -3
+
+# SHIFT SIMULATION
+# The kit's cell models exist for RVT only. The LVT and SLVT cells have the
+# same logic, so copies with their suffixes are made in the build folder.
+# Until the layout is routed the netlist runs with unit delays.
+CELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(SIM_SCAN)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $(CELL_MODELS) > $@.new
+	for vt in L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS) >> $@.new; done
+	mv $@.new $@
+
+# The chain data and the unit-delay SDF are kept apart for each netlist.
+SCAN_SIM_DATA := $(SIM_SCAN)/$(notdir $(basename $(SCAN_NETLIST)))
+
+$(SCAN_SIM_DATA)/scan_chains.svh $(SCAN_SIM_DATA)/unit.sdf &: $(SCAN_NETLIST) $(CHAINS) scripts/scan_sim_data.py
+	@mkdir -p $(SCAN_SIM_DATA)
+	python3 scripts/scan_sim_data.py --chains $(CHAINS) --svh $(SCAN_SIM_DATA)/scan_chains.svh \
+	  --netlist $(SCAN_NETLIST) --lef $(CELL_LEFS) --sdf $(SCAN_SIM_DATA)/unit.sdf --top $(DESIGN)
+
+SCAN_SIM_INPUTS := $(SIM_SCAN)/cells.v models/fakeregfile_128x64.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv
+SCAN_SIM_RUN = $(SCAN_SIM_CMD) $(SCAN_SIM_SDF)$(SCAN_SIM_DATA)/unit.sdf +incdir+$(SCAN_SIM_DATA)
+
+scan-sim: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
+	$(SCAN_SIM_RUN) $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim.log 2>&1; \
+	  status=$$?; tail -5 $(SCAN_SIM_DATA)/scan_sim.log; exit $$status
+
+# The run must fail with one chain cut in the middle.
+scan-sim-broken: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
+	@if $(SCAN_SIM_RUN) $(SCAN_SIM_BREAK)5 $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim_broken.log 2>&1; then \
+	  echo "shift simulation passed a broken chain"; exit 1; \
+	fi
+	@tail -3 $(SCAN_SIM_DATA)/scan_sim_broken.log
+
+# SIGN-OFF
+# Slack, electrical and clock checks on the final views of a stage, and the
+# whole run once the GDS exists. The whole run needs the machine to itself.
+STAGE ?= final
+
+signoff-stage: $(FINAL_DEF)
+	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml --only slack,electrical,clocks -j 4 --out $(SIGN_DIR)/signoff-$(STAGE)
+
+signoff-full: $(FINAL_GDS)
+	$(SIGNOFF_CMD) run signoff/$(DESIGN).toml -j 4 --out $(SIGN_DIR)/signoff-full
+
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(SCAN_DIR) $(PLACE_DIR) $(EARLY_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) \
+	  $(ECO_DIR) $(FINAL_DIR) $(EARLY_DIR) $(CHECK_DIR) $(SIM_SCAN)
+
+include scripts/checks.mk
+include scripts/tests.mk tools/equiv.mk

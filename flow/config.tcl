@@ -48,6 +48,26 @@ set layout_dont_use {
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFFHQN* DFFLQN*
 }
 
+# The slow corner times setup, and the fast one joins it for hold repair from
+# the clock tree on.
+set corner_tags    {slow SS fast FF}
+
+# CLOCKING CELLS
+# The delay line, the clock muxes and the scan enable registers are placed
+# as synthesis built them. Their masters are on the dont-use list, so the
+# instances are held by dont_touch, and the nets around the muxes as well, so
+# that neither the tree builder nor repair rebuffers scan_clk or a tap.
+set shift_enable_pattern  u_clocking.g_group*.shift_enable*
+set clocking_keep_patterns {
+  u_clocking.u_delay_line.*
+  u_clocking.g_group*.u_clock_mux.u_mux
+  u_clocking.u_apb_clock_mux.u_mux
+  u_clocking.g_group*.shift_enable*
+}
+set group_root_pattern   {u_clocking.g_group[%d].u_clock_mux.u_mux}
+set apb_root_name        u_clocking.u_apb_clock_mux.u_mux
+set group_count          4
+
 # SYNTHESIS
 set synth_effort   medium
 set synth_lanes    8
@@ -61,6 +81,11 @@ set lane_channel_max  18.0
 set lane_channel_min  12.0
 set row_side_margin   3.0
 set macro_halo        {1.0 1.0}
+# SRAM x phase in the 0.432 um period of the site, M3 and M5 grids. The
+# first routed floorplan left router markers on the pin edges of the SRAMs
+# at other phases and none at these.
+set macro_track_period 0.432
+set macro_phase       {reach 0.216 usage 0.378}
 
 set tap_master_vt     R
 set tap_distance      25
@@ -110,4 +135,26 @@ set ir_power_scale 1.25
 
 # PLACEMENT
 set place_density  0.70
+set port_buffer    BUFx2_ASAP7_75t_R
+set clock_port_buffer BUFx12f_ASAP7_75t_L
 set report_paths   5
+
+# CLOCK TREE
+# LVT buffers and M5 wire values, since RVT cells and the platform's clock
+# wire estimate would need about 490 ps to the far corner.
+set clock_buffers      {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_skew     30
+set apb_delay_buffer   BUFx4f_ASAP7_75t_L
+set sram_gate_cell     ICGx5_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin       5
+set hold_margin        5
+set hold_buffer_share  7.0
+set slvt_share         28.0
+
+# ROUTING
+set global_route_iterations 100
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

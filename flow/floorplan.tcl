@@ -68,11 +68,6 @@ set north_y [expr {floor(($core_ury - $port_strip - $macro_height - $core_lly) /
   * $row_height + $core_lly}]
 set south_y [expr {ceil($port_strip / $row_height) * $row_height + $core_lly}]
 
-proc snap_up {x} {
-  set step $::site_width
-  return [expr {ceil(($x - $::core_llx) / $step - 1e-6) * $step + $::core_llx}]
-}
-
 # The channel between a lane's two SRAMs takes what the core width leaves,
 # up to the planned 18 um, once both rows keep a margin at each end.
 set row_pair_count [expr {[dict size $pairs] / 2}]
@@ -83,6 +78,14 @@ if {$lane_channel < $lane_channel_min} {
 }
 puts [format "Floorplan: lane channels %.2f um" $lane_channel]
 
+# Each SRAM is set at a fixed phase of the 0.432 um period that the site,
+# M3 and M5 grids share, one phase for each orientation, so that every pin
+# edge meets the tracks alike. The row is then centred in whole periods.
+proc snap_phase {x phase} {
+  set period $::macro_track_period
+  return [expr {ceil(($x - $phase) / $period - 1e-6) * $period + $phase}]
+}
+
 foreach side {north south} {
   set row_pairs {}
   foreach key [lsort [dict keys $pairs]] {
@@ -91,18 +94,27 @@ foreach side {north south} {
       lappend row_pairs $key
     }
   }
-  set row_width [expr {[llength $row_pairs] * (2 * $macro_width + $lane_channel)}]
-  if {$row_width > $core_width} {
+  set places {}
+  set x 0.0
+  foreach key $row_pairs {
+    set reach_x [snap_phase $x [dict get $macro_phase reach]]
+    set usage_x [snap_phase [expr {$reach_x + $macro_width + $lane_channel}] [dict get $macro_phase usage]]
+    lappend places $key $reach_x $usage_x
+    set x [expr {$usage_x + $macro_width}]
+  }
+  set row_width [expr {$x - [lindex $places 1]}]
+  set shift [expr {round(($core_llx + ($core_width - $row_width) / 2 - [lindex $places 1]) \
+    / $macro_track_period) * $macro_track_period}]
+  if {[lindex $places 1] + $shift < $core_llx || $x + $shift > $core_llx + $core_width} {
     error [format "the %s SRAM row needs %.1f um, the core is %.1f um wide" $side $row_width $core_width]
   }
-  set x [snap_up [expr {$core_llx + ($core_width - $row_width) / 2}]]
   set y [expr {$side eq "north" ? $north_y : $south_y}]
-  foreach key $row_pairs {
+  foreach {key reach_x usage_x} $places {
     # Pins face the channel: the reach SRAM is mirrored, the usage SRAM upright.
-    place_macro -macro_name [[dict get $pairs $key reach] getName] -location [list $x $y] -orientation MY
-    set x [snap_up [expr {$x + $macro_width + $lane_channel}]]
-    place_macro -macro_name [[dict get $pairs $key usage] getName] -location [list $x $y] -orientation R0
-    set x [snap_up [expr {$x + $macro_width}]]
+    place_macro -macro_name [[dict get $pairs $key reach] getName] \
+      -location [list [expr {$reach_x + $shift}] $y] -orientation MY
+    place_macro -macro_name [[dict get $pairs $key usage] getName] \
+      -location [list [expr {$usage_x + $shift}] $y] -orientation R0
   }
 }
 

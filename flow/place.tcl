@@ -1,14 +1,36 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set report_dir [file dirname $::env(FLOW_OUT)]
-file mkdir $report_dir
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# STAGGER GROUPS AND CHAINS
+# Both read the global placement: the groups are cut west to east by flop
+# count, and the chains follow the flops' places. New lockup latches, ties
+# and scan output buffers sit on their anchors until legalization.
+source [file join [file dirname [info script]] stagger.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_connect
+
+# PORT BUFFERS
+# Every port gets a buffer of its own, which later repairs keep. The command
+# leaves out clock inputs and the test controls, which are constant in each
+# mode, so the functional clocks get one in front of their muxes here, and
+# the test controls one that is held by dont_touch.
+buffer_ports -buffer_cell $port_buffer
+foreach {port cell} [list clk $clock_port_buffer apb_clk $clock_port_buffer \
+                          scan_mode $port_buffer scan_en $port_buffer] {
+  set net [get_nets -of_objects [get_ports $port]]
+  unset_dont_touch $net
+  set buffer [insert_buffer -net $net -buffer_cell $cell \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port]
+  set_dont_touch $buffer
+}
+
 # ELECTRICAL REPAIR
+# The group scan enables now reach about 1,600 pins each and get their
+# buffer trees here.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # LEGALIZATION
 detailed_placement
@@ -18,32 +40,7 @@ save_stage
 
 # PLACED TIMING
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count $report_paths -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $report_dir/timing_max.rpt
-report_checks -path_delay max -group_path_count 50 -sort_by_slack -format end \
-  -digits 1 > $report_dir/endpoints_max.rpt
-report_checks -path_delay min -group_path_count $report_paths -sort_by_slack \
-  -digits 1 > $report_dir/timing_min.rpt
-report_worst_slack -max -digits 1 > $report_dir/summary.rpt
-report_tns -digits 1 >> $report_dir/summary.rpt
-report_worst_slack -min -digits 1 >> $report_dir/summary.rpt
-report_design_area >> $report_dir/summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
-
-# THRESHOLD VOLTAGE MIX
-set vt_counts [dict create R 0 L 0 SL 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE" && [regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-    dict incr vt_counts $vt
-  }
-}
-set logic_cells [expr {[dict get $vt_counts R] + [dict get $vt_counts L] + [dict get $vt_counts SL]}]
-set summary [open $report_dir/summary.rpt a]
-puts $summary [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $logic_cells \
-  [dict get $vt_counts R] [dict get $vt_counts L] [dict get $vt_counts SL] \
-  [expr {100.0 * [dict get $vt_counts SL] / $logic_cells}]]
-close $summary
+report_stage
 
 # CONGESTION
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file [stage_dir]/congestion.rpt

@@ -5,11 +5,19 @@ source [file join [file dirname [info script]] setup.tcl]
 # voltage, under the same name and in the same group. The twin has extra
 # SE and SI pins, so the cell is rebuilt rather than given a new master.
 # SE and SI stay open until the chains are stitched after global placement.
+# The scan enable registers of the clocking block run on the falling tap
+# edges and stay off the chains, so they keep their plain flops.
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_.+)$} [[$inst getMaster] getName] -> edge rest]} {
-    lappend flops [list $inst SDF$edge$rest]
+  if {![regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_.+)$} [[$inst getMaster] getName] -> edge rest]} {
+    continue
   }
+  if {[string match $shift_enable_pattern [string map {\\ {}} [$inst getName]]]} {
+    incr kept
+    continue
+  }
+  lappend flops [list $inst SDF$edge$rest]
 }
 
 set swapped 0
@@ -46,12 +54,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![$master isBlock] && [$master findMTerm SI] eq "NULL"
       && ![string match ICG* [$master getName]] && ![string match DHL* [$master getName]]
-      && ![string match DLL* [$master getName]]} {
+      && ![string match DLL* [$master getName]]
+      && ![string match $shift_enable_pattern [string map {\\ {}} [$inst getName]]]} {
     puts "Plain flop left: [$inst getName] ([$master getName])"
     incr plain
   }
 }
-puts "Scan swap: $swapped flops swapped, $plain plain flops left"
+puts "Scan swap: $swapped flops swapped, $kept scan enable registers kept, $plain plain flops left"
 if {$plain > 0} {
   error "$plain flops have no scan twin"
 }

@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
 set group_count 4
 set group_tolerance 0.05
+set cut_window 0.02               ;# share of a quarter searched around each cut
+set split_size 128                ;# gated clusters above this may be cut
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
@@ -149,47 +151,6 @@ foreach cluster $clusters {
   incr total_flops [llength [dict get $cluster flops]]
 }
 set quarter [expr {double($total_flops) / $group_count}]
-set weighted {}
-set weightless {}
-set fixed {}
-foreach cluster $clusters {
-  if {[dict get $cluster fixed]} {
-    lappend fixed $cluster
-  } elseif {[llength [dict get $cluster flops]] > 0} {
-    lappend weighted [list [dict get $cluster x] $cluster]
-  } else {
-    lappend weightless [list [dict get $cluster x] $cluster]
-  }
-}
-set weighted [lsort -real -index 0 $weighted]
-
-set prefix [list 0]
-foreach entry $weighted {
-  lappend prefix [expr {[lindex $prefix end] + [llength [dict get [lindex $entry 1] flops]]}]
-}
-
-set candidates {}
-set fixed_west 0
-for {set g 0} {$g < $group_count - 1} {incr g} {
-  incr fixed_west [lindex $fixed_flops $g]
-  set target [expr {($g + 1) * $quarter - $fixed_west}]
-  set near {}
-  set below 0
-  set above [expr {[llength $prefix] - 1}]
-  for {set i 0} {$i < [llength $prefix]} {incr i} {
-    set count [lindex $prefix $i]
-    if {abs($count - $target) <= 0.02 * $quarter} {
-      lappend near $i
-    }
-    if {$count <= $target} {
-      set below $i
-    } elseif {$i < $above} {
-      set above $i
-    }
-  }
-  lappend candidates [lsort -unique -integer [concat $near $below $above]]
-}
-
 proc group_sizes {cuts prefix fixed_flops} {
   set sizes {}
   set start 0
@@ -201,26 +162,80 @@ proc group_sizes {cuts prefix fixed_flops} {
   return $sizes
 }
 
-set best_spread Inf
-foreach first [lindex $candidates 0] {
-  foreach second [lindex $candidates 1] {
-    if {$second < $first} {
-      continue
+# Gated clusters are first kept whole. Only if the groups then differ by more
+# than the tolerance are the large ones cut as well.
+foreach largest_whole [list Inf $split_size] {
+  set weighted {}
+  set weightless {}
+  set fixed {}
+  foreach cluster $clusters {
+    set flops [dict get $cluster flops]
+    if {[dict get $cluster fixed]} {
+      lappend fixed $cluster
+    } elseif {[dict get $cluster gate] && ![dict get $cluster memory] && [llength $flops] > $largest_whole} {
+      foreach flop $flops {
+        lappend weighted [list [lindex [centre $flop] 0] [dict replace $cluster flops [list $flop] piece 1]]
+      }
+    } elseif {[llength $flops] > 0} {
+      lappend weighted [list [dict get $cluster x] $cluster]
+    } else {
+      lappend weightless [list [dict get $cluster x] $cluster]
     }
-    foreach third [lindex $candidates 2] {
-      if {$third < $second} {
+  }
+  set weighted [lsort -real -index 0 $weighted]
+
+  set prefix [list 0]
+  foreach entry $weighted {
+    lappend prefix [expr {[lindex $prefix end] + [llength [dict get [lindex $entry 1] flops]]}]
+  }
+
+  set candidates {}
+  set fixed_west 0
+  for {set g 0} {$g < $group_count - 1} {incr g} {
+    incr fixed_west [lindex $fixed_flops $g]
+    set target [expr {($g + 1) * $quarter - $fixed_west}]
+    set near {}
+    set below 0
+    set above [expr {[llength $prefix] - 1}]
+    for {set i 0} {$i < [llength $prefix]} {incr i} {
+      set count [lindex $prefix $i]
+      if {abs($count - $target) <= $cut_window * $quarter} {
+        lappend near $i
+      }
+      if {$count <= $target} {
+        set below $i
+      } elseif {$i < $above} {
+        set above $i
+      }
+    }
+    lappend candidates [lsort -unique -integer [concat $near $below $above]]
+  }
+
+
+  set best_spread Inf
+  foreach first [lindex $candidates 0] {
+    foreach second [lindex $candidates 1] {
+      if {$second < $first} {
         continue
       }
-      set sizes [group_sizes [list $first $second $third] $prefix $fixed_flops]
-      set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
-      if {$spread < $best_spread} {
-        set best_spread $spread
-        set cuts [list $first $second $third]
+      foreach third [lindex $candidates 2] {
+        if {$third < $second} {
+          continue
+        }
+        set sizes [group_sizes [list $first $second $third] $prefix $fixed_flops]
+        set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
+        if {$spread < $best_spread} {
+          set best_spread $spread
+          set cuts [list $first $second $third]
+        }
       }
     }
   }
+  set group_flops [group_sizes $cuts $prefix $fixed_flops]
+  if {[tcl::mathfunc::min {*}$group_flops] >= (1.0 - $group_tolerance) * [tcl::mathfunc::max {*}$group_flops]} {
+    break
+  }
 }
-set group_flops [group_sizes $cuts $prefix $fixed_flops]
 
 # Region edges lie halfway between the last cluster of one group and the
 # first of the next.
@@ -255,9 +270,61 @@ foreach entry $weightless {
   lappend assigned [dict replace [lindex $entry 1] group $g]
 }
 
+# SPLIT CLUSTERS
+# A large gated cluster is cut flop by flop like ungated flops. Where its
+# flops fall in more than one group, the gate stays with the group of most of
+# them, and each other group gets a copy of the gate on the same enable,
+# placed among its flops.
+set whole {}
+set pieces [dict create]
+foreach cluster $assigned {
+  if {![dict exists $cluster piece]} {
+    lappend whole $cluster
+    continue
+  }
+  set gate [[dict get $cluster root] getInst]
+  dict lappend pieces $gate [list [dict get $cluster group] [lindex [dict get $cluster flops] 0]]
+}
+set gate_copies 0
+dict for {gate members} $pieces {
+  set by_group [dict create]
+  foreach member $members {
+    dict lappend by_group {*}$member
+  }
+  set home -1
+  dict for {g flops} $by_group {
+    if {$home < 0 || [llength $flops] > [llength [dict get $by_group $home]]} {
+      set home $g
+    }
+  }
+  dict for {g flops} $by_group {
+    set cluster [dict create gate 1 flops $flops memory 0 fixed 0 group $g]
+    if {$g == $home} {
+      lappend whole [dict replace $cluster root [$gate findITerm CLK]]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_group$g"]
+    [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    set gated [odb::dbNet_create $block "[$gate getName]_group${g}_clock"]
+    [$copy findITerm GCLK] connect $gated
+    set x_sum 0
+    set y_sum 0
+    foreach flop $flops {
+      reconnect [$flop findITerm CLK] $gated
+      lassign [$flop getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $copy setLocation [expr {$x_sum / [llength $flops]}] [expr {$y_sum / [llength $flops]}]
+    $copy setPlacementStatus PLACED
+    lappend whole [dict replace $cluster root [$copy findITerm CLK]]
+    incr gate_copies
+  }
+}
+
 # REWIRING
 set moved 0
-foreach cluster [concat $assigned $fixed] {
+foreach cluster [concat $whole $fixed] {
   set group [dict get $cluster group]
   set root [dict get $cluster root]
   if {[$root getNet] ne [lindex $group_clocks $group] && ![dict get $cluster fixed]} {
@@ -277,7 +344,8 @@ foreach cluster [concat $assigned $fixed] {
 set dbu [$block getDbUnitsPerMicron]
 set largest [tcl::mathfunc::max {*}$group_flops]
 set smallest [tcl::mathfunc::min {*}$group_flops]
-puts "Stagger groups: $total_flops flops in [llength $clusters] clusters, $moved clusters moved"
+puts "Stagger groups: $total_flops flops in [llength $clusters] clusters, $moved clusters moved,\
+  $gate_copies clock gate copies"
 for {set g 0} {$g < $group_count} {incr g} {
   set start [lindex $region_start $g]
   set start [expr {$start == -Inf ? "-" : [format %.1f [expr {$start / $dbu}]]}]

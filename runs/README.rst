@@ -1,0 +1,136 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is in ps at SS unless a
+corner is named, hold is the worst of SS and FF, and area is the design area
+(cells and SRAMs) after the stage. Placement timing uses ideal clocks. From
+the global route on, every row covers the func, shift and capture modes at
+SS and FF, except where it says func only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`stagger_cut`
+     - place
+     - stopped in the stagger step
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`sram_clock`, first tree
+     - clock tree
+     - -75.9
+     - -20,022
+     - -98.2 (FF)
+     -
+     -
+     - stopped in hold repair
+   * - :doc:`sram_clock`, fixed
+     - clock tree
+     - 0.5
+     - 0
+     - 5.0 (FF)
+     -
+     -
+     - 9,771
+   * - :doc:`sram_pin_phase`, first route
+     - detailed route
+     - 0.0
+     - 0
+     - 3.4 (FF)
+     - 0
+     - 2,744
+     - 9,869
+   * - :doc:`sram_pin_phase`, halo 2 um
+     - detailed route
+     - 11.8 (global route)
+     - 0
+     - 6.2 (FF, global route)
+     - 0
+     - 2,672
+     - 9,822
+   * - :doc:`test_modes`, func only
+     - ECO
+     - 2.2
+     - 0
+     - -1,349 (shift, sign-off)
+     - 0
+     - 0
+     - 9,837
+   * - :doc:`test_modes`, three modes
+     - ECO
+     - 0.0
+     - 0
+     - -1,252 (shift)
+     - 0
+     - 0
+     - 10,008
+   * - first clean pass
+     - placement
+     - -15.0
+     - -17.8
+     - 15.5
+     - 0
+     -
+     - 9,547
+   * - first clean pass
+     - clock tree
+     - 2.1
+     - 0
+     - 6.3 (FF)
+     -
+     -
+     - 9,830
+   * - first clean pass
+     - global route
+     - 7.9
+     - 0
+     - 7.9 (FF)
+     - 0
+     -
+     - 9,986
+   * - first clean pass
+     - detailed route
+     - -0.8
+     - -0.8
+     - 1.8 (capture, FF)
+     - 0
+     - 0
+     - 9,986
+   * - first clean pass
+     - ECO
+     - 0.9
+     - 0
+     - 6.3 (FF)
+     - 0
+     - 0
+     - 10,013
+
+The first clean pass is the build of the current scripts and constraints.
+Its ECO result has 4,358 hold buffers (6.7% of cell area against the limit
+of 7%) and 9.8% SLVT cells. On its final views the sign-off slack check
+(54 items, three modes at SS, TT and FF), the electrical check and the
+routing check pass. The whole sign-off run was made once, on the build
+before the last constraint changes and the scan_en port buffer: slack, DRC,
+LVS, routing, IR, power and equivalence passed there, and the failures are
+listed below.
+
+Failures of that whole run which the layout does not decide:
+
+- clocks: port skew in capture, because the scan enable registers run on the
+  delayed taps by design (up to 1.17 ns from the mean at SS).
+- structure: the 15 lockup latches and three unread APB inputs are not
+  allowed in the configuration.
+- crossings, constrained and exceptions: unlisted crossings, an unbounded
+  path from clk to the SI pin of u_regs.apb_prdata[14], and exceptions that
+  leave the capture tap clocks untimed.
+- bench and mutants: no run toggles scan_clk, 76.7% of mutants caught.
