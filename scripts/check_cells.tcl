@@ -1,0 +1,130 @@
+source flow/config.tcl
+
+# TARGETS
+set hold_area_limit 7.0
+set slvt_limit      28.0
+# Hold repair names every buffer it adds hold followed by a number. Buffers
+# added for hold by hand must keep the prefix to be counted.
+set hold_pattern    hold*
+
+# REPORT
+# The report holds the lines of this script alone, apart from the messages
+# of the tool in the log.
+set report [open $::env(CHECK_REPORT) w]
+proc say {text} {
+  puts $text
+  puts $::report $text
+}
+
+set passed 0
+set failed 0
+proc verdict {ok item detail} {
+  if {$ok} {
+    say "PASS $item: $detail"
+    incr ::passed
+  } else {
+    say "FAIL $item: $detail"
+    incr ::failed
+  }
+}
+
+proc finish {} {
+  say "$::passed passed, $::failed failed"
+  close $::report
+  exit [expr {$::failed > 0}]
+}
+
+# LAYOUT
+say "Cell check of [file tail $::env(CHECK_DEF)]"
+if {![file readable $::env(CHECK_DEF)]} {
+  verdict 0 "inputs" "$::env(CHECK_DEF) cannot be read"
+  finish
+}
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A cell's area is its LEF outline, which equals its Liberty area in this kit
+# but for a few clock gates that differ by under 0.1%.
+proc area_um2 {master} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+}
+
+# CELL COUNTS
+# Cells are the standard cells without fill, decap and taps, which the kit
+# marks as spacers and well taps.
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set hold_buffers 0
+set hold_area 0.0
+set hold_masters [dict create]
+set vt_counts [dict create R 0 L 0 SL 0 other 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area_um2 $master]}]
+    continue
+  }
+  if {$type eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + [area_um2 $master]}]
+    continue
+  }
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [area_um2 $master]}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr vt_counts $vt
+  } else {
+    dict incr vt_counts other
+  }
+  if {[string match $hold_pattern [$inst getName]]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [area_um2 $master]}]
+    dict incr hold_masters [$master getName]
+  }
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+say [format "cells           %6d  %9.1f um2" $cells $cell_area]
+say [format "hold buffers    %6d  %9.1f um2" $hold_buffers $hold_area]
+dict for {master count} $hold_masters {
+  say [format "  %-26s %6d" $master $count]
+}
+dict for {vt count} $vt_counts {
+  say [format "%-15s %6d" [expr {$vt eq "other" ? "other Vt" : "${vt}VT cells"}] $count]
+}
+say [format "taps                    %9.1f um2" $tap_area]
+say [format "SRAMs                   %9.1f um2" $macro_area]
+say [format "core                    %9.1f um2" $core_area]
+
+if {$cells == 0 || $core_area <= 0} {
+  verdict 0 "cells" "no standard cells or no core rows in the layout"
+  finish
+}
+
+# LIMITS
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+verdict [expr {$hold_share < $hold_area_limit}] "hold buffer area" \
+  [format "%.2f%% of cell area, limit under %.0f%%" $hold_share $hold_area_limit]
+set slvt_share [expr {100.0 * [dict get $vt_counts SL] / $cells}]
+verdict [expr {$slvt_share <= $slvt_limit}] "SLVT share" \
+  [format "%.2f%% of cells, limit %.0f%%" $slvt_share $slvt_limit]
+verdict [expr {[dict get $vt_counts other] == 0}] "known Vt" \
+  "[dict get $vt_counts other] cells of no kit threshold voltage"
+
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+say [format "NOTE utilization %.1f%% (cells, taps and SRAMs over the core), %.1f%% for cells alone" \
+  $utilization [expr {100.0 * $cell_area / $core_area}]]
+
+finish

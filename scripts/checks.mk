@@ -1,0 +1,127 @@
+# FINAL LAYOUT
+FINAL_DEF    ?= $(BUILD)/final/$(DESIGN).final.def
+FINAL_V      ?= $(BUILD)/final/$(DESIGN).final.v
+FINAL_GDS    ?= $(BUILD)/final/$(DESIGN).final.gds
+FINAL_SPEF   ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).final.spef $(BUILD)/eco/$(DESIGN).eco.spef))
+BUDGET_DIR    = $(BUILD)/budgets
+
+.PHONY: check-clocks check-clocks-bad check-cells check-cells-bad signoff signoff-func signoff-shift
+
+# A check passes when its session ends well and its report closes on no
+# failure. A session that stops early leaves the report without that line,
+# and the end of its log is shown.
+define report_passed
+[ $$status -eq 0 ] && tail -1 $(1).rpt | grep -q ' passed, 0 failed$$'
+endef
+
+define show_stop
+tail -1 $(1).rpt | grep -q ' passed, [0-9]* failed$$' || { echo "$(1).log ends:"; tail -3 $(1).log; }
+endef
+
+# CLOCK TREES
+# One session for each corner and mode. The SPEF of the final layout is read
+# where there is one. Otherwise the parasitics are extracted from the routed
+# wires, or estimated from the placement.
+CLOCK_DEF     ?= $(FINAL_DEF)
+CLOCK_SPEF    ?= $(if $(filter $(FINAL_DEF),$(CLOCK_DEF)),$(FINAL_SPEF))
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES   := func shift capture
+
+check-clocks:
+	@mkdir -p $(BUDGET_DIR)/clocks
+	@rm -f $(BUDGET_DIR)/clocks/*
+	@passed=0; failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    run=$(BUDGET_DIR)/clocks/$$mode-$$corner; \
+	    CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$$run.rpt $(LAYOUT_CMD) scripts/check_clocks.tcl > $$run.log 2>&1; \
+	    status=$$?; \
+	    touch $$run.rpt; cat $$run.rpt; \
+	    $(call show_stop,$$run); \
+	    if $(call report_passed,$$run); then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	    echo; \
+	  done; \
+	done; \
+	grep '^FAIL' $(BUDGET_DIR)/clocks/*.rpt | sed 's|^.*/||; s|\.rpt:| |'; \
+	echo "clock check sessions: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The broken tree must fail each rule that it breaks.
+CLOCK_CASE   := tests/cases/clocks_bad.tcl
+CLOCK_MISSES := 'FAIL func core insertion' 'FAIL func core skew' 'FAIL stagger gap 1 to 2' 'FAIL clock slew'
+
+check-clocks-bad:
+	@mkdir -p $(BUDGET_DIR)/clocks-bad
+	@rm -f $(BUDGET_DIR)/clocks-bad/*
+	@for run in func:SS shift:FF; do \
+	  mode=$${run%:*}; corner=$${run#*:}; out=$(BUDGET_DIR)/clocks-bad/$$mode-$$corner; \
+	  if CHECK_DEF=$(CLOCK_DEF) CHECK_CASE=$(CLOCK_CASE) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$$out.rpt $(LAYOUT_CMD) scripts/check_clocks.tcl > $$out.log 2>&1; then \
+	    echo "clock check passed a broken tree in $$mode at $$corner"; exit 1; \
+	  fi; \
+	  touch $$out.rpt; grep -E '^(Clock check|FAIL|[0-9]+ passed)' $$out.rpt; \
+	done
+	@for miss in $(CLOCK_MISSES); do \
+	  cat $(BUDGET_DIR)/clocks-bad/*.rpt | grep -q "^$$miss" || { echo "not caught: $$miss"; exit 1; }; \
+	done
+
+# CELL MIX
+CELLS_DEF    ?= $(FINAL_DEF)
+CELLS_MISSES := 'FAIL hold buffer area' 'FAIL SLVT share'
+
+check-cells:
+	@mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DIR)/cells.rpt
+	@CHECK_DEF=$(CELLS_DEF) CHECK_REPORT=$(BUDGET_DIR)/cells.rpt \
+	  $(LAYOUT_CMD) scripts/check_cells.tcl > $(BUDGET_DIR)/cells.log 2>&1; \
+	  status=$$?; \
+	  touch $(BUDGET_DIR)/cells.rpt; cat $(BUDGET_DIR)/cells.rpt; \
+	  $(call show_stop,$(BUDGET_DIR)/cells); \
+	  $(call report_passed,$(BUDGET_DIR)/cells)
+
+check-cells-bad:
+	@mkdir -p $(BUDGET_DIR)
+	@rm -f $(BUDGET_DIR)/cells-bad.rpt
+	@if CHECK_DEF=tests/cases/cells_bad.def CHECK_REPORT=$(BUDGET_DIR)/cells-bad.rpt \
+	    $(LAYOUT_CMD) scripts/check_cells.tcl > $(BUDGET_DIR)/cells-bad.log 2>&1; then \
+	  echo "cell check passed a layout full of hold buffers and SLVT cells"; exit 1; \
+	fi
+	@touch $(BUDGET_DIR)/cells-bad.rpt; grep -E '^(FAIL|[0-9]+ passed)' $(BUDGET_DIR)/cells-bad.rpt
+	@for miss in $(CELLS_MISSES); do \
+	  grep -q "^$$miss" $(BUDGET_DIR)/cells-bad.rpt || { echo "not caught: $$miss"; exit 1; }; \
+	done
+
+# SIGN-OFF
+# The layout is built first. Every step then runs even when one before it
+# fails, and the design is signed off only when both workloads give SIGNOFF
+# PASS and every check of our own passes. The scan check and the shift
+# simulation take the final netlist.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim
+
+TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
+
+signoff:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_V)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step SCAN_NETLIST=$(FINAL_V) \
+	    || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF, failed:$$failed"; exit 1; fi; \
+	echo "SIGNED OFF"
+
+# A whole sign-off run takes much memory, so the two workloads run one after
+# the other.
+signoff-func signoff-shift: signoff-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF_CMD) run signoff/$(DESIGN).toml -D workload=$* -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(DESIGN)-$* > $(BUILD)/signoff/$(DESIGN)-$*.log 2>&1; \
+	  tail -25 $(BUILD)/signoff/$(DESIGN)-$*.log; \
+	  tail -1 $(BUILD)/signoff/$(DESIGN)-$*.log | grep -qx 'SIGNOFF PASS'
