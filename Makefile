@@ -334,3 +334,10 @@ clean-flow:
 
 include scripts/checks.mk
 include scripts/tests.mk tools/equiv.mk
+
+# README PICTURE
+# The small picture of the final layout that the README shows. It is
+# committed, so it is made only on request.
+readme-picture: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=doc/layout.png IMAGE_WIDTH=480 \
+	  $(OPENROAD_CMD) flow/image.tcl > $(BUILD)/final/readme_picture.log 2>&1 || (tail -20 $(BUILD)/final/readme_picture.log; false)

@@ -14,4 +14,8 @@ foreach supply {VDD VSS} {
     odb::dbSWire_destroy $swire
   }
 }
-save_image -width 1600 $::env(IMAGE_PNG)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE_PNG)

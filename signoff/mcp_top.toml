@@ -54,6 +54,12 @@ reason = "the slave decodes a transfer in its setup phase, where every APB input
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["*"]
+modes = ["shift", "capture"]
+reason = "in the scan modes every register runs on scan_clk; the tap clocks of the capture constraints are copies of scan_clk at the clock mux inputs that time the shift-to-capture switch, not separate domains, and the APB side takes its group's clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.ack_toggle", "u_cfg.core_up", "u_init.clear_busy", "u_init.init_busy", "u_regs.req_toggle"]
 reason = "request and acknowledge toggles and the core status levels cross through two-flop synchronizers"
