@@ -53,11 +53,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
 # SRAM CLOCKS ON
-# An SRAM clock gate joins its group's tree at the input of the leaf buffer
-# of the nearest ungated register of that group, so that the gate stands in
-# for the leaf buffer and the SRAM is clocked with the registers around it.
-# The gate gets a stronger cell, because the two macro clock pins load it
-# with 50 fF.
+# An SRAM clock gate first joins its group's tree at the input of the leaf
+# buffer of the nearest ungated register. The gate gets a stronger cell,
+# because the two macro clock pins load it with 50 fF.
 proc ungated_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -85,35 +83,125 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  set root [ungated_root $parent]
+  set leaf_input [[$driver getInst] findITerm A]
+  set root [ungated_root [$leaf_input getNet]]
   if {$root ne "NULL"} {
     lassign [$inst getLocation] x y
-    lappend leaves [list $root $x $y $parent]
+    lappend leaves [list $root $x $y $leaf_input]
   }
 }
 
 set gate_master [[ord::get_db] findMaster $sram_gate_cell]
+set nearest_count 8
+set nearest_leaves [dict create]
 foreach entry $sram_gates {
   lassign $entry gate root
   lassign [$gate getLocation] gate_x gate_y
-  set best Inf
+  set near {}
   foreach leaf $leaves {
-    lassign $leaf leaf_root x y parent
-    if {$leaf_root ne $root} {
-      continue
-    }
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set chosen $parent
+    lassign $leaf leaf_root x y leaf_input
+    if {$leaf_root eq $root} {
+      lappend near [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $leaf_input]
     }
   }
-  if {$best == Inf} {
+  if {[llength $near] == 0} {
     error "no ungated register on the tree of [$root getName] for [plain_name $gate]"
   }
-  [$gate findITerm CLK] connect $chosen
+  set near [lrange [lsort -integer -index 0 $near] 0 [expr {$nearest_count - 1}]]
+  dict set nearest_leaves [$gate getName] [lmap item $near {lindex $item 1}]
+  [$gate findITerm CLK] connect [[lindex $near 0 1] getNet]
   $gate swapMaster $gate_master
+}
+
+# SRAM JOIN BY ARRIVAL
+# The gate adds its own delay, so at the leaf the SRAM clock lands some
+# 60 ps after the registers. Each gate is moved up the branches of its
+# nearest registers to the net where the tree arrival plus the measured gate
+# delay comes closest to the middle of the register window. A far net is
+# penalized for the wire that the gate adds to it. The choice is made twice,
+# because the gate delay changes a little with the slew of its new net.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# An edge is taken at the earlier of its two transitions, as the clock check
+# reads it.
+proc edge_arrival {pin} {
+  return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc pin_arrival {iterm} {
+  return [edge_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+proc sram_arrival {gate} {
+  set latest -Inf
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set latest [expr {max($latest, [pin_arrival $iterm])}]
+    }
+  }
+  return $latest
+}
+
+proc register_window {} {
+  set times {}
+  foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_master} {
+      lappend times [edge_arrival $pin]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set join_reach [to_dbu 60]
+set wire_penalty 0.1
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [register_window] window_first window_last
+  set target [expr {($window_first + $window_last) / 2}]
+  puts [format "Clock tree: pass %d, registers %.1f to %.1f ps, SRAM target %.1f ps" $pass \
+    $window_first $window_last $target]
+  set moves {}
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_delay [expr {[sram_arrival $gate] - [pin_arrival [$gate findITerm CLK]]}]
+    set best Inf
+    foreach leaf_input [dict get $nearest_leaves [$gate getName]] {
+      set load $leaf_input
+      while {1} {
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance <= $join_reach} {
+          set error [expr {abs([pin_arrival $load] + $gate_delay - $target)}]
+          set score [expr {$error + $wire_penalty * [to_um $distance]}]
+          if {$score < $best} {
+            set best $score
+            set chosen [$load getNet]
+          }
+        }
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set load [[$driver getInst] findITerm A]
+      }
+    }
+    if {$best < Inf} {
+      lappend moves $gate $chosen $gate_delay
+    }
+  }
+  foreach {gate net gate_delay} $moves {
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne $net} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+  }
+  estimate_parasitics -placement
+  foreach {gate net gate_delay} $moves {
+    puts [format "Clock tree: %s on %s, gate %.1f ps, SRAM clock %.1f ps" [plain_name $gate] \
+      [plain_name $net] $gate_delay [sram_arrival $gate]]
+  }
 }
 
 # APB TREE

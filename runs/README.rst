@@ -114,8 +114,17 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 10,013
+   * - :doc:`sram_clock_join`
+     - ECO
+     - 1.9
+     - 0
+     - 2.6 (capture, FF)
+     - 0
+     - 0
+     - 9,903
 
-The first clean pass is the build of the current scripts and constraints.
+The first clean pass is the build of the scripts and constraints before the
+SRAM clock join of :doc:`sram_clock_join`.
 Its ECO result has 4,358 hold buffers (6.7% of cell area against the limit
 of 7%) and 9.8% SLVT cells. On its final views the sign-off slack check
 (54 items, three modes at SS, TT and FF), the electrical check and the
@@ -134,3 +143,8 @@ Failures of that whole run which the layout does not decide:
   path from clk to the SI pin of u_regs.apb_prdata[14], and exceptions that
   leave the capture tap clocks untimed.
 - bench and mutants: no run toggles scan_clk, 76.7% of mutants caught.
+
+The SRAM clock join changes only the clock tree stage. Its ECO result has
+2,658 hold buffers (4.1% of cell area), and the clock check passes at every
+corner and mode, with the func core skew at 50.3 ps at SS against 85.0 ps
+before. The sign-off runs were not repeated on it.
