@@ -35,6 +35,7 @@ package mcp_model_pkg;
 
   localparam int INIT_CYCLES   = 128;
   localparam int FIRST_COPY    = 9;
+  localparam int EVENT_HISTORY = 1024;  // cycles of counter events kept for a replay under back-pressure
   localparam real NEVER        = 1.0e30;
 
   localparam int CORE_DOWN = 0;
@@ -200,9 +201,9 @@ package mcp_model_pkg;
     logic [7:0]  count [64];
     logic [511:0] snap [4];
     logic [63:0] raise_at [8];
-    logic [511:0] event_before [64];  // counts before the events at the end of a cycle
-    logic [63:0] event_raise [64];
-    logic [63:0] event_deq [64];
+    logic [511:0] event_before [EVENT_HISTORY];  // counts before the events at the end of a cycle
+    logic [63:0] event_raise [EVENT_HISTORY];
+    logic [63:0] event_deq [EVENT_HISTORY];
     logic [7:0]  t1, t2, t3;
     logic [31:0] reach_lo, reach_hi;
     bit          lo_alt_valid, hi_alt_valid, thresh_alt_valid;
@@ -673,9 +674,9 @@ package mcp_model_pkg;
       logic [63:0] up;
       up = raise_at[cycle % 8];
       raise_at[cycle % 8] = '0;
-      event_before[cycle % 64] = packed_counts();
-      event_raise[cycle % 64] = up;
-      event_deq[cycle % 64] = deq;
+      event_before[cycle % EVENT_HISTORY] = packed_counts();
+      event_raise[cycle % EVENT_HISTORY] = up;
+      event_deq[cycle % EVENT_HISTORY] = deq;
       for (int link = 0; link < 64; link++) begin
         logic [7:0] value;
         value = count[link];
@@ -819,6 +820,9 @@ package mcp_model_pkg;
           last_release_cycle = entry.last_move_cycle;
       end else if (entry.accept_cycle + FIRST_COPY > last_release_cycle)
         last_release_cycle = entry.accept_cycle + FIRST_COPY;
+      else
+        // a header without copies leaves the queue after the one ahead of it
+        last_release_cycle++;
       last_full_rate = entry.beats_moved > 0 && entry.beats_moved <= 2 && entry.on_time;
       last_accept_cycle = entry.accept_cycle;
       if (entry.variants == 1)
@@ -850,26 +854,26 @@ package mcp_model_pkg;
       logic [511:0] counts;
       longint first;
       first = entry.accept_cycle + 4;
-      if (now_cycle - first >= 60) begin
+      if (now_cycle - first >= EVENT_HISTORY - 4) begin
         error("header with two readings resolved too late to replay the counters");
         return;
       end
-      counts = event_before[first % 64];
+      counts = event_before[first % EVENT_HISTORY];
       for (longint cycle = first; cycle < now_cycle; cycle++) begin
         logic [63:0] up;
-        up = event_raise[cycle % 64];
+        up = event_raise[cycle % EVENT_HISTORY];
         if (cycle == first)
           up = entry.outcome[1].raise[0];
         if (cycle == first + 1)
           up = entry.outcome[1].raise[1];
-        if (cycle > first && hot_from(counts, t3) != hot_from(event_before[cycle % 64], t3))
+        if (cycle > first && hot_from(counts, t3) != hot_from(event_before[cycle % EVENT_HISTORY], t3))
           error("testbench let traffic see a hot link that depended on a header with two readings");
         for (int link = 0; link < 64; link++) begin
           logic [7:0] value;
           value = counts[8 * link +: 8];
-          if (up[link] && !event_deq[cycle % 64][link])
+          if (up[link] && !event_deq[cycle % EVENT_HISTORY][link])
             value = sat_up(value);
-          else if (event_deq[cycle % 64][link] && !up[link])
+          else if (event_deq[cycle % EVENT_HISTORY][link] && !up[link])
             value = sat_down(value);
           counts[8 * link +: 8] = value;
         end

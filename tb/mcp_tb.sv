@@ -168,14 +168,31 @@ module mcp_tb;
     end
   end
 
+  // In capture every register takes scan_clk, so the bench follows it on both sides.
+  bit  capture = 0;
+  real func_period_ns;
+  real func_apb_period_ns;
+  wire core_clock = capture ? scan_clk : clk;
+  wire apb_clock  = capture ? scan_clk : apb_clk;
+
   task automatic at_core_drive();
-    @(posedge clk);
+    @(posedge core_clock);
     #(period_ns * 0.25);
   endtask
 
   task automatic at_apb_drive();
-    @(posedge apb_clk);
+    @(posedge apb_clock);
     #(apb_period_ns * 0.25);
+  endtask
+
+  // Switched while scan_clk and the stopped functional clocks are low, so the
+  // bench sees no extra edge.
+  task automatic use_scan_clock(bit on);
+    @(negedge scan_clk);
+    capture = on;
+    period_ns = on ? scan_period_ns : func_period_ns;
+    apb_period_ns = on ? scan_period_ns : func_apb_period_ns;
+    model.period_ns = period_ns;
   endtask
 
 
@@ -424,7 +441,7 @@ module mcp_tb;
   initial begin : core_loop
     #0.002;
     forever begin
-      @(posedge clk);
+      @(posedge core_clock);
       cycle++;
       cycle_start_ns = $realtime;
       #(period_ns * 0.1);
@@ -451,7 +468,7 @@ module mcp_tb;
     slverr = 0;
     rdata = '0;
     while (apb_busy)
-      @(posedge apb_clk);
+      @(posedge apb_clock);
     apb_busy = 1;
     do
       at_apb_drive();
@@ -499,7 +516,7 @@ module mcp_tb;
     if (aborted)
       model.apb_reset();
     else begin
-      @(posedge apb_clk);
+      @(posedge apb_clock);
       model.apb_finish($realtime, rdata, slverr);
       #(apb_period_ns * 0.25);
     end
@@ -530,7 +547,7 @@ module mcp_tb;
   initial begin : apb_monitor
     #0.002;
     forever begin
-      @(posedge apb_clk);
+      @(posedge apb_clock);
       #(apb_period_ns * 0.75);
       if (!apb_rst_n && apb_pready)
         fail("apb_pready high while apb_rst_n is low");
@@ -867,7 +884,7 @@ module mcp_tb;
   task automatic stop_apb_random();
     apb_random_on = 0;
     while (apb_random_running)
-      @(posedge apb_clk);
+      @(posedge apb_clock);
   endtask
 
   // TESTS
@@ -917,7 +934,7 @@ module mcp_tb;
   endtask
 
   task automatic test_latency();
-    header_t header;
+    header_t header, empty;
     longint presented, latency;
     power_on();
 
@@ -959,6 +976,25 @@ module mcp_tb;
     end
     wait_accepted(header.handle);
     wait_cycles(24);
+
+    // headers without copies, alone and between headers with copies
+    empty = single(16 * 13, 0);
+    empty.bitmap = {16{8'h3C}};
+    send(empty);
+    wait_accepted(empty.handle);
+    wait_cycles(16);
+    for (int index = 0; index < 6; index++) begin
+      header.bitmap = {16{8'h18}};
+      header.hash = rand64()[31:0];
+      header.handle = handle_next++;
+      empty.hash = rand64()[31:0];
+      empty.handle = handle_next++;
+      send(index % 2 ? header : empty, 2 + index / 2);
+      send(index % 2 ? empty : header, 2);
+    end
+    wait_accepted(empty.handle);
+    wait_cycles(24);
+    apb_touch(REG_DROP_COUNT);
 
     // live mask: a value in cycle d is used from cycle d+2
     for (int delta = -2; delta <= 3; delta++) begin
@@ -1175,11 +1211,78 @@ module mcp_tb;
     wait_cycles(12);
   endtask
 
+  // Every group of one segment reaches every link. With all start offsets at 0
+  // header n finds links 0 to n-1 in the usage row and must pick n, so each usage
+  // bit read from the SRAM decides a pick, in every lane. With all offsets at 63
+  // the search that wraps to link 0 walks the same way. Headers are at least 8
+  // cycles apart to keep the bypass out of it.
+  task automatic walk_picks(int segment, logic [31:0] hash, bit cancel, output logic [15:0] handles [65]);
+    header_t header;
+    header.segment = 6'(segment);
+    header.hash = hash;
+    for (int index = 0; index < 65; index++) begin
+      for (int group = 0; group < 16; group++)
+        header.bitmap[8 * group +: 8] = 8'(rand_range(1, 255));
+      header.handle = handle_next++;
+      handles[index] = header.handle;
+      send(header);
+      wait_accepted(header.handle);
+      if (cancel) begin
+        deq_at_cycle = cycle + 4;
+        deq_at_mask = model.raise_at[(cycle + 4) % 8];
+      end
+      wait_cycles(7);
+    end
+  endtask
+
+  task automatic check_walk(logic [15:0] handles [65], int first, string what);
+    for (int index = 0; index < 65; index++)
+      for (int group = 0; group < 16; group++)
+        expect_pick(handles[index], group, index == 64 ? first : (first + index) % 64,
+                    $sformatf("%s, header %0d", what, index));
+  endtask
+
+  task automatic walk_links();
+    logic [15:0] handles [65];
+    int segment;
+    segment = 14;
+    write_thresh(8'd1, 8'd2, 8'd255);
+    for (int group = 0; group < 16; group++)
+      setup_row(16 * segment + group, '1);
+    quiesce();
+
+    // offsets at 0: links 0 to 63, then a restart at 0
+    walk_picks(segment, 32'h0000_0000, 0, handles);
+    quiesce();
+    check_walk(handles, 0, "usage walk from link 0");
+    read_all();
+
+    // Offsets at 63 after a usage clear: link 63, then 0 to 62 from the wrapped
+    // search, then a restart at 63. Each pick meets a dequeue of its link at the
+    // same event while the count is above 0, so every counter must hold.
+    apb_write(REG_CTRL, 32'h1);
+    while (model.clearing())
+      @(sampled);
+    walk_picks(segment, 32'hFFFF_FFFF, 1, handles);
+    quiesce();
+    check_walk(handles, 63, "usage walk from link 63");
+    read_all();
+
+    // a dequeue alone on every link, then at 0
+    repeat (3) begin
+      deq_force = '1;
+      wait_cycles(12);
+      for (int index = 0; index < 4; index++)
+        apb_touch(REG_FILL_CLASS0 + 12'(4 * index));
+    end
+  endtask
+
   task automatic test_counters();
     int link, other, row_single, row_second, row_pair;
     header_t header;
     power_on();
     test_register_rules();
+    walk_links();
 
     link = 7;
     other = 9;
@@ -1423,7 +1526,17 @@ module mcp_tb;
     end
     quiesce();
     read_all();
-    reset_pulse(core, apb);
+
+    // The first APB edge after the rise only starts the synchronizer, so this
+    // access arrives while the APB side is still held in reset.
+    fork
+      reset_pulse(core, apb);
+      if (apb) begin
+        @(posedge apb_rst_n);
+        apb_touch(REG_ID);
+        apb_touch(REG_FILL_THRESH);
+      end
+    join
     if (core)
       poll_ready();
     wait_cycles(20);
@@ -1489,7 +1602,7 @@ module mcp_tb;
       wait_cycles(step);
       reset_pulse(core, apb);
       while (apb_busy)
-        @(posedge apb_clk);
+        @(posedge apb_clock);
       after_reset(core);
     end
   endtask
@@ -1542,6 +1655,29 @@ module mcp_tb;
     scan_en = 1'b0;
     scan_in = '0;
     repeat (2) @(negedge scan_clk);
+
+    // capture from a reset, with traffic and APB on scan_clk alone
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    use_scan_clock(1);
+    repeat (6) at_core_drive();
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    poll_ready();
+    restore_rows();
+    setup_segment(45, '1, 1, 4);
+    seg_pool = '{44, 45};
+    deq_permille = 100;
+    traffic_on = 1;
+    wait_cycles(200);
+    all_groups = 1;
+    wait_cycles(200);
+    all_groups = 0;
+    read_all();
+    traffic_on = 0;
+    quiesce();
+    read_all();
+    use_scan_clock(0);
     scan_run = 0;
     scan_mode = 1'b0;
 
@@ -1639,6 +1775,8 @@ module mcp_tb;
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.690;
+    func_period_ns = period_ns;
+    func_apb_period_ns = apb_period_ns;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
