@@ -10,8 +10,11 @@ full scan in 16 chains over four staggered shift-clock groups, and three modes
 
 ![Final layout](doc/layout.png)
 
-The design is **not signed off**: the last whole sign-off run ended in
-SIGNOFF FAIL, and the open items are listed below and in `signoff/pending`.
+The whole sign-off run of the functional workload on the final layout
+(`signoff-func2`, commit f53c3dc) gave SIGNOFF PASS. The shift workload's
+power and IR checks passed on the layout before the SRAM clock join, but its
+whole run has not been made on the final layout, so the design is not yet
+signed off for both workloads. Open items are listed below.
 
 ## Targets and results
 
@@ -52,11 +55,9 @@ typical-only timing and power views and is an estimate.
 
 ## Open items
 
-- The whole sign-off run `signoff-func` on the layout before the SRAM clock
-  join ended in SIGNOFF FAIL on two items only: crossings in the scan modes
-  (now listed in the configuration) and record (no `runs/signoff.csv` row
-  yet). It has not been repeated on the final layout, so nothing is signed
-  off.
+- The whole run of the shift workload (`-D workload=shift`) has not been made
+  on the final layout; only its power and IR checks ran, on the layout before
+  the SRAM clock join (`signoff-shift`).
 - The scan shift simulation with delays annotated from the routed layout at
   SS and FF has not been run; it runs with unit delays.
 - With 5% OCV applied without common-path credit the stagger gap reads about
