@@ -62,8 +62,11 @@ typical-only timing and power views and is an estimate.
   SS and FF has not been run; it runs with unit delays.
 - With 5% OCV applied without common-path credit the stagger gap reads about
   115 ps at FF; the figure above is the arrival difference without derates.
-- Three mutants in the test-mode clocking survive, since the RTL has no
-  chains for a bench to see them.
+- Mutants: 28 of 30 caught over all modules and 19 of 20 in control logic.
+  The three survivors (an SRAM clock not stopped in shift, tap 3 inverted,
+  group 1 without a shift clock) change only shift-mode clocking, which the
+  RTL bench cannot see because the RTL has no chains; the netlist shift
+  simulation is meant to cover them and has not been run against them.
 - Figures in the table come from two layouts: the sign-off runs were made
   before the SRAM clock join, the project's checks after it.
 
