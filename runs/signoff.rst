@@ -1,0 +1,130 @@
+Sign-off runs
+=============
+
+Three whole runs of the functional workload and one partial run of the shift
+workload were made. Their verdict lines follow, taken from the logs.
+
+signoff-full (first routed layout, before the constraint fixes)
+----------------------------------------------------------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 21 s
+  PASS  size         2 of 2 items passed, 27 s
+  FAIL  structure    4 of 6 items passed, 32 s
+  PASS  design       14 of 14 items passed, 34 s
+  PASS  grid         7 of 7 items passed, 40 s
+  PASS  lvs          7 of 7 items passed, 87 s
+  PASS  macros       7 of 7 items passed, 245 s
+  FAIL  bench        6 of 7 items passed, 288 s
+  PASS  rtl          6 of 6 items passed, 320 s
+  PASS  equiv        6 of 6 items passed, 353 s
+  FAIL  crossings    5 of 6 items passed, 582 s
+  PASS  coverage     3 of 3 items passed, 665 s
+  PASS  parasitics   3 of 3 items passed, 694 s
+  FAIL  electrical   18 of 19 items passed, 698 s
+  PASS  slack        54 of 54 items passed, 699 s
+  PASS  corners      14 of 14 items passed, 699 s
+  PASS  gatesim      4 of 4 items passed, 703 s
+  PASS  power        4 of 4 items passed, 775 s
+  PASS  routing      6 of 6 items passed, 828 s
+  PASS  ir           2 of 2 items passed, 877 s
+  PASS  drc          3 of 3 items passed, 1039 s
+  FAIL  mutants      1 of 2 items passed, 1286 s
+  FAIL  clocks       36 of 39 items passed, 1964 s
+  FAIL  constrained  25 of 26 items passed, 1964 s
+  FAIL  exceptions   2 of 3 items passed, 1964 s
+  PASS  sdc          34 of 34 items passed, 1965 s
+  PASS  goals        2 of 2 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL mcp_top-func (not signed off): 20 passed; failed: bench, mutants, structure, crossings, clocks, e
+
+The failures led to the scan-input bound, the resets held in shift, the
+capture tap exception, the crossing, latch and offset entries, and the
+scan_en port buffer.
+
+signoff-func (constraints fixed, before the SRAM clock join)
+-------------------------------------------------------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 24 s
+  PASS  size         2 of 2 items passed, 32 s
+  PASS  design       14 of 14 items passed, 32 s
+  PASS  structure    7 of 7 items passed, 35 s
+  PASS  lvs          7 of 7 items passed, 117 s
+  PASS  equiv        6 of 6 items passed, 133 s
+  PASS  grid         7 of 7 items passed, 179 s
+  PASS  rtl          6 of 6 items passed, 271 s
+  PASS  parasitics   3 of 3 items passed, 274 s
+  PASS  macros       7 of 7 items passed, 274 s
+  PASS  electrical   19 of 19 items passed, 275 s
+  PASS  slack        54 of 54 items passed, 276 s
+  PASS  corners      14 of 14 items passed, 276 s
+  FAIL  crossings    10 of 12 items passed, 285 s
+  PASS  power        4 of 4 items passed, 600 s
+  PASS  routing      6 of 6 items passed, 641 s
+  PASS  ir           2 of 2 items passed, 727 s
+  PASS  bench        17 of 17 items passed, 728 s
+  PASS  drc          3 of 3 items passed, 794 s
+  PASS  coverage     3 of 3 items passed, 797 s
+  PASS  gatesim      24 of 24 items passed, 899 s
+  PASS  mutants      2 of 2 items passed, 939 s
+  PASS  clocks       39 of 39 items passed, 1357 s
+  PASS  constrained  26 of 26 items passed, 1357 s
+  PASS  exceptions   3 of 3 items passed, 1357 s
+  PASS  sdc          34 of 34 items passed, 1359 s
+  PASS  goals        2 of 2 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL mcp_top-func (not signed off): 27 passed; failed: crossings, record; not applicable: frozen, ante
+
+Crossings failed in the scan modes; they are now listed with one reason.
+
+signoff-shift (power and IR of the shift workload, same layout)
+----------------------------------------------------------------
+
+::
+
+  PASS  power        5 of 5 items passed, 257 s
+  PASS  ir           2 of 2 items passed, 378 s
+  figures: power_mw=14.114
+  SIGNOFF PARTIAL mcp_top-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gat
+
+signoff-func2 (final layout, commit f53c3dc, recorded)
+-------------------------------------------------------
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  placement    4 of 4 items passed, 27 s
+  PASS  size         2 of 2 items passed, 35 s
+  PASS  structure    7 of 7 items passed, 41 s
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  lvs          7 of 7 items passed, 112 s
+  PASS  crossings    13 of 13 items passed, 155 s
+  PASS  equiv        6 of 6 items passed, 160 s
+  PASS  grid         7 of 7 items passed, 164 s
+  PASS  parasitics   3 of 3 items passed, 245 s
+  PASS  electrical   19 of 19 items passed, 246 s
+  PASS  slack        54 of 54 items passed, 247 s
+  PASS  corners      14 of 14 items passed, 247 s
+  PASS  macros       7 of 7 items passed, 319 s
+  PASS  rtl          6 of 6 items passed, 424 s
+  PASS  routing      6 of 6 items passed, 469 s
+  PASS  bench        17 of 17 items passed, 543 s
+  PASS  coverage     3 of 3 items passed, 544 s
+  PASS  drc          3 of 3 items passed, 619 s
+  PASS  gatesim      24 of 24 items passed, 706 s
+  PASS  power        4 of 4 items passed, 742 s
+  PASS  mutants      2 of 2 items passed, 761 s
+  PASS  ir           2 of 2 items passed, 799 s
+  PASS  constrained  26 of 26 items passed, 1211 s
+  PASS  clocks       39 of 39 items passed, 1212 s
+  PASS  exceptions   3 of 3 items passed, 1212 s
+  PASS  sdc          34 of 34 items passed, 1212 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The shift workload's whole run was not repeated on the final layout.

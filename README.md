@@ -18,7 +18,7 @@ signed off for both workloads. Open items are listed below.
 
 ## Targets and results
 
-Figures come from commit `f53c3dc` unless a row says otherwise. Run
+Layout figures come from commit f53c3dc (the final layout), except the IR rows, which come from the layout before the SRAM clock join. The sign-off excerpts are in `runs/signoff.rst`. Run
 `signoff-func` is the whole sign-off run of the functional workload, run
 `signoff-shift` its power and IR checks on the shift workload, and `checks`
 the project's own scripts on the same final layout (runs/ has the records).
