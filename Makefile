@@ -55,6 +55,7 @@ CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asa
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place cts grt route eco final gds ir picture pictures clocks \
         check-floorplan check-floorplan-bad check-scan check-scan-bad scan-sim scan-sim-broken \
+        scan-sim-ss scan-sim-ff scan-sim-annotated scan-sim-timing-bad \
         early signoff-stage signoff-full cell-counts clean-flow FORCE
 
 all: gds
@@ -306,16 +307,71 @@ $(SCAN_SIM_DATA)/scan_chains.svh $(SCAN_SIM_DATA)/unit.sdf &: $(SCAN_NETLIST) $(
 SCAN_SIM_INPUTS := $(SIM_SCAN)/cells.v models/fakeregfile_128x64.sv $(SCAN_NETLIST) tb/scan_shift_tb.sv
 SCAN_SIM_RUN = $(SCAN_SIM_CMD) $(SCAN_SIM_SDF)$(SCAN_SIM_DATA)/unit.sdf +incdir+$(SCAN_SIM_DATA)
 
+# The unit-delay run also writes the bits that the capture edge took, which
+# the annotated runs must take alike.
 scan-sim: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
-	$(SCAN_SIM_RUN) $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim.log 2>&1; \
-	  status=$$?; tail -5 $(SCAN_SIM_DATA)/scan_sim.log; exit $$status
+	$(SCAN_SIM_RUN) +capture_dump=$(SCAN_SIM_DATA)/capture_unit.txt $(SCAN_SIM_INPUTS) \
+	  > $(SCAN_SIM_DATA)/scan_sim.log 2>&1; \
+	  status=$$?; tail -6 $(SCAN_SIM_DATA)/scan_sim.log; exit $$status
 
-# The run must fail with one chain cut in the middle.
+# Each run must fail: one chain cut in the middle, a group without its shift
+# clock, a group whose shift clock is inverted, and an SRAM clocked in shift.
+SCAN_SIM_FAULTS := $(SCAN_SIM_BREAK)5 +stop_group=1 +invert_group=3 +free_sram_clock
+
 scan-sim-broken: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
-	@if $(SCAN_SIM_RUN) $(SCAN_SIM_BREAK)5 $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim_broken.log 2>&1; then \
-	  echo "shift simulation passed a broken chain"; exit 1; \
-	fi
-	@tail -3 $(SCAN_SIM_DATA)/scan_sim_broken.log
+	@failed=0; for fault in $(SCAN_SIM_FAULTS); do \
+	  log=$(SCAN_SIM_DATA)/scan_sim_broken_$$(echo $$fault | tr -dc 'a-z0-9_').log; \
+	  if $(SCAN_SIM_RUN) $$fault $(SCAN_SIM_INPUTS) > $$log 2>&1; then \
+	    echo "FAIL shift simulation passed with $$fault"; failed=1; \
+	  else \
+	    echo "PASS shift simulation fails with $$fault: $$(grep -m1 -E 'Error|error' $$log | cut -c1-150)"; \
+	  fi; \
+	done; exit $$failed
+
+# ANNOTATED SHIFT SIMULATION
+# Delays of the routed layout at SS and FF, from the ECO stage's database and
+# parasitics, with only the exact timing checks of the scan flops kept. The
+# slow run takes the late delays and the fast run the early ones. Each passes
+# when every chain shifts, the capture takes what the unit-delay run took, no
+# SRAM clock moves in shift, and no timing check fails after the first edge.
+SDF_DIR        := $(SIM_SCAN)/sdf
+ECO_SPEF       := $(ECO_DIR)/$(DESIGN).eco.spef
+SDF_CORNER_SS  := slow
+SDF_CORNER_FF  := fast
+SDF_SIDE_SS    := $(SCAN_SIM_SDF_LATE)
+SDF_SIDE_FF    := $(SCAN_SIM_SDF_EARLY)
+
+$(SDF_DIR)/$(DESIGN).%.sdf: $(ECO_DB) $(CAPT_SDC) $(FLOW_LIB) flow/sdf.tcl scripts/sdf_exact_checks.py
+	@mkdir -p $(@D)
+	FLOW_DB_IN=$(ECO_DB) FLOW_SDC=$(CAPT_SDC) FLOW_OUT=$(SDF_DIR)/$* SDF_CORNER=$(SDF_CORNER_$*) \
+	  SDF_SPEF=$(ECO_SPEF) SDF_OUT=$@.all $(LAYOUT_CMD) flow/sdf.tcl > $(SDF_DIR)/$*.log 2>&1 || \
+	  (tail -20 $(SDF_DIR)/$*.log; false)
+	python3 scripts/sdf_exact_checks.py $@.all $@
+	rm -f $@.all
+
+define annotated_scan_sim
+scan-sim-$(1): $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh $(SDF_DIR)/$(DESIGN).$(2).sdf scan-sim
+	$(SCAN_SIM_CMD) $(SDF_SIDE_$(2))$(SDF_DIR)/$(DESIGN).$(2).sdf +incdir+$(SCAN_SIM_DATA) \
+	  $(SCAN_SIM_TCHK) $(SCAN_SIM_DATA)/timing_$(1).txt +capture_dump=$(SCAN_SIM_DATA)/capture_$(1).txt \
+	  $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim_$(1).log 2>&1; \
+	  status=$$$$?; grep -E '^group|^SRAM|^scan shift' $(SCAN_SIM_DATA)/scan_sim_$(1).log; \
+	  $(SCAN_SIM_TIMING) --log $(SCAN_SIM_DATA)/scan_sim_$(1).log --report $(SCAN_SIM_DATA)/timing_$(1).txt \
+	    || status=1; \
+	  if cmp -s $(SCAN_SIM_DATA)/capture_unit.txt $(SCAN_SIM_DATA)/capture_$(1).txt; then \
+	    echo "PASS capture at $(2) takes the bits of the unit-delay run"; \
+	  else echo "FAIL capture at $(2) differs from the unit-delay run"; status=1; fi; \
+	  exit $$$$status
+endef
+$(eval $(call annotated_scan_sim,ss,SS))
+$(eval $(call annotated_scan_sim,ff,FF))
+
+scan-sim-annotated: scan-sim-ss scan-sim-ff
+
+# The timing-check reader must fail on a report with a violation after the
+# first edge.
+scan-sim-timing-bad:
+	@if $(SCAN_SIM_TIMING) $(SCAN_SIM_TIMING_BAD); then \
+	  echo "the timing-check reader passed a violation"; exit 1; fi
 
 # SIGN-OFF
 # Slack, electrical and clock checks on the final views of a stage, and the

@@ -57,7 +57,7 @@ def reference(cell, pin):
     return f"dut.\\{cell} .{pin}"
 
 
-def write_testbench_data(description, path):
+def write_testbench_data(description, path, srams=()):
     chains = sorted(description["chains"], key=lambda c: c["chain"])
     lengths = [c["length"] for c in chains]
     parities = [c["inversion_parity"] for c in chains]
@@ -73,6 +73,18 @@ def write_testbench_data(description, path):
             for position, cell in enumerate(flops):
                 svh.write(f"always @(posedge {reference(cell, 'CLK')}) if (capturing) "
                           f"captured[{chain['chain']}][{position}] = {reference(cell, 'D')};\n")
+        svh.write("\n// SRAM CLOCKS\n")
+        svh.write("// Every SRAM clock pin, counted while the chains shift. With\n")
+        svh.write("// free_sram_clock set, the first one is driven by scan_clk.\n")
+        svh.write(f"localparam int SRAMS = {len(srams)};\n")
+        svh.write("int sram_edges = 0;\n")
+        for sram in srams:
+            for pin in ("rclk", "wclk"):
+                svh.write(f"always @(posedge {reference(sram, pin)}) if (shifting) sram_edges++;\n")
+        if srams:
+            svh.write("initial begin\n  #1;\n")
+            svh.write(f"  if (free_sram_clock) force {reference(srams[0], 'rclk')} = scan_clk;\n")
+            svh.write("end\n")
         svh.write("\n// BROKEN CHAIN\n")
         svh.write("initial begin\n")
         svh.write("  #1;\n")
@@ -95,9 +107,13 @@ def main():
 
     with open(args.chains) as handle:
         description = json.load(handle)
-    write_testbench_data(description, args.svh)
+    design = Design(args.netlist, args.lef) if args.netlist else None
+    srams = []
+    if design is not None:
+        srams = sorted(inst for inst in design.instances if design.master(inst).startswith("fake"))
+    write_testbench_data(description, args.svh, srams)
     if args.sdf:
-        write_sdf(Design(args.netlist, args.lef), args.top, args.sdf)
+        write_sdf(design, args.top, args.sdf)
     return 0
 
 

@@ -38,8 +38,17 @@ module scan_shift_tb;
 
   mcp_top dut (.*);
 
+  // FAULTS
+  // Each plusarg breaks the netlist in one way, so that the run is seen to
+  // fail: +break_chain=K cuts chain K in the middle, +stop_group=G holds the
+  // root of group G low, +invert_group=G inverts its shift clock at the root,
+  // and +free_sram_clock drives one SRAM clock from scan_clk in shift.
   int break_chain = -1;
+  int stop_group = -1;
+  int invert_group = -1;
+  bit free_sram_clock = 1'b0;
   logic capturing = 1'b0;
+  logic shifting = 1'b0;
 
   `include "scan_chains.svh"
 
@@ -94,6 +103,27 @@ module scan_shift_tb;
   realtime shift_edge [GROUPS];
   realtime capture_edge [GROUPS];
 
+  initial begin
+    void'($value$plusargs("stop_group=%d", stop_group));
+    void'($value$plusargs("invert_group=%d", invert_group));
+    free_sram_clock = $test$plusargs("free_sram_clock");
+    #1;
+    case (stop_group)
+      0: force dut.\u_clocking.g_group[0].u_clock_mux.u_mux .Y = 1'b0;
+      1: force dut.\u_clocking.g_group[1].u_clock_mux.u_mux .Y = 1'b0;
+      2: force dut.\u_clocking.g_group[2].u_clock_mux.u_mux .Y = 1'b0;
+      3: force dut.\u_clocking.g_group[3].u_clock_mux.u_mux .Y = 1'b0;
+      default: ;
+    endcase
+    case (invert_group)
+      0: force dut.\u_clocking.g_group[0].u_clock_mux.u_mux .Y = !dut.\u_clocking.g_group[0].u_clock_mux.u_mux .B1;
+      1: force dut.\u_clocking.g_group[1].u_clock_mux.u_mux .Y = !dut.\u_clocking.g_group[1].u_clock_mux.u_mux .B1;
+      2: force dut.\u_clocking.g_group[2].u_clock_mux.u_mux .Y = !dut.\u_clocking.g_group[2].u_clock_mux.u_mux .B1;
+      3: force dut.\u_clocking.g_group[3].u_clock_mux.u_mux .Y = !dut.\u_clocking.g_group[3].u_clock_mux.u_mux .B1;
+      default: ;
+    endcase
+  end
+
   always @(posedge dut.\u_clocking.g_group[0].u_clock_mux.u_mux .Y) group_edge[0] = $realtime;
   always @(posedge dut.\u_clocking.g_group[1].u_clock_mux.u_mux .Y) group_edge[1] = $realtime;
   always @(posedge dut.\u_clocking.g_group[2].u_clock_mux.u_mux .Y) group_edge[2] = $realtime;
@@ -119,16 +149,40 @@ module scan_shift_tb;
     #(PERIOD - STROBE);
   endtask
 
+  // SRAM clock edges are counted while the chains shift.
   task automatic shift(input int cycles, input string phase);
     logic [15:0] data;
+    shifting = 1'b1;
     for (int n = 0; n < cycles; n++) begin
       data = $urandom;
       cycle(data, 1'b1, phase);
       shift_model(data);
     end
+    shifting = 1'b0;
+  endtask
+
+  // The captured bits, one line a chain, for comparison between runs with
+  // different delays.
+  task automatic dump_capture(input string path);
+    int file;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      errors++;
+      $error("cannot write %s", path);
+      return;
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      for (int j = 0; j < CHAIN_LENGTH[k]; j++) begin
+        $fwrite(file, "%b", captured[k][j]);
+      end
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
   endtask
 
   // SEQUENCE
+  string dump_path;
+
   initial begin
     void'($value$plusargs("break_chain=%d", break_chain));
     for (int k = 0; k < CHAINS; k++) begin
@@ -155,7 +209,9 @@ module scan_shift_tb;
     scan_en = 1'b1;
     #(PERIOD);
 
-    // Group enables settle, then the first load
+    // Group enables settle, then the first load. Timing checks count from
+    // the first scan_clk edge on.
+    $display("first scan_clk edge at %0d ps", $rtoi($realtime * 1000.0));
     for (int n = 0; n < 3; n++) begin
       cycle('0, 1'b1, "settle");
     end
@@ -175,7 +231,17 @@ module scan_shift_tb;
     cycle($urandom, 1'b1, "capture", 1'b1);
     shift_model(scan_in);
 
+    if ($value$plusargs("capture_dump=%s", dump_path)) begin
+      dump_capture(dump_path);
+    end
+
     shift(2 * MAX_LENGTH, "unload");
+
+    $display("SRAM clock edges while shifting: %0d on %0d SRAMs", sram_edges, SRAMS);
+    if (sram_edges != 0) begin
+      errors++;
+      $error("%0d SRAM clock edges while the chains shift", sram_edges);
+    end
 
     // RESULT
     for (int g = 1; g < GROUPS; g++) begin
