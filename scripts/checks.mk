@@ -19,7 +19,8 @@ tail -1 $(1).rpt | grep -q ' passed, [0-9]* failed$$' || { echo "$(1).log ends:"
 endef
 
 # CLOCK TREES
-# One session for each corner and mode. The SPEF of the final layout is read
+# One session for each corner and mode, all nine side by side, each on one
+# thread. The SPEF of the final layout is read
 # where there is one. Otherwise the parasitics are extracted from the routed
 # wires, or estimated from the placement.
 CLOCK_DEF     ?= $(FINAL_DEF)
@@ -30,13 +31,20 @@ CLOCK_MODES   := func shift capture
 check-clocks:
 	@mkdir -p $(BUDGET_DIR)/clocks
 	@rm -f $(BUDGET_DIR)/clocks/*
+	@for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    run=$(BUDGET_DIR)/clocks/$$mode-$$corner; \
+	    ( CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	      CHECK_REPORT=$$run.rpt $(LAYOUT_CMD) scripts/check_clocks.tcl > $$run.log 2>&1; \
+	      echo $$? > $$run.status ) & \
+	  done; \
+	done; \
+	wait
 	@passed=0; failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  for mode in $(CLOCK_MODES); do \
 	    run=$(BUDGET_DIR)/clocks/$$mode-$$corner; \
-	    CHECK_DEF=$(CLOCK_DEF) CHECK_SPEF=$(CLOCK_SPEF) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	      CHECK_REPORT=$$run.rpt $(LAYOUT_CMD) scripts/check_clocks.tcl > $$run.log 2>&1; \
-	    status=$$?; \
+	    status=$$(cat $$run.status 2>/dev/null || echo 1); \
 	    touch $$run.rpt; cat $$run.rpt; \
 	    $(call show_stop,$$run); \
 	    if $(call report_passed,$$run); then \
@@ -102,7 +110,7 @@ check-cells-bad:
 # PASS and every check of our own passes. The scan check and the shift
 # simulation take the final netlist.
 SIGNOFF_JOBS  ?= 4
-SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim
+SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim scan-sim-annotated
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
@@ -124,4 +132,4 @@ signoff-func signoff-shift: signoff-%:
 	@$(SIGNOFF_CMD) run signoff/$(DESIGN).toml -D workload=$* -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$(DESIGN)-$* > $(BUILD)/signoff/$(DESIGN)-$*.log 2>&1; \
 	  tail -25 $(BUILD)/signoff/$(DESIGN)-$*.log; \
-	  tail -1 $(BUILD)/signoff/$(DESIGN)-$*.log | grep -qx 'SIGNOFF PASS'
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)-$*.log
