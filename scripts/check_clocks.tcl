@@ -325,14 +325,166 @@ proc spread {times} {
 }
 
 # Insertion is read with the constraints' late derate, as its budget is.
-# Skew and stagger gaps are read with no derate, because a derate without the
-# removal of common path pessimism would count the delay line and the trunks
-# twice.
+# Skew and stagger gaps are read twice: with the constraints' derates (5%
+# OCV) and the common path credited back at the last pin that both ends
+# share, which is the verdict, and without derate, for the table.
 set kinds {registers srams gates}
 set late [dict create]
 dict for {group tree} $trees {
   foreach kind {registers srams} {
     dict set late $group $kind [arrivals [dict get $tree $kind]]
+  }
+}
+
+# Arrival of the source's rising edge at a pin, late (max) or early (min),
+# as edge_arrival picks it. A port is the source itself.
+proc side_arrival {pin side} {
+  if {[get_ports -quiet [get_full_name $pin]] ne "" && [get_pins -quiet [get_full_name $pin]] eq ""} {
+    return 0.0
+  }
+  set times {}
+  foreach transition {rise fall} {
+    set time [get_property $pin arrival_${side}_$transition]
+    if {[string is double -strict $time] && abs($time) < 1e9} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+# Skew with OCV over every pair of sinks of a tree: the late arrival of one
+# less the early arrival of the other, less the credit (late less early) at
+# the driver pin where their paths part. walk_ocv returns the latest late and
+# the earliest early arrival of the sinks below a driver pin and the worst
+# such pair among them.
+proc combine_ocv {parts credit} {
+  set latest -Inf
+  set worst -Inf
+  set first Inf
+  set second Inf
+  set first_index -1
+  set index 0
+  foreach part $parts {
+    lassign $part part_late part_early part_worst
+    set latest [expr {max($latest, $part_late)}]
+    set worst [expr {max($worst, $part_worst)}]
+    if {$part_early < $first} {
+      set second $first
+      set first $part_early
+      set first_index $index
+    } elseif {$part_early < $second} {
+      set second $part_early
+    }
+    incr index
+  }
+  set index 0
+  foreach part $parts {
+    set other [expr {$index == $first_index ? $second : $first}]
+    if {$other < Inf} {
+      set worst [expr {max($worst, [lindex $part 0] - $other - $credit)}]
+    }
+    incr index
+  }
+  return [list $latest $first $worst]
+}
+
+proc walk_ocv {driver with_srams} {
+  set late_here [side_arrival $driver max]
+  set early_here [side_arrival $driver min]
+  set credit [expr {$late_here eq "" || $early_here eq "" ? 0.0 : $late_here - $early_here}]
+  set parts {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $cell is_memory]} {
+      if {!$with_srams} {
+        continue
+      }
+    } elseif {![get_property $load is_register_clock]} {
+      if {[get_property $cell is_clock_gate] || [get_property $cell is_buffer]
+          || [get_property $cell is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend parts [walk_ocv $output $with_srams]
+        }
+      }
+      continue
+    }
+    set sink_late [side_arrival $load max]
+    set sink_early [side_arrival $load min]
+    if {$sink_late ne "" && $sink_early ne ""} {
+      lappend parts [list $sink_late $sink_early -Inf]
+    }
+  }
+  return [combine_ocv $parts $credit]
+}
+
+proc root_ocv {root with_srams} {
+  return [walk_ocv [get_pins -of_objects $root -filter "direction == output"] $with_srams]
+}
+
+# Arrivals relative to a common pin, late or early
+proc relative_arrivals {pins common side} {
+  set base [side_arrival $common $side]
+  set times {}
+  foreach pin $pins {
+    set time [side_arrival $pin $side]
+    if {$time ne ""} {
+      lappend times [expr {$time - $base}]
+    }
+  }
+  return $times
+}
+
+set ocv [dict create]
+if {$mode eq "func"} {
+  set parts {}
+  foreach group [lsort -integer [lsearch -all -inline -not -exact [dict keys $roots] apb]] {
+    lappend parts [root_ocv [dict get $roots $group] 1]
+  }
+  # The group trees part at the clk port or at a buffer ahead of the muxes,
+  # and no common path is credited there.
+  dict set ocv core [lindex [combine_ocv $parts 0.0] 2]
+}
+if {$mode eq "shift"} {
+  set apb_tap_pin [shift_tap [dict get $roots apb]]
+  foreach group [lsort -integer [lsearch -all -inline -not -exact [dict keys $roots] apb]] {
+    set parts [list [root_ocv [dict get $roots $group] 0]]
+    set credit 0.0
+    if {$group eq $apb_group} {
+      lappend parts [root_ocv [dict get $roots apb] 0]
+      set tap [get_pins -quiet $apb_tap_pin]
+      if {$tap ne ""} {
+        set credit [expr {[side_arrival $tap max] - [side_arrival $tap min]}]
+      }
+    }
+    dict set ocv skew$group [lindex [combine_ocv $parts $credit] 2]
+  }
+  # Groups g and g+1 share the path to tap g, which feeds both the mux of
+  # group g and the next delay step.
+  foreach group [lsort -integer [lsearch -all -inline -not -exact [dict keys $roots] apb]] {
+    set next [expr {$group + 1}]
+    if {![dict exists $roots $next]} {
+      continue
+    }
+    set common_name [shift_tap [dict get $roots $group]]
+    set common [get_pins -quiet $common_name]
+    if {$common eq ""} {
+      set common [get_ports $common_name]
+    }
+    set these [dict get $trees $group registers]
+    if {$group eq $apb_group} {
+      lappend these {*}[dict get $trees apb registers]
+    }
+    set those [dict get $trees $next registers]
+    if {$next eq $apb_group} {
+      lappend those {*}[dict get $trees apb registers]
+    }
+    set latest [tcl::mathfunc::max {*}[relative_arrivals $these $common max]]
+    set earliest [tcl::mathfunc::min {*}[relative_arrivals $those $common min]]
+    dict set ocv gap$group [expr {$earliest - $latest}]
+    dict set ocv common$group $common_name
   }
 }
 unset_timing_derate
@@ -405,7 +557,10 @@ if {$mode eq "func"} {
   set insertion [lindex [spread $core_late] 1]
   verdict [expr {$insertion <= $insertion_limit}] "func core insertion" \
     [format "%.1f ps, limit %.0f" $insertion $insertion_limit]
-  verdict [expr {$skew <= $skew_limit}] "func core skew" [format "%.1f ps, limit %.0f" $skew $skew_limit]
+  set skew_ocv [dict get $ocv core]
+  verdict [expr {$skew_ocv <= $skew_limit}] "func core skew" \
+    [format "%.1f ps with 5%% OCV and common path credit (%.1f ps without derate), limit %.0f" \
+      $skew_ocv $skew $skew_limit]
   lassign [spread [pick $nominal apb $sinks]] earliest latest skew
   say [format "NOTE APB side on apb_clk: latest %.1f ps, skew %.1f ps, no target" $latest $skew]
 }
@@ -428,17 +583,20 @@ if {$mode eq "shift"} {
   say ""
   foreach group $core_groups {
     lassign [spread [dict get $shift_groups $group]] earliest latest skew
-    verdict [expr {$skew <= $skew_limit}] "shift skew group $group" \
-      [format "%.1f ps, limit %.0f" $skew $skew_limit]
+    set skew_ocv [dict get $ocv skew$group]
+    verdict [expr {$skew_ocv <= $skew_limit}] "shift skew group $group" \
+      [format "%.1f ps with 5%% OCV and common path credit (%.1f ps without derate), limit %.0f" \
+        $skew_ocv $skew $skew_limit]
   }
   foreach group [lrange $core_groups 0 end-1] {
     set next [expr {$group + 1}]
     set latest [lindex [spread [dict get $shift_groups $group]] 1]
     set earliest [lindex [spread [dict get $shift_groups $next]] 0]
     set gap [expr {$earliest - $latest}]
-    verdict [expr {$gap >= $least_stagger_gap}] "stagger gap $group to $next" \
-      [format "%.1f ps from the latest of %d to the earliest of %d, least %.0f" $gap $group $next \
-        $least_stagger_gap]
+    set gap_ocv [dict get $ocv gap$group]
+    verdict [expr {$gap_ocv >= $least_stagger_gap}] "stagger gap $group to $next" \
+      [format "%.1f ps from the latest late arrival of %d to the earliest early arrival of %d with 5%% OCV, the path to %s credited (%.1f ps without derate), least %.0f" \
+        $gap_ocv $group $next [dict get $ocv common$group] $gap $least_stagger_gap]
   }
 }
 
