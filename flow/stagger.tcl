@@ -57,6 +57,50 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# PORT REGISTERS
+# The test constraints time each functional port against the clock of the
+# group on its side of the block, which is the group that the RTL gives the
+# registers there. A flop that drives an output port through buffers and
+# inverters alone keeps its RTL group: in an earlier group it would launch
+# before the port's clock and miss hold by a stagger step. Input ports need
+# no such rule, since a register of an earlier group captures before the
+# port's clock edge, and one of a later group after it, within the period.
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc reaches_port {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [reaches_port [output_net $inst] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc faces_port {flop} {
+  foreach iterm [$flop getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {Q QN} && [reaches_port [$iterm getNet] 6]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc reconnect {iterm net} {
   if {[$iterm getNet] ne $net} {
     $iterm disconnect
@@ -89,9 +133,11 @@ if {$apb_group < 0} {
 
 # CLUSTERS
 # A cluster is one clock gate with every flop below it, or one ungated flop.
-# Flops of the clocking block and of the APB side keep the group they have.
+# Flops of the clocking block and of the APB side keep the group they have,
+# as do clusters with a port register.
 set clusters {}
 set fixed_flops [lrepeat $group_count 0]
+set port_clusters 0
 set apb_x {}
 set roots [linsert $group_clocks end $apb_clock]
 for {set r 0} {$r < [llength $roots]} {incr r} {
@@ -126,6 +172,15 @@ for {set r 0} {$r < [llength $roots]} {incr r} {
       set members [list $inst]
     }
     set keep_group [expr {$r == $group_count || [string match u_clocking.* [plain_name $inst]]}]
+    if {!$keep_group} {
+      foreach flop $flops {
+        if {[faces_port $flop]} {
+          set keep_group 1
+          incr port_clusters
+          break
+        }
+      }
+    }
     if {$keep_group} {
       lset fixed_flops $rtl_group [expr {[lindex $fixed_flops $rtl_group] + [llength $flops]}]
     }
@@ -345,7 +400,7 @@ set dbu [$block getDbUnitsPerMicron]
 set largest [tcl::mathfunc::max {*}$group_flops]
 set smallest [tcl::mathfunc::min {*}$group_flops]
 puts "Stagger groups: $total_flops flops in [llength $clusters] clusters, $moved clusters moved,\
-  $gate_copies clock gate copies"
+  $gate_copies clock gate copies, $port_clusters port register clusters kept in their RTL group"
 for {set g 0} {$g < $group_count} {incr g} {
   set start [lindex $region_start $g]
   set start [expr {$start == -Inf ? "-" : [format %.1f [expr {$start / $dbu}]]}]
