@@ -1,7 +1,7 @@
 // Group clocks, stagger taps, scan enables and reset synchronizers.
 module mcp_clocking #(
   parameter int APB_GROUP = 0,  // stagger group whose region holds the APB side
-  parameter int STEP_CELLS = 8
+  parameter int STEP_CELLS = 9
 ) (
   input  logic       clk,
   input  logic       scan_clk,

@@ -1,7 +1,7 @@
 // Stagger delay line with one tap per shift clock group.
 module mcp_delay_line #(
   parameter int TAPS = 4,
-  parameter int STEP_CELLS = 8  // hold buffers per step
+  parameter int STEP_CELLS = 9  // hold buffers per step
 ) (
   input  logic            clk_in,
   output logic [TAPS-1:0] tap
