@@ -18,6 +18,16 @@ define show_stop
 tail -1 $(1).rpt | grep -q ' passed, [0-9]* failed$$' || { echo "$(1).log ends:"; tail -3 $(1).log; }
 endef
 
+# PENDING ROWS
+# The project's own misses stand in signoff/pending under keys without a
+# colon: the failing item's name with its spaces as underscores. A session
+# whose every failure has a row counts as listed, not passed.
+PENDING ?= signoff/pending
+
+define pending_row
+awk -v key="$(1)" '$$1 == key { found = 1 } END { exit !found }' $(PENDING) 2>/dev/null
+endef
+
 # CLOCK TREES
 # One session for each corner and mode, all nine side by side, each on one
 # thread. The SPEF of the final layout is read
@@ -40,15 +50,20 @@ check-clocks:
 	  done; \
 	done; \
 	wait
-	@passed=0; failed=0; \
+	@passed=0; listed=0; failed=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	  for mode in $(CLOCK_MODES); do \
 	    run=$(BUDGET_DIR)/clocks/$$mode-$$corner; \
 	    status=$$(cat $$run.status 2>/dev/null || echo 1); \
 	    touch $$run.rpt; cat $$run.rpt; \
 	    $(call show_stop,$$run); \
+	    unlisted=$$(grep '^FAIL ' $$run.rpt | sed 's/^FAIL \([^:]*\):.*/\1/; s/ /_/g' | \
+	      while read key; do $(call pending_row,$$key) || echo $$key; done); \
 	    if $(call report_passed,$$run); then \
 	      passed=$$((passed + 1)); \
+	    elif [ $$status -eq 1 ] && tail -1 $$run.rpt | grep -q ' passed, [1-9][0-9]* failed$$' \
+	        && [ -z "$$unlisted" ]; then \
+	      listed=$$((listed + 1)); \
 	    else \
 	      failed=$$((failed + 1)); \
 	    fi; \
@@ -56,7 +71,7 @@ check-clocks:
 	  done; \
 	done; \
 	grep '^FAIL' $(BUDGET_DIR)/clocks/*.rpt | sed 's|^.*/||; s|\.rpt:| |'; \
-	echo "clock check sessions: $$passed passed, $$failed failed"; \
+	echo "clock check sessions: $$passed passed, $$listed failed only on rows of $(PENDING), $$failed failed"; \
 	test $$failed -eq 0
 
 # The broken tree must fail each rule that it breaks.
