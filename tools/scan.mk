@@ -16,3 +16,6 @@ SCAN_SIM_TIMING = python3 tools/sim_timing_checks.py
 
 # The reader must fail on this case, with one violation after the first edge.
 SCAN_SIM_TIMING_BAD = --log tools/cases/sim_timing_bad.log --report tools/cases/sim_timing_bad.txt
+
+# The first error that a run reports
+SCAN_SIM_ERROR = grep -m1 -E '^(ERROR|FATAL):'
