@@ -324,7 +324,7 @@ scan-sim-broken: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
 	  if $(SCAN_SIM_RUN) $$fault $(SCAN_SIM_INPUTS) > $$log 2>&1; then \
 	    echo "FAIL shift simulation passed with $$fault"; failed=1; \
 	  else \
-	    echo "PASS shift simulation fails with $$fault: $$(grep -m1 -E 'Error|error' $$log | cut -c1-150)"; \
+	    echo "PASS shift simulation fails with $$fault: $$($(SCAN_SIM_ERROR) $$log | cut -c1-150)"; \
 	  fi; \
 	done; exit $$failed
 
