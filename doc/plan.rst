@@ -271,9 +271,13 @@ change of ``scan_en`` at its own next rising edge and its mux switches while
 both inputs are low. These registers are not on a chain.
 
 Each stagger step is sized so that the latest arrival in group ``g`` and the
-earliest in group ``g+1`` are at least 200 ps apart at FF: about 260 ps of
-delay per step with 60 ps of skew inside a group. At SS the three steps add
-about 1.5 ns, inside the 4 ns shift period.
+earliest in group ``g+1`` are at least 200 ps apart at FF, read with 5% OCV
+and the path to tap ``g``, which both share, credited back. A step is two
+SLVT inverters and nine HB4xp67 hold buffers, about 290 ps at FF and 540 ps
+at SS. Eight buffers gave 275 ps, and the gap with OCV then read 192.9 ps at
+FF. The step cannot grow much further: group 3's enable nets settle in half a
+period less three steps (below), which left 37 ps of capture setup at SS with
+nine.
 
 The shift to capture switch. After the last shift edge the group enables fall
 at each group's own falling tap edge, and the capture edge is tap 0's next
@@ -291,13 +295,24 @@ Every flop is a scan flop. The flow swaps flops after the floorplan and
 stitches 16 chains by placement after global placement, four starting in each
 stagger group, balanced within 5% of the longest. Stagger groups are four
 placement regions of equal flop count, west to east; each clock-gating
-cluster joins the group whose region holds its centre. A chain that runs out
+cluster joins the group whose region holds its centre. Clusters with a
+register that drives an output port through buffers alone keep their RTL
+group, since the test constraints time each port against the group of its
+side: the 600 ``cp_data`` registers stay in group 3. A chain that runs out
 of its group continues in the next through a DLLx1 lockup latch clocked by the
 sending group. The SRAM clocks are stopped and their enables held low in
 shift. In shift the constraints cut functional D and clock-gate enable pins,
 because the ASAP7 scan flops carry unconditioned D arcs and those paths are
 not sampled while ``scan_en`` is high; scan-in, lockup and enable paths stay
 timed.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f97fa09, which set nine buffers a delay step. Its
+outline is a die of 135.810 x 113.670 um (15,437.5 um2) with a core of
+133.650 x 111.510 um. A later change to the RTL needs a reason from a report,
+a review or a failing test, and is named with that reason in its commit.
 
 Floorplan
 ---------

@@ -257,13 +257,36 @@ generated SDF file:
 
 The flop delay is longer than any clock path before the tree, so the result
 does not depend on the order of events, and a step is longer than a flop, so
-a chain without its lockup latch fails. The unit delays serve only the
-netlist before the clock tree. The final netlist runs with the SDF of the
-routed layout at SS and at FF.
+a chain without its lockup latch fails.
 
-``make scan-sim`` runs the simulation. ``make scan-sim-broken`` runs it with
-the scan input of the middle flop of chain 5 forced low, and passes only if
-the simulation fails.
+The final netlist also runs with the delays of the routed layout.
+``flow/sdf.tcl`` writes an SDF file of the ECO stage's database at one corner
+from its extracted parasitics, with the capture constraints' port drivers and
+loads and no constant on ``scan_mode`` or the functional clocks, so that every
+arc has a delay. The SS run takes the late delays of the slow corner's file,
+the FF run the early delays of the fast corner's. The kit's scan flops carry
+each setup and hold check twice, unconditioned and under the states in which
+the pin decides the next value (``D`` under ``SE`` low, ``SI`` under ``SE``
+high, ``SE`` where ``D`` and ``SI`` differ); the unconditioned ``D`` check
+fires in shift, where ``D`` is not sampled, so
+``scripts/sdf_exact_checks.py`` drops each unconditioned check that also has
+conditioned lines and keeps the rest. An annotated run passes when every
+chain shifts and unloads as above, the capture edge takes the same bits as
+the unit-delay run (which the testbench writes to a file in each run), no
+SRAM clock pin rises while the chains shift, and the simulator's timing
+checks report no violation from the first ``scan_clk`` edge on. Violations
+before that edge come from the random start state settling and are listed
+only.
+
+``make scan-sim`` runs the unit-delay simulation, ``make scan-sim-ss`` and
+``make scan-sim-ff`` the annotated ones (with ``SCAN_NETLIST`` set to the
+final netlist). ``make scan-sim-broken`` runs the unit-delay simulation four
+times, each with one fault, and passes only if every run fails: the scan
+input of the middle flop of chain 5 forced low, the root of group 1 held low
+(a group without its shift clock), the root of group 3 inverted (an inverted
+tap), and one SRAM read clock driven by ``scan_clk`` (an SRAM clock not
+stopped in shift). The last three are the netlist forms of the three RTL
+mutants that the bench does not catch.
 
 What was run
 ------------
@@ -293,5 +316,33 @@ global placement of our own in place of the flow's.
        trial design)
      - failed, as it must
 
-Not yet run: the steps inside the flow's own placement, and the simulation
-with the SDF of the routed layout at SS and FF.
+On the final layout (RTL commit f97fa09), with the flow's own placement and
+the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - Stagger groups
+     - 1,597 / 1,631 / 1,597 / 1,655 flops; 600 ``cp_data`` registers kept in
+       group 3
+   * - Scan check
+     - passed: 16 chains within 5%, every crossing through a lockup latch
+   * - Shift simulation, unit delays
+     - passed
+   * - Shift simulation, SS delays (late)
+     - passed: groups shift 0.531, 1.064 and 1.581 ns after group 0 and
+       capture within 3 ps of it; capture equal to the unit-delay run; no SRAM
+       clock edge in shift; no timing check violated
+   * - Shift simulation, FF delays (early)
+     - passed: groups shift 0.290, 0.576 and 0.852 ns after group 0 and
+       capture within 6 ps of it; the rest as at SS
+   * - The four broken runs
+     - each failed, as it must: chain 5 wrong in load; X from group 1 in
+       load; wrong bits after capture with group 3 inverted; 3,240 SRAM clock
+       edges while shifting
+
+The annotated runs take about three minutes each on four threads. The SDF
+files hold no crosstalk, and the start state of the registers comes from one
+random seed.
