@@ -122,6 +122,22 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 9,903
+   * - :doc:`stagger_ocv`, nine buffers a step, first trial
+     - ECO
+     - 3.3
+     - 0
+     - -357.6 (shift)
+     - 0
+     - 0
+     - 9,901
+   * - :doc:`stagger_ocv`, port registers kept (final layout)
+     - ECO
+     - 6.5
+     - 0
+     - 1.6 (capture, FF)
+     - 0
+     - 0
+     - 9,907
 
 The first clean pass is the build of the scripts and constraints before the
 SRAM clock join of :doc:`sram_clock_join`.
@@ -148,3 +164,9 @@ The SRAM clock join changes only the clock tree stage. Its ECO result has
 2,658 hold buffers (4.1% of cell area), and the clock check passes at every
 corner and mode, with the func core skew at 50.3 ps at SS against 85.0 ps
 before. The sign-off runs were not repeated on it.
+
+The final layout (RTL commit f97fa09, nine delay cells a step, port output
+registers kept in their RTL group) has 2,452 hold buffers (3.8% of cell
+area) and 19.0% SLVT cells. Both workloads were signed off on it in whole
+runs, recorded in ``signoff.rst``; its clock check fails only on the two skew
+readings with OCV that ``signoff/pending`` lists.

@@ -1,8 +1,10 @@
 Sign-off runs
 =============
 
-Three whole runs of the functional workload and one partial run of the shift
-workload were made. Their verdict lines follow, taken from the logs.
+Five whole runs of the functional workload, two whole runs and one partial
+run of the shift workload were made. Their verdict lines follow, taken from
+the logs; the last two runs, ``signoff-func4`` and ``signoff-shift4``, are on
+the final layout and both give SIGNOFF PASS.
 
 signoff-full (first routed layout, before the constraint fixes)
 ----------------------------------------------------------------
@@ -92,7 +94,7 @@ signoff-shift (power and IR of the shift workload, same layout)
   figures: power_mw=14.114
   SIGNOFF PARTIAL mcp_top-shift (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gat
 
-signoff-func2 (final layout, commit f53c3dc, recorded)
+signoff-func2 (layout of commit f53c3dc, recorded)
 -------------------------------------------------------
 
 ::
@@ -127,4 +129,115 @@ signoff-func2 (final layout, commit f53c3dc, recorded)
   PASS  goals        2 of 2 items passed, 0 s
   SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The shift workload's whole run was not repeated on the final layout.
+The shift workload's whole run on that layout passed every check but the
+record (``signoff-shift2``: 28 passed; failed: record, because
+``runs/signoff.csv`` held no row for the shift workload yet). That layout was
+then replaced, since the clock check with OCV read stagger gaps of 192.9 ps at
+FF (``stagger_ocv``).
+
+Final layout, RTL commit f97fa09
+--------------------------------
+
+signoff-func3 (functional workload, commit f97fa09)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Chain 0 of the new layout ends at an APB register, ``u_regs.req_wdata[24]``,
+which the scan path crossing entry did not name; the entry was widened to
+every APB register, with its targets still only lockup latches and scan
+outputs (commit baa95bc). Only its failing lines are shown:
+
+::
+
+  FAIL  crossings    11 of 13 items passed, 352 s
+  fail unlisted/func: 1 crossings with no [[crossing]] entry: u_regs.req_wdata[24] (apb_clk) to scan_out[0] (clk
+  SIGNOFF FAIL mcp_top-func (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, reb
+
+signoff-func4 (functional workload, commit baa95bc, recorded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  size         2 of 2 items passed, 36 s
+  PASS  grid         7 of 7 items passed, 38 s
+  PASS  structure    7 of 7 items passed, 38 s
+  PASS  design       14 of 14 items passed, 44 s
+  PASS  lvs          7 of 7 items passed, 170 s
+  PASS  equiv        6 of 6 items passed, 247 s
+  PASS  crossings    13 of 13 items passed, 323 s
+  PASS  macros       7 of 7 items passed, 480 s
+  PASS  routing      6 of 6 items passed, 507 s
+  PASS  parasitics   3 of 3 items passed, 508 s
+  PASS  electrical   19 of 19 items passed, 508 s
+  PASS  bench        17 of 17 items passed, 510 s
+  PASS  corners      14 of 14 items passed, 510 s
+  PASS  slack        54 of 54 items passed, 510 s
+  PASS  coverage     3 of 3 items passed, 542 s
+  PASS  rtl          6 of 6 items passed, 583 s
+  PASS  drc          3 of 3 items passed, 835 s
+  PASS  gatesim      24 of 24 items passed, 868 s
+  PASS  power        4 of 4 items passed, 916 s
+  PASS  mutants      2 of 2 items passed, 925 s
+  PASS  ir           2 of 2 items passed, 976 s
+  PASS  clocks       39 of 39 items passed, 1830 s
+  PASS  exceptions   3 of 3 items passed, 1830 s
+  PASS  constrained  26 of 26 items passed, 1830 s
+  PASS  sdc          34 of 34 items passed, 1832 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-shift4 (shift workload, commit baa95bc, recorded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 28 s
+  PASS  size         2 of 2 items passed, 38 s
+  PASS  design       14 of 14 items passed, 40 s
+  PASS  structure    7 of 7 items passed, 42 s
+  PASS  grid         7 of 7 items passed, 111 s
+  PASS  lvs          7 of 7 items passed, 178 s
+  PASS  equiv        6 of 6 items passed, 237 s
+  PASS  crossings    13 of 13 items passed, 282 s
+  PASS  macros       7 of 7 items passed, 366 s
+  PASS  rtl          6 of 6 items passed, 476 s
+  PASS  parasitics   3 of 3 items passed, 488 s
+  PASS  bench        17 of 17 items passed, 489 s
+  PASS  electrical   19 of 19 items passed, 489 s
+  PASS  corners      14 of 14 items passed, 490 s
+  PASS  slack        54 of 54 items passed, 491 s
+  PASS  routing      6 of 6 items passed, 585 s
+  PASS  power        5 of 5 items passed, 747 s
+  PASS  coverage     3 of 3 items passed, 932 s
+  PASS  drc          3 of 3 items passed, 938 s
+  PASS  gatesim      24 of 24 items passed, 996 s
+  PASS  ir           2 of 2 items passed, 1003 s
+  PASS  mutants      2 of 2 items passed, 1066 s
+  PASS  clocks       39 of 39 items passed, 1732 s
+  PASS  exceptions   3 of 3 items passed, 1733 s
+  PASS  constrained  26 of 26 items passed, 1733 s
+  PASS  sdc          34 of 34 items passed, 1734 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS mcp_top-shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack of both runs (the slack check is the same in both): setup +11.8 ps
+in func at SS (``link_live[13]`` to ``u_link_in.live_edge[13]``), +639.5 ps in
+shift and +60.0 ps in capture at SS (group 3's scan enable register to a
+clock gate of the split unit); hold +5.7 ps at FF in every mode. IR drop
+2.25% (VDD) and 2.07% (VSS) in the functional workload at 171.4 mW, 0.21% and
+0.20% in the shift workload at 14.2 mW, against 2.4%. Coverage 99.8% of lines
+and 99.4% of branches; mutants 28 of 30 and 19 of 20 caught.
