@@ -84,7 +84,8 @@ typical-only timing and power views and is an estimate.
   only, so they stay survivors there.
 - The SDF files of the annotated shift runs hold no crosstalk, and the start
   state of the registers comes from one random seed.
-- @CIRUN@
+- `.ci/run` and `make signoff` have not been run on a clean clone of this
+  commit; their steps were run one by one on the working tree.
 
 ## Using it
 
