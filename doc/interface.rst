@@ -236,7 +236,8 @@ The copies of a header are the distinct picked links, ordered by the lowest
 group that picked each. Each copy carries the link, its sub-bitmap and the
 header's handle. Copies leave four a beat in that order, and a beat never
 holds copies of two headers. Headers leave in order of acceptance. A header
-with no pick sends nothing. Without back-pressure and with an empty queue,
+with no pick sends nothing, but it keeps its queue entry until its turn comes
+and the output register holds no copy of an earlier header. Without back-pressure and with an empty queue,
 ``cp_valid`` of the first beat of a header accepted in cycle ``c`` is high in
 cycle ``c+9``, and its later beats follow in consecutive cycles. A header of up
 to eight copies takes two beats, so at one header every two cycles the port
@@ -408,7 +409,10 @@ done once; a request that had not is dropped; no reset ever makes a request.
      - as above
 
 A first access may be made in the first ``apb_clk`` cycle after ``apb_rst_n``
-rises. After ``rst_n`` rises software polls ``STATUS`` until core ready is 1;
+rises: its setup phase may come at the first rising edge of ``apb_clk`` at
+which ``apb_rst_n`` is high. A setup phase that falls inside the delay of the
+APB side's reset synchronizer is taken in the first access cycle out of
+reset, so such a transfer only gets more wait states. After ``rst_n`` rises software polls ``STATUS`` until core ready is 1;
 earlier accesses to core-side registers fail as above.
 
 Modes
@@ -420,3 +424,8 @@ ignored. Shift (``scan_mode`` 1, ``scan_en`` 1) and capture (``scan_mode`` 1,
 stagger groups and the chains. In capture every register, the APB side
 included, takes tap 0 of ``scan_clk``, so the block works as in functional
 mode with ``scan_clk`` as its only clock. A functional reset is needed after test mode.
+
+The RTL has no chains, so shift-mode clocking (the stagger, the lockup
+latches, the stopped SRAM clocks and the switch to capture) is checked only
+on the laid-out netlist, by the scan shift simulation; the RTL testbench
+runs the block on ``scan_clk`` in capture.
