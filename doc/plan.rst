@@ -277,7 +277,7 @@ SLVT inverters and nine HB4xp67 hold buffers, about 290 ps at FF and 540 ps
 at SS. Eight buffers gave 275 ps, and the gap with OCV then read 192.9 ps at
 FF. The step cannot grow much further: group 3's enable nets settle in half a
 period less three steps (below), which left 37 ps of capture setup at SS with
-nine.
+nine at the ECO stage, and 60 ps in the sign-off run of the final layout.
 
 The shift to capture switch. After the last shift edge the group enables fall
 at each group's own falling tap edge, and the capture edge is tap 0's next
