@@ -138,7 +138,9 @@ signoff:
 	    || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF, failed:$$failed"; exit 1; fi; \
-	echo "SIGNED OFF"
+	open=$$(awk '!/^#/ && NF { printf " %s", $$1 }' $(PENDING) 2>/dev/null); \
+	if [ -n "$$open" ]; then echo "SIGNOFF PASS for both workloads, but open in $(PENDING):$$open"; \
+	else echo "SIGNED OFF"; fi
 
 # A whole sign-off run takes much memory, so the two workloads run one after
 # the other.
