@@ -241,3 +241,20 @@ clock gate of the split unit); hold +5.7 ps at FF in every mode. IR drop
 2.25% (VDD) and 2.07% (VSS) in the functional workload at 171.4 mW, 0.21% and
 0.20% in the shift workload at 14.2 mW, against 2.4%. Coverage 99.8% of lines
 and 99.4% of branches; mutants 28 of 30 and 19 of 20 caught.
+
+make signoff on a clean clone (commit 549e835)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone rebuilt the final DEF and netlist byte for byte equal to the working
+tree's, then ran both workloads at four jobs each and the project's checks:
+
+::
+
+  == signoff-func
+  SIGNOFF PASS mcp_top-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  == signoff-shift
+  SIGNOFF PASS mcp_top-shift: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  == check-clocks
+  clock check sessions: 5 passed, 4 failed only on rows of signoff/pending, 0 failed
+  == check-cells, check-scan, scan-sim, scan-sim-annotated: passed
+  real 92m18.719s
