@@ -16,7 +16,8 @@ the final layout of that RTL, built by `make gds` at commit f97fa09 and
 unchanged since. Both workloads give SIGNOFF PASS in whole sign-off runs
 (`signoff-func4` and `signoff-shift4`, made at commit baa95bc, whose changes
 after f97fa09 touch no layout input). The project's own clock check misses
-two skew targets once 5% OCV is applied; they are open and listed in
+two skew targets once 5% OCV is applied, and the second job of the project's
+own equivalence proof ends without an answer; these are open and listed in
 `signoff/pending` and below.
 
 ## Targets and results
