@@ -1,0 +1,53 @@
+Clean-clone runs and the equivalence job
+========================================
+
+``.ci/run`` was run twice on a fresh clone of main with an empty HOME, and
+``make signoff`` once.
+
+First CI run, commit 549e835 (failed)
+-------------------------------------
+
+47 minutes, 32 passed and 2 failed:
+
+.. code-block:: text
+
+   FAIL  equivalence                          76 s
+   FAIL  equivalence on a broken netlist      72 s
+   layout: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The first job (RTL reference against the synthesized netlist) was proved. The
+second (synthesized against final netlist) ended without an answer. It had
+passed on the layout of f53c3dc, which had no copied clock gates. On the
+final layout the stagger step copies 30 clock gates into a second group
+(``*_icg_group0``, ``*_icg_group1``), and the job reports them as registers
+without a partner. These job settings were tried on the working tree, and
+none gave an answer:
+
+- ``cloned_gates: allow``, with free registers: exit 2, no relation found.
+- ``registers: paired`` with ``cloned_gates: allow``: exit 2, because the 15
+  lockup latches have no partner.
+- The same with ``clock_gates: as_enables``: exit 2.
+- ``unread: spare``: refused by the job settings (exit 4).
+- ``mode: settled``: exit 2.
+- ``mode: reset``, with both resets held for 6 cycles: exit 2 after 517 s.
+
+A stagger step that may not copy gates put groups 1,535 and 1,673 flops
+apart (8.2%, beyond the 5% limit), so the copies stay. The job is listed in
+``signoff/pending`` (``equivalence_layout``), and ``make equiv`` prints it as
+LISTED. The broken case now breaks the synthesized netlist, where the job
+answers with exit 1.
+
+make signoff, commit 549e835
+----------------------------
+
+It took 92 minutes and gave SIGNOFF PASS for both workloads
+(``signoff.rst``). The final DEF and netlist matched the working tree's by
+checksum.
+
+Second CI run, commit 1fd4e90 (passed)
+--------------------------------------
+
+41 minutes, 34 passed and 0 failed. The clock check gave the same figures as
+on the working tree (func core skew 87.0 ps and group 0 shift skew 80.1 ps
+at SS with OCV, both listed; stagger gap 212.9 ps at FF). The equivalence
+step printed the layout job as LISTED, and the broken case gave exit 1.

@@ -25,7 +25,9 @@ own equivalence proof ends without an answer; these are open and listed in
 Runs: `signoff-func4` and `signoff-shift4` are the whole sign-off runs of the
 functional and the shift workload (`signoff run signoff/mcp_top.toml -D
 workload=func|shift --record`); `checks` is the project's own clock, cell and
-scan checks and the scan shift simulations on the same layout. Excerpts of the
+scan checks and the scan shift simulations on the same layout. They ran on the
+working tree between commits 2248169 and b90b034, and CI repeated them on a
+clean clone of 1fd4e90 with the same figures (`runs/clean_clone.rst`). Excerpts of the
 sign-off reports are in `runs/signoff.rst`, the recorded figures in
 `runs/signoff.csv`, and the records of the runs that decided something in
 `runs/`.
