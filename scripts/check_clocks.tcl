@@ -437,15 +437,80 @@ proc relative_arrivals {pins common side} {
   return $times
 }
 
+# Pins from a mux input back to the port that drives it, nearest first,
+# through buffers and inverters, or an empty list if no port is reached.
+proc path_to_port {pin} {
+  set path {}
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      lappend path [get_full_name $port]
+      return $path
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return {}
+    }
+    set cell [get_cells -of_objects $driver]
+    if {!([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      return {}
+    }
+    lappend path [get_full_name $driver]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+
+# The last pin that the paths from a port into every one of some muxes
+# share, or an empty string.
+proc common_clock_pin {muxes port} {
+  set paths {}
+  foreach mux $muxes {
+    set found {}
+    foreach input [get_pins -of_objects $mux -filter "direction == input"] {
+      set path [path_to_port $input]
+      if {[lindex $path end] eq $port} {
+        set found $path
+      }
+    }
+    if {$found eq ""} {
+      return ""
+    }
+    lappend paths $found
+  }
+  foreach pin [lindex $paths 0] {
+    set shared 1
+    foreach path [lrange $paths 1 end] {
+      if {[lsearch -exact $path $pin] < 0} {
+        set shared 0
+      }
+    }
+    if {$shared} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 set ocv [dict create]
+set core_group_list [lsort -integer [lsearch -all -inline -not -exact [dict keys $roots] apb]]
 if {$mode eq "func"} {
   set parts {}
-  foreach group [lsort -integer [lsearch -all -inline -not -exact [dict keys $roots] apb]] {
+  foreach group $core_group_list {
     lappend parts [root_ocv [dict get $roots $group] 1]
   }
-  # The group trees part at the clk port or at a buffer ahead of the muxes,
-  # and no common path is credited there.
-  dict set ocv core [lindex [combine_ocv $parts 0.0] 2]
+  # The group trees part at the last pin that the clk paths into all four
+  # muxes share: the clk port, or a buffer ahead of the muxes. Its common
+  # path is credited there.
+  set core_common [common_clock_pin [lmap group $core_group_list {dict get $roots $group}] clk]
+  set credit 0.0
+  if {$core_common ne "" && [get_pins -quiet $core_common] ne ""} {
+    set pin [get_pins $core_common]
+    set credit [expr {[side_arrival $pin max] - [side_arrival $pin min]}]
+  }
+  dict set ocv core [lindex [combine_ocv $parts $credit] 2]
+  dict set ocv core_common [expr {$core_common eq "" ? "none" : $core_common}]
+  dict set ocv core_credit $credit
 }
 if {$mode eq "shift"} {
   set apb_tap_pin [shift_tap [dict get $roots apb]]
@@ -558,6 +623,8 @@ if {$mode eq "func"} {
   verdict [expr {$insertion <= $insertion_limit}] "func core insertion" \
     [format "%.1f ps, limit %.0f" $insertion $insertion_limit]
   set skew_ocv [dict get $ocv core]
+  say [format "NOTE the group trees part at %s: %.1f ps of common path credited" \
+    [dict get $ocv core_common] [dict get $ocv core_credit]]
   verdict [expr {$skew_ocv <= $skew_limit}] "func core skew" \
     [format "%.1f ps with 5%% OCV and common path credit (%.1f ps without derate), limit %.0f" \
       $skew_ocv $skew $skew_limit]
