@@ -153,7 +153,7 @@ $(PLACE_DEF) $(PLACE_DIR)/$(DESIGN).place.v $(CHAINS): $(PLACE_DB)
 # both corners loaded.
 cts: $(CTS_DB)
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/cts.tcl FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/cts.tcl flow/clock_trim.tcl FORCE
 	$(content_stamp)
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256

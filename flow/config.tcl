@@ -149,6 +149,22 @@ set clock_max_skew     30
 set apb_delay_buffer   BUFx4f_ASAP7_75t_L
 set sram_gate_cell     ICGx5_ASAP7_75t_L
 
+# CLOCK TRIM
+# After the trees, the SRAM join and the APB tree, the sinks of every tree
+# are held to a window of 16 ps that ends at the 95th percentile of the
+# group tree arrivals at SS (flow/clock_trim.tcl). Pads are the smallest LVT
+# buffers, about 20 ps each at SS; a leaf gets one only if it has 18 ps of
+# room below the window's end.
+set clock_trim_passes        6
+set clock_trim_ceiling_share 0.95
+set clock_trim_window        16.0
+set clock_trim_pad_room      18.0
+set clock_trim_slvt_gain     8.0
+set clock_trim_over          1.0
+set clock_trim_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_trim_small_cells   {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_trim_gate_sizes    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+
 # TIMING REPAIR
 set setup_margin       5
 set hold_margin        5

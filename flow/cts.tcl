@@ -239,6 +239,16 @@ while {$apb_buffers < 8} {
   estimate_parasitics -placement
 }
 
+# CLOCK TRIM
+# The group trees and the APB tree are trimmed to a common window of
+# arrivals (flow/clock_trim.tcl).
+source [file join [file dirname [info script]] clock_trim.tcl]
+set group_roots {}
+for {set group 0} {$group < $group_count} {incr group} {
+  lappend group_roots [$block findInst [format $group_root_pattern $group]]
+}
+clock_trim $group_roots [list [$block findInst $apb_root_name]]
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets follow the mean arrival of the built tree, so the constraints
 # are read again.

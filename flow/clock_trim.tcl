@@ -1,0 +1,257 @@
+# CLOCK TRIM
+# The skew target is read with 5% OCV, and the four group trees share only
+# the path ahead of their muxes, so every ps of spread between their sinks
+# counts in full. The tree builder leaves tails at both ends: shallow leaves
+# near the ports (lockup latches, small clusters) arrive early, and the
+# deepest branches behind clock gates arrive late. The trim holds the sinks
+# of all group trees and the APB tree at the slow corner to a window that
+# ends at a high percentile of the group tree arrivals:
+# - a branch whose sinks all arrive after the window takes the SLVT twin of
+#   its highest cell that is still LVT or RVT;
+# - a leaf whose sinks all arrive before the window gets a small buffer ahead
+#   of its driver (each adds about 20 ps at SS), or, if it is less early
+#   than that, a smaller driver;
+# - a buffer that overshoots takes a faster cell, and the fastest that still
+#   overshoots comes out again and that leaf is left as it is.
+# The parasitics are estimated again after each pass.
+
+proc trim_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times {}
+  foreach transition {rise fall} {
+    set time [get_property $pin arrival_max_$transition]
+    if {[string is double -strict $time] && abs($time) < 1e9} {
+      lappend times $time
+    }
+  }
+  return [expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}]
+}
+
+proc trim_is_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
+proc trim_is_buffer {master} {
+  return [string match BUF* [$master getName]]
+}
+
+proc trim_input {inst} {
+  set name [expr {[trim_is_gate [$inst getMaster]] ? "CLK" : "A"}]
+  return [$inst findITerm $name]
+}
+
+# The tree below a cell: ::trim_children, ::trim_sinks (arrivals of the
+# register and SRAM clock pins it drives) and ::trim_span (earliest and
+# latest sink arrival below it).
+proc trim_walk {inst} {
+  set children {}
+  set times {}
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$out getNet] getITerms] {
+      if {[$load getIoType] ne "INPUT"} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set master [$load_inst getMaster]
+      if {[trim_is_buffer $master] || ([trim_is_gate $master] && [[$load getMTerm] getName] eq "CLK")} {
+        lappend children $load_inst
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        set time [trim_arrival $load]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  dict set ::trim_children [$inst getName] $children
+  dict set ::trim_sinks [$inst getName] $times
+  set all $times
+  foreach child $children {
+    trim_walk $child
+    lassign [dict get $::trim_span [$child getName]] first last
+    if {$first ne ""} {
+      lappend all $first $last
+    }
+  }
+  if {[llength $all]} {
+    dict set ::trim_span [$inst getName] [list [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  } else {
+    dict set ::trim_span [$inst getName] [list "" ""]
+  }
+}
+
+proc trim_master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc trim_slvt_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin]} {
+    return NULL
+  }
+  return [trim_master $twin]
+}
+
+# Next smaller clock buffer, for a leaf that is early by less than a buffer.
+proc trim_smaller {master} {
+  set cells [concat $::clock_buffers $::clock_trim_small_cells]
+  if {[trim_is_gate $master]} {
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavor
+    set cells [lreverse [lmap size $::clock_trim_gate_sizes {string cat $size _ASAP7_75t_ $flavor}]]
+  }
+  set at [lsearch -exact $cells [$master getName]]
+  if {$at < 0 || $at == [llength $cells] - 1} {
+    return NULL
+  }
+  return [trim_master [lindex $cells [expr {$at + 1}]]]
+}
+
+# The trim buffer just ahead of a leaf driver, if there is one.
+proc trim_pad_of {driver} {
+  set net [[trim_input $driver] getNet]
+  set source [$net getFirstOutput]
+  if {$source eq "NULL" || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  set pad [$source getInst]
+  return [expr {[string match clock_trim* [$pad getName]] ? $pad : "NULL"}]
+}
+
+proc trim_add_pad {driver} {
+  set input [trim_input $driver]
+  set pin [get_pins [$driver getName]/[[$input getMTerm] getName]]
+  lassign [$driver getLocation] x y
+  insert_buffer -load_pins $pin -buffer_cell [lindex $::clock_trim_pad_cells 0] \
+    -location [list [to_um $x] [to_um $y]] -buffer_name clock_trim -net_name clock_trim
+}
+
+proc trim_remove_pad {pad driver} {
+  set input [trim_input $driver]
+  set upstream [[$pad findITerm A] getNet]
+  set between [$input getNet]
+  $input disconnect
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  $input connect $upstream
+  dict set ::trim_destroyed $pad 1
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $between
+}
+
+proc trim_late {inst} {
+  lassign [dict get $::trim_span [$inst getName]] first last
+  if {$first eq "" || $last <= $::trim_ceiling + $::clock_trim_over
+      || $first - $::clock_trim_slvt_gain < $::trim_floor} {
+    # No sink below is late, or some would leave the window at its early
+    # end: look further down.
+    foreach child [dict get $::trim_children [$inst getName]] {
+      trim_late $child
+    }
+    return
+  }
+  if {[string match clock_trim* [$inst getName]]} {
+    set cells $::clock_trim_pad_cells
+    set at [lsearch -exact $cells [[$inst getMaster] getName]]
+    if {$at >= 0 && $at < [llength $cells] - 1} {
+      $inst swapMaster [trim_master [lindex $cells [expr {$at + 1}]]]
+      dict incr ::trim_changes sped
+    } else {
+      set driver [lindex [dict get $::trim_children [$inst getName]] 0]
+      trim_remove_pad $inst $driver
+      dict set ::trim_refused [$driver getName] 1
+      dict incr ::trim_changes removed
+    }
+    return
+  }
+  set twin [trim_slvt_twin [$inst getMaster]]
+  if {$twin ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst swapMaster $twin
+    dict incr ::trim_changes slvt
+    return
+  }
+  foreach child [dict get $::trim_children [$inst getName]] {
+    trim_late $child
+  }
+}
+
+proc trim_early {inst} {
+  # A pad that the late walk of this pass took out is gone.
+  if {[dict exists $::trim_destroyed $inst]} {
+    return
+  }
+  set name [$inst getName]
+  lassign [dict get $::trim_span $name] first last
+  if {$first eq "" || $last >= $::trim_floor} {
+    foreach child [dict get $::trim_children $name] {
+      trim_early $child
+    }
+    return
+  }
+  # Every sink below is early. A leaf driver is trimmed itself; a cell with
+  # a tree below leaves the trim to its leaves.
+  if {[llength [dict get $::trim_children $name]]} {
+    foreach child [dict get $::trim_children $name] {
+      trim_early $child
+    }
+  }
+  if {[llength [dict get $::trim_sinks $name]] == 0 || [dict exists $::trim_refused $name]
+      || [$inst isDoNotTouch]} {
+    return
+  }
+  if {$::trim_ceiling - $last >= $::clock_trim_pad_room} {
+    trim_add_pad $inst
+    dict incr ::trim_changes padded
+  } else {
+    set smaller [trim_smaller [$inst getMaster]]
+    if {$smaller ne "NULL"} {
+      $inst swapMaster $smaller
+      dict incr ::trim_changes smaller
+    }
+  }
+}
+
+proc clock_trim {group_roots other_roots} {
+  set ::trim_refused [dict create]
+  set ::trim_destroyed [dict create]
+  for {set pass 1} {$pass <= $::clock_trim_passes} {incr pass} {
+    estimate_parasitics -placement
+    set ::trim_children [dict create]
+    set ::trim_sinks [dict create]
+    set ::trim_span [dict create]
+    foreach root [concat $group_roots $other_roots] {
+      trim_walk $root
+    }
+    # Group tree sinks alone set the window.
+    set group_times {}
+    set pending $group_roots
+    while {[llength $pending]} {
+      set inst [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      lappend group_times {*}[dict get $::trim_sinks [$inst getName]]
+      lappend pending {*}[dict get $::trim_children [$inst getName]]
+    }
+    set sorted [lsort -real $group_times]
+    set count [llength $sorted]
+    if {$pass == 1} {
+      set ::trim_ceiling [lindex $sorted [expr {int($::clock_trim_ceiling_share * ($count - 1))}]]
+      set ::trim_floor [expr {$::trim_ceiling - $::clock_trim_window}]
+    }
+    set ::trim_changes [dict create slvt 0 padded 0 smaller 0 sped 0 removed 0]
+    foreach root [concat $group_roots $other_roots] {
+      foreach child [dict get $::trim_children [$root getName]] {
+        trim_late $child
+        trim_early $child
+      }
+    }
+    puts [format "Clock trim: pass %d, %d group sinks %.1f to %.1f ps, window %.1f to %.1f ps, %s" \
+      $pass $count [lindex $sorted 0] [lindex $sorted end] $::trim_floor $::trim_ceiling \
+      [join [lmap {key value} $::trim_changes {string cat $value " " $key}] ", "]]
+    if {[tcl::mathop::+ {*}[dict values $::trim_changes]] == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
