@@ -12,7 +12,12 @@
 #   of its driver (each adds about 20 ps at SS), or, if it is less early
 #   than that, a smaller driver;
 # - a buffer that overshoots takes a faster cell, and the fastest that still
-#   overshoots comes out again and that leaf is left as it is.
+#   overshoots comes out again and that leaf is left as it is;
+# - a leaf that drives a latch (the lockup latches) is never padded or made
+#   smaller. The sign-off command holds the lockup latches on the scan input
+#   paths to the mean arrival of the port registers, and with pads they read
+#   43.8 ps over it at SS against 34.5 (run signoff-func5).
+# Early latches then set the func core skew of the clock check.
 # The parasitics are estimated again after each pass.
 
 proc trim_arrival {iterm} {
@@ -62,6 +67,11 @@ proc trim_walk {inst} {
         set time [trim_arrival $load]
         if {$time ne ""} {
           lappend times $time
+        }
+        foreach pattern $::clock_trim_latch_cells {
+          if {[string match $pattern [$master getName]]} {
+            dict set ::trim_latches [$inst getName] 1
+          }
         }
       }
     }
@@ -198,7 +208,7 @@ proc trim_early {inst} {
     }
   }
   if {[llength [dict get $::trim_sinks $name]] == 0 || [dict exists $::trim_refused $name]
-      || [$inst isDoNotTouch]} {
+      || [dict exists $::trim_latches $name] || [$inst isDoNotTouch]} {
     return
   }
   if {$::trim_ceiling - $last >= $::clock_trim_pad_room} {
@@ -219,6 +229,7 @@ proc clock_trim {group_roots other_roots} {
   for {set pass 1} {$pass <= $::clock_trim_passes} {incr pass} {
     estimate_parasitics -placement
     set ::trim_children [dict create]
+    set ::trim_latches [dict create]
     set ::trim_sinks [dict create]
     set ::trim_span [dict create]
     foreach root [concat $group_roots $other_roots] {

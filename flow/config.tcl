@@ -163,6 +163,7 @@ set clock_trim_slvt_gain     8.0
 set clock_trim_over          1.0
 set clock_trim_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_small_cells   {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_trim_latch_cells   {DLL* DHL*}
 set clock_trim_gate_sizes    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # TIMING REPAIR
