@@ -26,6 +26,7 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR   := $(BUILD)/cts
 GRT_DIR   := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
+TRIM_DIR  := $(BUILD)/trim
 ECO_DIR   := $(BUILD)/eco
 FINAL_DIR := $(BUILD)/final
 EARLY_DIR := $(BUILD)/flow/early
@@ -42,6 +43,7 @@ PICTURE   := $(PLACE_DIR)/$(DESIGN).place.png
 CTS_DB    := $(CTS_DIR)/$(DESIGN).cts.odb
 GRT_DB    := $(GRT_DIR)/$(DESIGN).grt.odb
 ROUTE_DB  := $(ROUTE_DIR)/$(DESIGN).route.odb
+TRIM_DB   := $(TRIM_DIR)/$(DESIGN).trim.odb
 ECO_DB    := $(ECO_DIR)/$(DESIGN).eco.odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).final.def
 FINAL_V   := $(FINAL_DIR)/$(DESIGN).final.v
@@ -53,7 +55,7 @@ CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asa
              $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan place cts grt route eco final gds ir picture pictures clocks \
+.PHONY: all synth floorplan scan place cts grt route trim eco final gds ir picture pictures clocks \
         check-floorplan check-floorplan-bad check-scan check-scan-bad scan-sim scan-sim-broken \
         scan-sim-ss scan-sim-ff scan-sim-annotated scan-sim-timing-bad \
         early signoff-stage signoff-full cell-counts clean-flow FORCE
@@ -183,17 +185,29 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 	$(call layout_stage,route,$(GRT_DB))
 	@grep -aE 'DRT-0199' $(@D)/route.log | tail -1 | tee -a $(@D)/summary.rpt
 
+# CLOCK TRIM ON THE ROUTED LAYOUT
+# Late clock branches take SLVT cells, judged on the extracted routed wires
+# in func at SS; no footprint changes, so no wire moves.
+trim: $(TRIM_DB)
+
+$(TRIM_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/trim.tcl flow/clock_trim.tcl FORCE
+	$(content_stamp)
+
+$(TRIM_DB): $(TRIM_DIR)/inputs.sha256
+	$(call layout_stage,trim,$(ROUTE_DB))
+	@grep -aE '^Clock trim' $(@D)/trim.log
+
 # ECO
 # Last setup, hold and slew repairs on the routed database, then the routes
 # are mended and filled again. It runs on every build, also when it changes
 # nothing.
 eco: $(ECO_DB)
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
+$(ECO_DIR)/inputs.sha256: $(TRIM_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
-	$(call layout_stage,eco,$(ROUTE_DB))
+	$(call layout_stage,eco,$(TRIM_DB))
 	@grep -aE 'DRT-0199' $(@D)/eco.log | tail -1 | tee -a $(@D)/summary.rpt
 
 # FINAL VIEWS

@@ -162,6 +162,12 @@ proc trim_late {inst} {
     }
     return
   }
+  if {$::trim_vt_only && [string match clock_trim* [$inst getName]]} {
+    foreach child [dict get $::trim_children [$inst getName]] {
+      trim_late $child
+    }
+    return
+  }
   if {[string match clock_trim* [$inst getName]]} {
     set cells $::clock_trim_pad_cells
     set at [lsearch -exact $cells [[$inst getMaster] getName]]
@@ -208,7 +214,14 @@ proc trim_early {inst} {
     }
   }
   if {[llength [dict get $::trim_sinks $name]] == 0 || [dict exists $::trim_refused $name]
-      || [dict exists $::trim_latches $name] || [$inst isDoNotTouch]} {
+      || [$inst isDoNotTouch]} {
+    return
+  }
+  if {[dict exists $::trim_latches $name]} {
+    if {[trim_pad_of $inst] eq "NULL" && $::trim_ceiling - $last >= $::clock_trim_pad_room} {
+      trim_add_pad $inst
+      dict incr ::trim_changes padded
+    }
     return
   }
   if {$::trim_ceiling - $last >= $::clock_trim_pad_room} {
@@ -223,11 +236,16 @@ proc trim_early {inst} {
   }
 }
 
-proc clock_trim {group_roots other_roots} {
+# With vt_only set, on a routed layout, only the threshold voltage of cells
+# changes, so that no wire moves, and the parasitics at hand stay valid.
+proc clock_trim {group_roots other_roots {vt_only 0}} {
+  set ::trim_vt_only $vt_only
   set ::trim_refused [dict create]
   set ::trim_destroyed [dict create]
   for {set pass 1} {$pass <= $::clock_trim_passes} {incr pass} {
-    estimate_parasitics -placement
+    if {!$vt_only} {
+      estimate_parasitics -placement
+    }
     set ::trim_children [dict create]
     set ::trim_latches [dict create]
     set ::trim_sinks [dict create]
@@ -254,7 +272,9 @@ proc clock_trim {group_roots other_roots} {
     foreach root [concat $group_roots $other_roots] {
       foreach child [dict get $::trim_children [$root getName]] {
         trim_late $child
-        trim_early $child
+        if {!$vt_only} {
+          trim_early $child
+        }
       }
     }
     puts [format "Clock trim: pass %d, %d group sinks %.1f to %.1f ps, window %.1f to %.1f ps, %s" \
@@ -264,5 +284,7 @@ proc clock_trim {group_roots other_roots} {
       break
     }
   }
-  estimate_parasitics -placement
+  if {!$vt_only} {
+    estimate_parasitics -placement
+  }
 }
