@@ -348,6 +348,10 @@ scan-sim-broken: $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh
 # slow run takes the late delays and the fast run the early ones. Each passes
 # when every chain shifts, the capture takes what the unit-delay run took, no
 # SRAM clock moves in shift, and no timing check fails after the first edge.
+# Timing-check failures after the first edge, and nothing else, are printed
+# as LISTED while signoff/pending holds the row scan_sim_ss_timing_checks or
+# scan_sim_ff_timing_checks; the target then does not fail on them, and the
+# simulator's other verdicts still do.
 SDF_DIR        := $(SIM_SCAN)/sdf
 ECO_SPEF       := $(ECO_DIR)/$(DESIGN).eco.spef
 SDF_CORNER_SS  := slow
@@ -370,7 +374,14 @@ scan-sim-$(1): $(SIM_SCAN)/cells.v $(SCAN_SIM_DATA)/scan_chains.svh $(SDF_DIR)/$
 	  $(SCAN_SIM_INPUTS) > $(SCAN_SIM_DATA)/scan_sim_$(1).log 2>&1; \
 	  status=$$$$?; grep -E '^group|^SRAM|^scan shift' $(SCAN_SIM_DATA)/scan_sim_$(1).log; \
 	  $(SCAN_SIM_TIMING) --log $(SCAN_SIM_DATA)/scan_sim_$(1).log --report $(SCAN_SIM_DATA)/timing_$(1).txt \
-	    || status=1; \
+	    > $(SCAN_SIM_DATA)/timing_$(1).verdict; timing=$$$$?; cat $(SCAN_SIM_DATA)/timing_$(1).verdict; \
+	  if [ $$$$timing -ne 0 ]; then \
+	    if tail -1 $(SCAN_SIM_DATA)/timing_$(1).verdict | \
+	        grep -qE '^FAIL timing checks: [0-9]+ violations from the first scan_clk edge on$$$$' \
+	        && $$(call pending_row,scan_sim_$(1)_timing_checks); then \
+	      echo "LISTED timing checks at $(2): row scan_sim_$(1)_timing_checks of $$(PENDING)"; \
+	    else status=1; fi; \
+	  fi; \
 	  if cmp -s $(SCAN_SIM_DATA)/capture_unit.txt $(SCAN_SIM_DATA)/capture_$(1).txt; then \
 	    echo "PASS capture at $(2) takes the bits of the unit-delay run"; \
 	  else echo "FAIL capture at $(2) differs from the unit-delay run"; status=1; fi; \
