@@ -264,6 +264,20 @@ clock of the stagger group whose region holds the APB side; its tree is built
 to that group's insertion. Every group tree starts at its mux and carries both
 clocks.
 
+The skew targets are read with 5% OCV, and the group trees share only the
+path ahead of their muxes, so in the timer's early view each sink arrives
+about 16% before its late arrival and the late arrivals of all group trees
+may spread over about 20 ps at SS. The clock tree stage therefore builds the
+trees, joins the SRAM clocks with their registers' arrival, builds the APB
+tree to group 0's insertion, and then trims every tree to a window of 16 ps
+at SS: early leaves get a small buffer or a smaller driver, late branches
+SLVT cells. The lockup latches take one pad at most, since the sign-off
+command holds them to the mean arrival of the port registers. After
+routing, late branches take SLVT cells once more on the extracted wires
+(``runs/clock_trim.rst``). The APB side still misses the 60 ps in shift at
+SS, since its tree and group 0's share only the ``scan_clk`` port and each
+clock mux alone reads about 21 ps between its late and early delay.
+
 ``scan_en`` is registered for each group on the falling edge of that group's
 tap and ANDed with ``scan_mode``; the result drives the group's scan-enable
 pins, its clock-gate test enables and its mux select, so each group sees a

@@ -316,8 +316,8 @@ global placement of our own in place of the flow's.
        trial design)
      - failed, as it must
 
-On the final layout (RTL commit f97fa09), with the flow's own placement and
-the final netlist:
+On the final layout (RTL commit f97fa09, layout of commit 96952ea with the
+clock trim), with the flow's own placement and the final netlist:
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +332,34 @@ the final netlist:
    * - Shift simulation, unit delays
      - passed
    * - Shift simulation, SS delays (late)
-     - passed: groups shift 0.531, 1.064 and 1.581 ns after group 0 and
-       capture within 3 ps of it; capture equal to the unit-delay run; no SRAM
-       clock edge in shift; no timing check violated
+     - **failed** on timing checks: groups shift 0.531, 1.064 and 1.581 ns
+       after group 0 and capture within 3 ps of it; capture equal to the
+       unit-delay run; no SRAM clock edge while shifting; but 143 setup and
+       hold violations at five SRAMs between 4,476 and 4,611 ps, on the first
+       ``scan_clk`` edge (listed in ``signoff/pending`` as
+       ``scan_sim_ss_timing_checks``)
    * - Shift simulation, FF delays (early)
-     - passed: groups shift 0.290, 0.576 and 0.852 ns after group 0 and
-       capture within 6 ps of it; the rest as at SS
+     - **failed** on timing checks: groups shift 0.291, 0.576 and 0.852 ns
+       after group 0 and capture within 7 ps of it; capture equal to the
+       unit-delay run; no SRAM clock edge while shifting; but 207 setup and
+       hold violations at five SRAMs between 4,224 and 4,314 ps, on the first
+       ``scan_clk`` edge (``scan_sim_ff_timing_checks``)
    * - The four broken runs
      - each failed, as it must: chain 5 wrong in load; X from group 1 in
        load; wrong bits after capture with group 3 inverted; 3,240 SRAM clock
        edges while shifting
 
-The annotated runs take about three minutes each on four threads. The SDF
-files hold no crosstalk, and the start state of the registers comes from one
-random seed.
+The first ``scan_clk`` edge of a run comes before any tap edge, while the
+group scan enables, which are registered on the falling tap edges, still hold
+their random start values. Where such a value is 0 the SRAM clock gates pass
+that edge, and the staggered groups change the SRAM inputs around it. With
+seed 1 the layouts of f97fa09 and d7a0f26 had no violation there, those of
+d648eea and the final layout (96952ea) had 154 and 143 at SS, and the final
+layout 207 at FF; the layout of d648eea had none with seed 2. Neither the test sequence nor the design makes
+that edge safe, and both annotated runs stay failed on it; ``make
+scan-sim-ss`` and ``make scan-sim-ff`` print it as LISTED while the pending
+rows stand.
+
+The annotated runs take about three to five minutes each on four threads.
+The SDF files hold no crosstalk, and the start state of the registers comes
+from one random seed.

@@ -130,7 +130,7 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 9,901
-   * - :doc:`stagger_ocv`, port registers kept (final layout)
+   * - :doc:`stagger_ocv`, port registers kept
      - ECO
      - 6.5
      - 0
@@ -138,6 +138,30 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 9,907
+   * - :doc:`clock_trim`, every leaf trimmed (d648eea)
+     - ECO
+     - 8.7
+     - 0
+     - 0.2 (capture, FF)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`clock_trim`, latch leaves untouched (d7a0f26)
+     - ECO
+     - 13.0
+     - 0
+     - 6.1 (FF)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`clock_trim`, one latch pad, routed trim (96952ea, final layout)
+     - ECO
+     - 7.3
+     - 0
+     - 6.6 (FF)
+     - 0
+     - 0
+     - 9,883
 
 The first clean pass is the build of the scripts and constraints before the
 SRAM clock join of :doc:`sram_clock_join`.
@@ -165,8 +189,14 @@ The SRAM clock join changes only the clock tree stage. Its ECO result has
 corner and mode, with the func core skew at 50.3 ps at SS against 85.0 ps
 before. The sign-off runs were not repeated on it.
 
-The final layout (RTL commit f97fa09, nine delay cells a step, port output
-registers kept in their RTL group) has 2,452 hold buffers (3.8% of cell
-area) and 19.0% SLVT cells. Both workloads were signed off on it in whole
-runs, recorded in ``signoff.rst``; its clock check fails only on the two skew
-readings with OCV that ``signoff/pending`` lists.
+The layout of RTL commit f97fa09 (nine delay cells a step, port output
+registers kept in their RTL group) had 2,452 hold buffers (3.8% of cell
+area) and 19.0% SLVT cells; both workloads were signed off on it
+(``signoff-func4``, ``signoff-shift4``), and its clock check failed on the
+two skew readings with OCV.
+
+The final layout is that RTL with the clock trim of :doc:`clock_trim`
+(commit 96952ea): 2,201 hold buffers (3.5% of cell area) and 7.7% SLVT
+cells. Its clock check fails only on the group 0 skew in shift at SS, which
+``signoff/pending`` lists. Its sign-off runs are recorded in
+``signoff.rst``.

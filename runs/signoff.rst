@@ -1,10 +1,12 @@
 Sign-off runs
 =============
 
-Five whole runs of the functional workload, two whole runs and one partial
+Eight whole runs of the functional workload, five whole runs and one partial
 run of the shift workload were made. Their verdict lines follow, taken from
-the logs; the last two runs, ``signoff-func4`` and ``signoff-shift4``, are on
-the final layout and both give SIGNOFF PASS.
+the logs. The last two, ``signoff-func7`` and ``signoff-shift7`` (at the
+end), are on the final layout (commit 96952ea, the clock trim of
+``clock_trim.rst``) and both give SIGNOFF PASS; ``signoff-func4`` and
+``signoff-shift4`` passed on the layout before the clock trim.
 
 signoff-full (first routed layout, before the constraint fixes)
 ----------------------------------------------------------------
@@ -258,3 +260,74 @@ tree's, then ran both workloads at four jobs each and the project's checks:
   clock check sessions: 5 passed, 4 failed only on rows of signoff/pending, 0 failed
   == check-cells, check-scan, scan-sim, scan-sim-annotated: passed
   real 92m18.719s
+
+Clock trim (commits d648eea, d7a0f26, 96952ea)
+----------------------------------------------
+
+Three layouts of the clock trim were signed off in whole runs of both
+workloads at five to seven jobs each (``clock_trim.rst``). The lines of the
+slack, IR, equivalence, DRC, LVS and clock checks, and every failure, are
+shown.
+
+signoff-func5 (commit d648eea, every leaf trimmed)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port-register window failed at SS: ``port_skew/func/SS/clk: 0.043797 ns (at most 0.0345), scan_lockup_chain7_0/CLK at 0.2963, mean 0.2525; 10 of 979 port registers over``. ``signoff-shift5`` on the same layout failed on the same item alone (27 passed).
+
+::
+
+  PASS  lvs          7 of 7 items passed, 158 s
+  PASS  equiv        6 of 6 items passed, 173 s
+  PASS  slack        54 of 54 items passed, 527 s
+  PASS  drc          3 of 3 items passed, 757 s
+  PASS  ir           2 of 2 items passed, 905 s
+  FAIL  clocks       38 of 39 items passed, 1665 s
+  SIGNOFF FAIL mcp_top-func (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-func6 (commit d7a0f26, lockup latch leaves untouched)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port-register window read 10.1 ps at SS. ``signoff-shift6`` also gave SIGNOFF PASS (28 passed).
+
+::
+
+  PASS  lvs          7 of 7 items passed, 114 s
+  PASS  equiv        6 of 6 items passed, 466 s
+  PASS  slack        54 of 54 items passed, 731 s
+  PASS  ir           2 of 2 items passed, 1326 s
+  PASS  drc          3 of 3 items passed, 1364 s
+  PASS  clocks       39 of 39 items passed, 2251 s
+  SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-func7 (commit 96952ea, final layout, recorded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  PASS  lvs          7 of 7 items passed, 122 s
+  PASS  equiv        6 of 6 items passed, 241 s
+  PASS  slack        54 of 54 items passed, 496 s
+  PASS  drc          3 of 3 items passed, 738 s
+  PASS  ir           2 of 2 items passed, 977 s
+  PASS  clocks       39 of 39 items passed, 2113 s
+  SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-shift7 (commit 96952ea, final layout, recorded)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  PASS  lvs          7 of 7 items passed, 124 s
+  PASS  equiv        6 of 6 items passed, 135 s
+  PASS  slack        54 of 54 items passed, 479 s
+  PASS  ir           2 of 2 items passed, 827 s
+  PASS  drc          3 of 3 items passed, 944 s
+  PASS  clocks       39 of 39 items passed, 2048 s
+  SIGNOFF PASS mcp_top-shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack of both runs on the final layout: setup +20.5 ps in func at SS,
++612.7 ps in shift and +90.6 ps in capture at SS; hold +6.6 ps at FF in every
+mode. Port-register window 23.5 ps against 34.5 ps. IR drop 2.39% (VDD) and
+2.06% (VSS) in the functional workload at 171.0 mW, 0.20% and 0.21% in the
+shift workload at 13.9 mW, against 2.4%. Coverage 99.8% of lines and 99.4%
+of branches; mutants 28 of 30 and 19 of 20 caught.

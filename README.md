@@ -12,73 +12,96 @@ full scan in 16 chains over four staggered shift-clock groups, and three modes
 
 The RTL is frozen at commit f97fa09 (see the plan, "RTL freeze"); its outline
 is a die of 135.810 x 113.670 um (15,437.5 um2). All figures below come from
-the final layout of that RTL, built by `make gds` at commit f97fa09 and
-unchanged since. Both workloads give SIGNOFF PASS in whole sign-off runs
-(`signoff-func4` and `signoff-shift4`, made at commit baa95bc, whose changes
-after f97fa09 touch no layout input). The project's own clock check misses
-two skew targets once 5% OCV is applied, and the second job of the project's
-own equivalence proof ends without an answer; these are open and listed in
-`signoff/pending` and below.
+the final layout of that RTL, built by `make gds` at commit 96952ea, which
+added the clock trim of `runs/clock_trim.rst` to the clock tree stage and a
+trim stage after routing; later commits touch no layout input. Both
+workloads give SIGNOFF PASS in whole sign-off runs on it (`signoff-func7`
+and `signoff-shift7`). The project's own clock check misses one target, the
+skew of stagger group 0 in shift at SS with 5% OCV; the annotated shift
+simulations fail their timing checks on the first `scan_clk` edge; and the
+second job of the project's own equivalence proof ends without an answer.
+These are open and listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Runs: `signoff-func4` and `signoff-shift4` are the whole sign-off runs of the
+Runs: `signoff-func7` and `signoff-shift7` are the whole sign-off runs of the
 functional and the shift workload (`signoff run signoff/mcp_top.toml -D
 workload=func|shift --record`); `checks` is the project's own clock, cell and
 scan checks and the scan shift simulations on the same layout. They ran on the
-working tree between commits 2248169 and b90b034, and CI repeated them on a
-clean clone of 1fd4e90 with the same figures (`runs/clean_clone.rst`). Excerpts of the
-sign-off reports are in `runs/signoff.rst`, the recorded figures in
-`runs/signoff.csv`, and the records of the runs that decided something in
-`runs/`.
+working tree at commit 96952ea. Excerpts of the sign-off reports are in
+`runs/signoff.rst`, the recorded figures in `runs/signoff.csv`, and the
+records of the runs that decided something in `runs/`; `runs/clean_clone.rst`
+holds the runs of CI and `make signoff` on clean clones.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | signoff-func4 (bench) |
-| Header to first copy, no contention | at most 12 cycles | 9 | signoff-func4 (bench) |
-| Setup, func, worst of SS, TT, FF | at least 0 | +11.8 ps (SS) | signoff-func4 (slack) |
-| Setup, shift and capture | at least 0 | +639.5 ps shift, +60.0 ps capture (SS) | signoff-func4 (slack) |
-| Hold, worst of all modes and corners | at least 0 | +5.7 ps (FF, the same path in all three modes) | signoff-func4 (slack) |
-| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 299.6 ps | checks (check-clocks) |
-| Core skew, func, SS, 5% OCV | at most 60 ps | **87.0 ps, missed** (49.4 ps without derate; 62.5 ps at TT, FF passes) | checks (check-clocks), pending |
-| Skew within each stagger group, shift, 5% OCV | at most 60 ps | **80.1 ps in group 0 at SS, missed** (38.8 ps without derate); groups 1 to 3 at most 45.4 ps | checks (check-clocks), pending |
-| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 212.9 ps (FF; 271.1 ps without derate) | checks (check-clocks) |
-| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.25% VDD, 2.07% VSS | signoff-func4 (ir) |
-| Static IR drop, shift workload (3% at 1.25 times its power) | at most 2.4% at its power | 0.21% VDD, 0.20% VSS | signoff-shift4 (ir) |
-| Hold buffers | under 7% of cell area | 3.81% | checks (check-cells) |
-| SLVT cells | at most 28% | 18.97% | checks (check-cells) |
+| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | signoff-func7 (bench) |
+| Header to first copy, no contention | at most 12 cycles | 9 | signoff-func7 (bench) |
+| Setup, func, worst of SS, TT, FF | at least 0 | +20.5 ps (SS) | signoff-func7 (slack) |
+| Setup, shift and capture | at least 0 | +612.7 ps shift, +90.6 ps capture (SS) | signoff-func7 (slack) |
+| Hold, worst of all modes and corners | at least 0 | +6.6 ps (FF, the same path in all three modes) | signoff-func7 (slack) |
+| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 285.2 ps | checks (check-clocks) |
+| Core skew, func, SS, 5% OCV | at most 60 ps | 55.1 ps (19.8 ps without derate; TT 42.8 ps, FF 39.2 ps) | checks (check-clocks) |
+| Skew within each stagger group, shift, 5% OCV | at most 60 ps | **67.9 ps in group 0 at SS, missed** (16.5 ps without derate; TT 48.3 ps); groups 1 to 3 at most 33.2 ps | checks (check-clocks), pending |
+| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 217.5 ps (FF; 275.3 ps without derate) | checks (check-clocks) |
+| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.39% VDD, 2.06% VSS | signoff-func7 (ir) |
+| Static IR drop, shift workload (3% at 1.25 times its power) | at most 2.4% at its power | 0.20% VDD, 0.21% VSS | signoff-shift7 (ir) |
+| Hold buffers | under 7% of cell area | 3.45% | checks (check-cells) |
+| SLVT cells | at most 28% | 7.70% | checks (check-cells) |
 | Chains balanced | within 5% | 404 to 405 flops | checks (check-scan) |
 | Stagger groups balanced | within 5% | 1,597 to 1,655 flops | checks (check-scan) |
-| Shift simulation of the final netlist, SS and FF delays | passes | passed (stagger 531 ps a step at SS, 290 ps at FF) | checks (scan-sim-ss, scan-sim-ff) |
-| Starting utilization | 62% | 62% (66.5% final) | floorplan, checks (check-cells) |
-| Router DRC, DRC deck, LVS | none | 0, pass, pass | signoff-func4 |
-| Equivalence of the final netlist with the RTL (scan held off) | proved | sign-off equiv check passes; our own proof: RTL to synthesized netlist proved, synthesized to final **no answer** (pending) | signoff-func4 (equiv), make equiv |
-| Lines and branches covered | at least 90% | passed | signoff-func4 (coverage) |
-| Mutants caught | 26 of 30, 14 of 20 | passed (3 survivors in test-mode clocking) | signoff-func4 (mutants) |
+| Shift simulation of the final netlist, SS and FF delays | passes | **failed on timing checks at the first `scan_clk` edge** (SRAM inputs, random start state; chains, capture and stagger pass: 531 ps a step at SS, 290 ps at FF) | checks (scan-sim-ss, scan-sim-ff), pending |
+| Starting utilization | 62% | 62% (66.3% final) | floorplan, checks (check-cells) |
+| Router DRC, DRC deck, LVS | none | 0, pass, pass | signoff-func7 |
+| Equivalence of the final netlist with the RTL (scan held off) | proved | sign-off equiv check passes; our own proof: RTL to synthesized netlist proved, synthesized to final **no answer** (pending) | signoff-func7 (equiv), make equiv |
+| Lines and branches covered | at least 90% | 99.8% lines, 99.4% branches | signoff-func7 (coverage) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (3 survivors in test-mode clocking) | signoff-func7 (mutants) |
 
 Skew is read over every pair of sinks with the constraints' 5% OCV, the late
 arrival of one less the early arrival of the other, with the common path
-credited back where the two paths part; the stagger gap likewise credits the
-path to the tap that both groups share (`runs/stagger_ocv.rst`). The two skew
-misses stand in `signoff/pending`: the four group trees, and the APB and
-group 0 trees in shift, share only the clock port, so 5% OCV alone adds about
-26 ps at SS to the spread of arrivals.
+credited back where the two paths part: inside a tree, ahead of the four
+group muxes (the two clk port buffers), and for the stagger gap at the tap
+that both groups share (`runs/stagger_ocv.rst`, `runs/clock_trim.rst`). In
+the timer's early view a sink arrives about 16% before its late arrival, so
+the late arrivals of all trees may spread over about 20 ps; the clock trim
+holds them there. The group 0 miss in shift stands in `signoff/pending`: the
+APB tree counts in group 0 and shares only the `scan_clk` port with it, and
+each clock mux alone reads about 21 ps between its late and early delay.
 
 The first synthesis gives 30,205 cells (6,484 flops) at 8 lanes; at 4 lanes it
 gave 23,490 before the last RTL change (nine delay cells a step), against an
 estimate of 80,000 placed cells. We keep 8 lanes, since the sizing parameter
-is at the top of its range, and added no logic. The design has 35,629
+is at the top of its range, and added no logic. The design has 35,455
 standard cells after the ECO stage, taps and fill not counted. Power is
-171.4 mW (TT) in the functional workload, most of it the SRAMs as their
+171.0 mW (TT) in the functional workload, most of it the SRAMs as their
 Liberty view states it plus 1.5 mW each, so the functional IR figure is
 pessimistic against the specification's 1.5 mW an SRAM; the shift workload
-draws 14.2 mW (TT). Every figure that touches the SRAMs rests on their
+draws 13.9 mW (TT). Every figure that touches the SRAMs rests on their
 typical-only timing and power views and is an estimate.
 
 ## Open items
 
-- Func core skew and group 0 shift skew miss 60 ps once 5% OCV is applied
-  (above, and `signoff/pending`). They pass without derate. No fix was tried.
+- Group 0 skew in shift misses 60 ps at SS once 5% OCV is applied (67.9 ps;
+  TT and FF pass). The clock trim brought it from 80.1 ps and the func core
+  skew from 87.0 ps to 55.1 ps (`runs/clock_trim.rst`); a trim fine enough for
+  group 0 and the APB tree in shift (about 5 ps) is beyond buffers of 20 ps.
+- The annotated shift simulations fail their timing checks on the first
+  `scan_clk` edge: 143 violations at SS and 207 at FF, all at SRAM inputs.
+  The run starts from a random register state with `scan_en` raised before
+  any tap edge, so the group scan enables are not yet registered at that
+  edge and SRAM clock gates may pass it. The layout of f97fa09 passed with
+  the same seed; another layout failed with seed 1 and passed with seed 2
+  (`doc/scan.rst`). Neither the test sequence nor the design makes that edge
+  safe. `make scan-sim-ss` and `scan-sim-ff` print these as LISTED while the
+  rows stand in `signoff/pending`.
+- The functional IR drop reads 2.39% against 2.4% (signoff-func7); it was
+  2.25% on the layout before the clock trim. Its worst point is an SRAM clock
+  gate.
+- The clock check reads a latch at its rising clock edge. The sign-off
+  command holds the lockup latches to the port-register mean by another
+  reading: two pads on a latch leaf read 43.8 ps over that mean there,
+  while the clock check put the same latches inside its window. Their leaves
+  therefore take one pad at most.
 - Mutants: three survive the RTL bench, all in shift-mode clocking (an SRAM
   clock not stopped in shift, tap 3 inverted, group 1 without a shift clock).
   The RTL has no chains, and in RTL the SRAM's read and write enables are
