@@ -1,8 +1,8 @@
 Clean-clone runs and the equivalence job
 ========================================
 
-``.ci/run`` was run twice on a fresh clone of main with an empty HOME, and
-``make signoff`` once.
+``.ci/run`` was run three times on a fresh clone of main with an empty HOME,
+and ``make signoff`` once.
 
 First CI run, commit 549e835 (failed)
 -------------------------------------
@@ -45,3 +45,13 @@ Second CI run, commit 1fd4e90 (passed)
 on the working tree (func core skew 87.0 ps and group 0 shift skew 80.1 ps
 at SS with OCV, both listed; stagger gap 212.9 ps at FF). The equivalence
 step printed the layout job as LISTED, and the broken case gave exit 1.
+
+Third CI run, commit 81035aa (passed)
+-------------------------------------
+
+On a clean clone of the final layout's tree (the clock trim) with an empty
+HOME: 41 minutes, 34 passed and 0 failed. The clock check gave the working
+tree's figures (func core skew 55.1 ps at SS with OCV; group 0 in shift
+67.9 ps at SS, listed). The annotated shift simulations at SS and FF printed
+their first-edge timing-check failures as LISTED, and the equivalence step
+printed the layout job as LISTED.

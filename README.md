@@ -129,7 +129,10 @@ typical-only timing and power views and is an estimate.
   the equivalence job above and its broken case, which led to the changes in
   `tools/equiv.mk`. `.ci/run` on a clean clone of 1fd4e90 with an empty HOME took
   41 minutes and ended 34 passed, 0 failed; its equivalence step printed the
-  layout job as LISTED.
+  layout job as LISTED. `.ci/run` on a clean clone of 81035aa (the final
+  layout) with an empty HOME took 41 minutes and ended 34 passed, 0 failed,
+  with the clock check's figures equal to the working tree's and the listed
+  rows printed as LISTED (`runs/clean_clone.rst`).
 
 ## Using it
 
