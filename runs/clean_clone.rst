@@ -2,7 +2,7 @@ Clean-clone runs and the equivalence job
 ========================================
 
 ``.ci/run`` was run three times on a fresh clone of main with an empty HOME,
-and ``make signoff`` once.
+and ``make signoff`` twice.
 
 First CI run, commit 549e835 (failed)
 -------------------------------------
@@ -55,3 +55,26 @@ tree's figures (func core skew 55.1 ps at SS with OCV; group 0 in shift
 67.9 ps at SS, listed). The annotated shift simulations at SS and FF printed
 their first-edge timing-check failures as LISTED, and the equivalence step
 printed the layout job as LISTED.
+
+make signoff, commit b5bbeb0
+----------------------------
+
+On a clean clone of the final layout's tree, at four jobs a workload: 82
+minutes. The final DEF and netlist matched the working tree's by checksum.
+
+::
+
+  == signoff-func
+  SIGNOFF PASS mcp_top-func: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  == signoff-shift
+  SIGNOFF PASS mcp_top-shift: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  == check-clocks
+  clock check sessions: 8 passed, 1 failed only on rows of signoff/pending, 0 failed
+  == check-cells, check-scan, scan-sim: passed
+  == scan-sim-annotated
+  LISTED timing checks at SS: row scan_sim_ss_timing_checks of signoff/pending
+  LISTED timing checks at FF: row scan_sim_ff_timing_checks of signoff/pending
+  SIGNOFF PASS for both workloads, but open in signoff/pending: shift_skew_group_0 equivalence_layout scan_sim_ss_timing_checks scan_sim_ff_timing_checks
+
+The lock item reported not applicable in the clone; it passed in the runs on
+the working tree (``signoff.rst``).

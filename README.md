@@ -132,7 +132,9 @@ typical-only timing and power views and is an estimate.
   layout job as LISTED. `.ci/run` on a clean clone of 81035aa (the final
   layout) with an empty HOME took 41 minutes and ended 34 passed, 0 failed,
   with the clock check's figures equal to the working tree's and the listed
-  rows printed as LISTED (`runs/clean_clone.rst`).
+  rows printed as LISTED (`runs/clean_clone.rst`). `make signoff` on a clean
+  clone of b5bbeb0 rebuilt the same final DEF and netlist, gave SIGNOFF PASS
+  for both workloads and named the four open pending rows, in 82 minutes.
 
 ## Using it
 
