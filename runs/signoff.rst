@@ -284,6 +284,15 @@ The port-register window failed at SS: ``port_skew/func/SS/clk: 0.043797 ns (at 
   FAIL  clocks       38 of 39 items passed, 1665 s
   SIGNOFF FAIL mcp_top-func (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+signoff-shift5 (commit d648eea)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  FAIL  clocks       38 of 39 items passed, 1567 s
+          fail port_skew/func/SS/clk: 0.043797 ns (at most 0.0345), scan_lockup_chain7_0/CLK at 0.2963, mean 0.2525; 10 of 979 port registers over
+  SIGNOFF FAIL mcp_top-shift (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 signoff-func6 (commit d7a0f26, lockup latch leaves untouched)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -298,6 +307,13 @@ The port-register window read 10.1 ps at SS. ``signoff-shift6`` also gave SIGNOF
   PASS  drc          3 of 3 items passed, 1364 s
   PASS  clocks       39 of 39 items passed, 2251 s
   SIGNOFF PASS mcp_top-func: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+signoff-shift6 (commit d7a0f26)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  SIGNOFF PASS mcp_top-shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 signoff-func7 (commit 96952ea, final layout, recorded)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
