@@ -181,7 +181,9 @@ For each present group ``g`` of a header accepted in cycle ``c``:
 
 1. Candidates are the reachability row of ``G`` AND the live mask in effect
    for cycle ``c+2+h``, where ``h = 0`` for groups 0 to 7 and ``h = 1`` for
-   groups 8 to 15 (the half-cell).
+   groups 8 to 15 (the half-cell). From release 1.1 the links set in
+   ``LINK_DISABLE_LO`` and ``LINK_DISABLE_HI`` are removed as well: the
+   candidates are reach AND live AND NOT disable.
 2. The load filter removes links that are hot in cycle ``c+2+h``, unless that
    leaves none, in which case the candidates are kept as they were.
 3. The usage filter removes links set in the group's usage row, unless that
@@ -331,9 +333,28 @@ and completes without error. An address that is not listed completes with
      - core
      - 0
      - Register ``r``, bits [2j+1:2j]: fill class of link ``16r+j``
+   * - 0x040
+     - ``LINK_DISABLE_LO``
+     - RW
+     - core
+     - 0
+     - Release 1.1. Bit ``k`` set: link ``k`` (31 to 0) is not a candidate
+   * - 0x044
+     - ``LINK_DISABLE_HI``
+     - RW
+     - core
+     - 0
+     - Release 1.1. Bit ``k`` set: link ``32+k`` (63 to 32) is not a candidate
 
 A read of a counter returns its value at the core cycle in which the request
 is taken.
+
+A disabled link keeps everything but its candidacy. Its counter still falls
+on its ``link_deq`` strobes and rises for picks made before the disable took
+effect, whose copies are still sent, and its fill class still reads. A
+present group whose candidates are all disabled is dropped and counted in
+``DROP_COUNT`` like a group with no live candidate. In release 1.0 the
+offsets 0x040 and 0x044 are not listed and complete with ``apb_pslverr``.
 
 Where requests meet
 -------------------
@@ -374,12 +395,23 @@ Where requests meet
        completes.
    * - ``CTRL`` write while a clear runs
      - Ignored; completes without error.
+   * - ``LINK_DISABLE_LO`` or ``LINK_DISABLE_HI`` write during traffic
+       (release 1.1)
+     - A header accepted after the write's ``apb_pready`` uses the new mask in
+       both half-cells. One accepted before the write's setup phase uses the
+       old mask in both. For a header accepted during the transfer the
+       outcome is free for each half-cell: either may use the old or the new
+       mask. Picks made with the old mask send their copies.
+   * - ``LINK_DISABLE`` bit set while ``link_live`` of the same link changes
+     - The link is a candidate only while it is live and not disabled; the
+       two act independently, each with its own timing.
 
 Resets
 ------
 
 ``rst_n`` resets the core: pipelines, the copy queue, counters, thresholds,
-status counters and the core side of the APB handshake. After it rises the
+the link disable registers (release 1.1), status counters and the core side
+of the APB handshake. After it rises the
 core clears all 16 SRAMs (every reachability and usage row becomes 0) in 128
 cycles and then raises ``hdr_ready``. While ``rst_n`` is low ``hdr_ready`` and
 ``cp_valid`` are low. Copies that had not moved are lost. The APB side sees
@@ -387,7 +419,8 @@ the reset through a synchronizer: a transfer to a core-side register that is
 waiting then completes with ``apb_pslverr``, and the handshake starts afresh.
 
 ``apb_rst_n`` resets the APB side and the core side of the handshake. Core
-configuration, counters and traffic are kept. While ``apb_rst_n`` is low
+configuration, the link disable registers included, counters and traffic are
+kept. While ``apb_rst_n`` is low
 ``apb_pready`` is low. A write whose request had already reached the core is
 done once; a request that had not is dropped; no reset ever makes a request.
 

@@ -450,3 +450,115 @@ Budgets
      - at most 28% of cells
    * - Static IR drop
      - 2.4% of the supply per rail at each workload's own power
+
+Change after release 1.0: link disable
+--------------------------------------
+
+Software must be able to take a link out of service, for maintenance or
+after a link error that the link layer does not show on ``link_live``,
+without a reset and without rewriting reachability rows. Release 1.0 stays
+frozen and ``make gds`` keeps rebuilding its database. The change is made as
+a functional ECO on that routed database and ships as release 1.1. The RTL,
+reference model and testbench changes are patches in ``eco/`` that make
+applies to a copy of the sources.
+
+Function
+~~~~~~~~
+
+Two core-side registers are added at the next free offsets,
+``LINK_DISABLE_LO`` (0x040, links 31 to 0) and ``LINK_DISABLE_HI`` (0x044,
+links 63 to 32). They are read and write, reset to 0 by the core reset like
+``FILL_THRESH``, and kept through an APB reset alone. A set bit removes its
+link from the live mask in effect, so step 1 of picking becomes reach AND
+live AND NOT disable. Nothing else changes:
+
+- a disabled link's counter still falls on its dequeue strobes, and its fill
+  class still reads
+- a present group whose candidates are all disabled is dropped and counted in
+  ``DROP_COUNT``
+- picks made before the change still send their copies and raise their
+  counters
+- ports, pins, outline, SRAMs and clocks are those of release 1.0
+
+The interface states the effect against the APB transfer, because the core
+cycle in which a write is taken lies behind the request synchronizer and is
+not fixed at the ports. A header accepted after the write's ``apb_pready``
+sees the change in both half-cells, one accepted before the write's setup
+phase does not, and for one accepted during the transfer the outcome is free
+for each half-cell.
+
+Logic
+~~~~~
+
+The disable bits are registers of ``mcp_cfg``, written through the existing
+request and acknowledge toggle. A write taken in core cycle ``t`` loads the
+register at the end of ``t+1``, like the other configuration registers. The
+inverted bits are ANDed into the live mask inside ``mcp_link_in``, after the
+north-edge register and ahead of the repeat register that feeds the lanes,
+which takes the new mask at the end of ``t+2``. The first cycle of effect is
+therefore ``t+3``, which the testbench asserts. The north input path, the
+worst setup path of release 1.0, gains no logic. The read-back joins the
+core-side read multiplexer, and the APB side's address decode in
+``mcp_regs`` accepts the two offsets as core-side words, which changes the
+cones of the request toggle, the wait state, ``apb_pready`` and
+``apb_pslverr``.
+
+The registers take their write enable as a multiplexer on D. A clock gate
+hung from a leaf of the trimmed tree would arrive about one gate delay (57 to
+91 ps at SS) after the other sinks and break the 60 ps skew. We expect about
+64 flops and 200 to 300 gates.
+
+ECO stage
+~~~~~~~~~
+
+The patched RTL is synthesized with the release script. The ECO stage starts
+from the release 1.0 final database and:
+
+- copies the fan-in cones of the new and changed registers into the
+  database (register names match between the netlists, gate and net names do
+  not) and sweeps the gates left dead
+- places the new cells legally while every old cell stays locked
+- hangs the new flops' clock pins a few per leaf from the leaves of one
+  stagger group's tree
+- stitches them into that group's four chains
+- routes the changed nets incrementally and repairs setup and hold with the
+  release margins (25 ps setup, 6 ps hold)
+
+Release 1.0 has chains of 394 to 414 flops and groups of 1,578 to 1,655.
+Sixty-four flops added to the largest group would give a spread of 8.2%, so
+the flops go to the group with the fewest flops whose region reaches
+``mcp_link_in``, about 16 to each of its chains. The scan check (chains and
+groups within 5%) and the clock check (insertion, core skew, group skew and
+stagger gap at every corner and mode) run on the placed ECO before routing.
+Adding sinks to a leaf moves its other sinks too, so every path through a
+touched clock net is timed again, and a clock cell on a touched leaf may be
+resized.
+
+The ECO has its own sign-off configuration with the same locked limits. Its
+frozen table against the release 1.0 final layout keeps ports, pins, pin
+order and outline, and placement and clock tree except for the cells and
+sinks that the ECO adds or removes and any clock cell that it resizes on a
+touched leaf, each with its reason. Its goals on the frozen figures follow
+from the estimate above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every old cell is locked
+   * - ``cells_added``
+     - at most 500
+     - 64 flops, up to 300 gates, about 130 repair buffers
+   * - ``nets_rerouted``
+     - at most 1,500
+     - about 450 nets of the new cells, the changed D, clock leaf and chain
+       nets, and neighbours that the router moves
+
+Equivalence compares the ECO netlist with the synthesized patched RTL and
+with the patched RTL itself. Every target of release 1.0 is measured again on
+the ECO layout, in all three modes, with the shift simulation through every
+chain.
