@@ -538,13 +538,6 @@ worst-paths: $(FINAL_DEF)
 	done
 	@! grep -q '^FAIL' $(PATHS_OUT)
 
-# README PICTURE
-# The small picture of the final layout that the README shows. It is
-# committed, so it is made only on request.
-readme-picture: $(FINAL_DEF) flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=doc/layout.png IMAGE_WIDTH=480 \
-	  $(OPENROAD_CMD) flow/image.tcl > $(BUILD)/final/readme_picture.log 2>&1 || (tail -20 $(BUILD)/final/readme_picture.log; false)
-
 # LAYOUT PICTURE
 # The annotated picture of the final layout in the plan, also committed and
 # made on request. The DEF is not a prerequisite, so that a build folder
@@ -557,3 +550,9 @@ layout-picture: flow/layout_picture.py
 	  -rd lefs="$(CELL_LEFS)" -rd image_width=3600 \
 	  -r flow/layout_picture.py > $(FINAL_DIR)/layout_picture.log 2>&1 || (tail -20 $(FINAL_DIR)/layout_picture.log; false)
 	@tail -1 $(FINAL_DIR)/layout_picture.log
+
+# README PICTURE
+# A small copy of the picture by unit for the README. Both pictures are
+# committed, so they are made only on request.
+readme-picture: $(LAYOUT_PICTURE)
+	convert $(LAYOUT_PICTURE) -filter Lanczos -resize 900x -colors 96 PNG8:doc/layout.png

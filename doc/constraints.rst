@@ -220,6 +220,34 @@ Exceptions
      - the last shift edge has no hold relation with the capture edge. Chain
        hold is timed in shift
 
-The cuts in shift are proved by the gate-level shift simulation of the final
-netlist, which loads and unloads every chain with delays from the routed
-layout at SS and FF, whatever the functional D pins carry.
+Three of these exceptions are false paths inside one clock, which the
+sign-off timer does not prove. Each is covered by the annotated shift
+simulation of the final netlist (``make scan-sim-matrix``: ten runs, SS and
+FF delays of the routed layout, five register start states each), through
+the comparison below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Exception
+     - Run and comparison
+   * - shift: false path to the functional D pins
+     - Every chain is loaded and unloaded, and each bit read at
+       ``scan_out`` must equal the testbench's model of the chain (the bits
+       shifted in, and after the capture the bits captured), whatever the
+       functional D pins carry. The simulator's timing checks
+       on the scan flops (exact checks on SI, SE and the clock) must report
+       no violation from the rise of ``scan_mode`` on.
+   * - shift: false path to the ENA pin of every clock gate
+     - The same runs. A gate that closed on its functional enable in shift
+       would stop the clock of the flops behind it, and their chain would
+       lose bits in the load and unload comparison.
+   * - capture: false path from ``scan_clk`` to the ``scan_tap`` clocks
+     - The same runs capture once between the load and the unload. The
+       capture edges of the four groups must lie within 0.1 ns of each other
+       (the testbench's alignment check), and the bits captured with the
+       routed delays must equal those of the unit-delay run from the same
+       start state (``capture_unit.txt`` against ``capture_SS.txt`` and
+       ``capture_FF.txt`` of each start state). A register that took a
+       stagger edge after the switch would capture different data.

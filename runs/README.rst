@@ -243,8 +243,9 @@ cells. Its clock check fails only on the group 0 skew in shift at SS, which
 
 The final layout is now that of commit 20bf746, built from the RTL of
 e609715 (:doc:`closure`): 2,923 hold buffers (4.4% of cell area) and 8.5%
-SLVT cells. Every check of our own passes on it, and ``signoff/pending`` is
-empty. Runs ``ir-func1``, ``func-a``, ``func-b`` and ``func-c`` were
+SLVT cells. Every check of our own passes on it. ``signoff/pending`` holds
+one row of our own, ``signoff_mutant_survivors``: two test-mode mutants
+survive the sign-off mutant check of ``signoff-func8``. Runs ``ir-func1``, ``func-a``, ``func-b`` and ``func-c`` were
 ``--only`` sign-off runs on intermediate layouts of :doc:`closure`, and
 ``signoff-func8`` and ``signoff-shift8`` are the whole runs of the final
 layout (``signoff.rst``).

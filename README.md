@@ -8,7 +8,7 @@ hardened flat in ASAP7 at 690 ps (SS, 0.63 V, 100 C) with 16 two-port SRAMs,
 full scan in 16 chains over four staggered shift-clock groups, and three modes
 (func, shift, capture).
 
-![Final layout](doc/layout.png)
+![Final layout by unit](doc/layout.png)
 
 The final layout is built by `make gds` at commit 20bf746 from the RTL of
 commit e609715, which stops the SRAM clocks on `scan_mode` and gives the
@@ -23,8 +23,9 @@ check, which passes at 29 of 30 and 19 of 20 (below). `make signoff` on a
 clean clone of e5a1405, before that row was written, rebuilt the same
 layout and printed SIGNED OFF (both workloads SIGNOFF PASS); with the row
 it prints the row's name after the two verdicts, and `.ci/run` on a clean clone of d7aa5e3 passed 41 of 41
-(`runs/clean_clone.rst`). The annotated picture of the
-layout by unit is `doc/layout_units.png`.
+(`runs/clean_clone.rst`). The picture above is a small copy of the
+layout by unit, `doc/layout_units.png` (`make layout-picture
+readme-picture`).
 
 ## Targets and results
 
@@ -72,8 +73,9 @@ group muxes (the clk port buffers), and for the stagger gap at the tap that
 both groups share (`runs/stagger_ocv.rst`, `runs/clock_trim.rst`).
 
 The requirements estimate about 80,000 placed cells. The measured size is
-the planned size now: the first synthesis gives 30,672 cells (6,484 flops)
-at 8 lanes, the top of the allowed range, and the final layout has 36,670
+the planned size now: the synthesized netlist holds 30,672 cells in the
+synthesis report, which counts the 16 SRAMs, and 30,656 kit cells in the
+sign-off figure `synth_cells` (6,484 flops) at 8 lanes, the top of the allowed range, and the final layout has 36,670
 standard cells after the ECO stage, taps and fill not counted (ECO stage of
 20bf746). Nothing was padded or cut. Power is 171.2 mW (TT) in the
 functional workload and 14.0 mW (TT) in the shift workload. The sign-off
