@@ -400,8 +400,13 @@ Where requests meet
      - A header accepted after the write's ``apb_pready`` uses the new mask in
        both half-cells. One accepted before the write's setup phase uses the
        old mask in both. For a header accepted during the transfer the
-       outcome is free for each half-cell: either may use the old or the new
-       mask. Picks made with the old mask send their copies.
+       outcome is free for each half-cell, except that half-cell 1 uses the
+       new mask whenever half-cell 0 does. Picks made with the old mask send
+       their copies.
+   * - ``apb_rst_n`` falls during a ``LINK_DISABLE_LO`` or
+       ``LINK_DISABLE_HI`` write (release 1.1)
+     - The transfer never completes. After the reset the register holds
+       either its old value or the whole new value, never a mix.
    * - ``LINK_DISABLE`` bit set while ``link_live`` of the same link changes
      - The link is a candidate only while it is live and not disabled; the
        two act independently, each with its own timing.

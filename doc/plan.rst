@@ -496,7 +496,9 @@ register at the end of ``t+1``, like the other configuration registers. The
 inverted bits are ANDed into the live mask inside ``mcp_link_in``, after the
 north-edge register and ahead of the repeat register that feeds the lanes,
 which takes the new mask at the end of ``t+2``. The first cycle of effect is
-therefore ``t+3``, which the testbench asserts. The north input path, the
+therefore ``t+3``. The cycle ``t`` is not visible at the ports, so this is an
+assertion inside the design in the RTL simulation (the wrapper around the
+testbench), and the port-level testbench checks the rule of the interface. The north input path, the
 worst setup path of release 1.0, gains no logic. The read-back joins the
 core-side read multiplexer, and the APB side's address decode in
 ``mcp_regs`` accepts the two offsets as core-side words, which changes the
@@ -506,7 +508,12 @@ cones of the request toggle, the wait state, ``apb_pready`` and
 The registers take their write enable as a multiplexer on D. A clock gate
 hung from a leaf of the trimmed tree would arrive about one gate delay (57 to
 91 ps at SS) after the other sinks and break the 60 ps skew. We expect about
-64 flops and 200 to 300 gates.
+64 flops and 180 to 260 gates of new function (D multiplexers and reset,
+the 64 AND-NOT gates, the decode and the new read terms). The ECO copies
+the whole fan-in cone of every changed register, so the core-side read
+multiplexer behind ``ack_rdata`` (about 160 to 175 gates at twelve readable
+words) and the APB side's decode cones (20 to 40 gates) are copied too,
+although most of their function is unchanged.
 
 ECO stage
 ~~~~~~~~~
@@ -517,17 +524,26 @@ from the release 1.0 final database and:
 - copies the fan-in cones of the new and changed registers into the
   database (register names match between the netlists, gate and net names do
   not) and sweeps the gates left dead
-- places the new cells legally while every old cell stays locked
-- hangs the new flops' clock pins a few per leaf from the leaves of one
-  stagger group's tree
-- stitches them into that group's four chains
-- routes the changed nets incrementally and repairs setup and hold with the
-  release margins (25 ps setup, 6 ps hold)
+- places the new cells legally while every old cell stays locked, the new
+  flops inside the chosen group's region
+- hangs each new flop's clock pin on the nearest leaf of that group's tree,
+  a few per leaf, with no new branch longer than the longest leaf branch of
+  release 1.0
+- stitches them into that group's four chains, 16 to each
+- routes the changed nets incrementally, and repairs setup and hold with
+  buffers and with sizes of new cells only (old data cells are not
+  resized), aiming at the release margins of 25 ps setup and 6 ps hold
+  slack beyond the constraints' uncertainties (25 ps and 8 ps)
+- runs the clock check again on the routed and extracted ECO
 
 Release 1.0 has chains of 394 to 414 flops and groups of 1,578 to 1,655.
 Sixty-four flops added to the largest group would give a spread of 8.2%, so
 the flops go to the group with the fewest flops whose region reaches
-``mcp_link_in``, about 16 to each of its chains. The scan check (chains and
+``mcp_link_in``, 16 to each of its chains. While a chain of 394 flops stays
+in another group, no chain may exceed 414 flops, so a chain takes at most 18
+new flops. The stagger gap of release 1.0 is 225.6 ps at FF with OCV; sinks
+added to group ``g`` delay its late arrivals and eat the gap to group
+``g+1``, which the clock check on the placed ECO must show above 200 ps. The scan check (chains and
 groups within 5%) and the clock check (insertion, core skew, group skew and
 stagger gap at every corner and mode) run on the placed ECO before routing.
 Adding sinks to a leaf moves its other sinks too, so every path through a
@@ -551,12 +567,15 @@ from the estimate above:
      - 0
      - every old cell is locked
    * - ``cells_added``
-     - at most 500
-     - 64 flops, up to 300 gates, about 130 repair buffers
+     - at most 800
+     - 64 flops, up to 260 gates of new function, up to 215 gates of copied
+       cones, about 130 repair buffers, and 130 cells of margin
    * - ``nets_rerouted``
      - at most 1,500
-     - about 450 nets of the new cells, the changed D, clock leaf and chain
-       nets, and neighbours that the router moves
+     - about 670 nets driven by the new cells, the held write data and
+       strobe nets that gain loads, about 16 clock leaf nets, up to 64 chain
+       nets, the group's scan enable and reset nets, and neighbours that the
+       router moves
 
 Equivalence compares the ECO netlist with the synthesized patched RTL and
 with the patched RTL itself. Every target of release 1.0 is measured again on
