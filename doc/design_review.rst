@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later by working further cases through it. Each row gives the
+and again later by working further cases through it. The link disable
+change of release 1.1 (rows 16 to 27) was reviewed on the plan with its
+change section, and rows 20 to 27 come from a review of the fixed plan by a
+reviewer who had only the requirements and the plan. Each row gives the
 failing case that was shown, its severity, the fix now in the plan (or why
 there is none) and the test or run that covers it.
 
@@ -138,3 +141,114 @@ there is none) and the test or run that covers it.
        edge to tap 0's capture edge (plan, "Clocks and modes").
      - sign-off timing in capture with OCV; shift simulation with a capture
        between loads
+   * - 16
+     - New flops break chain and group balance. Chains are 394 to 414 flops and
+       groups 1,578 to 1,655; one flop on the 414 chain gives 415, against
+       which 394 is out of 5%, and 64 flops in the 1,655 group give an 8.2%
+       spread.
+     - serious
+     - The flops go to the group with the fewest flops whose region reaches the
+       link input unit, 16 to each of its four chains, with the scan check on
+       the placed ECO before routing.
+     - scan check on the placed and the final ECO netlist; shift simulation
+       through every chain of the ECO netlist
+   * - 17
+     - New clock sinks break the trimmed tree. A clock gate per new register
+       hung from a leaf arrives 57 to 91 ps after the 16 ps window, about 113
+       ps of skew; added sinks also move a leaf's old sinks.
+     - serious
+     - Write enable as a multiplexer on D, sinks a few per leaf, resized clock
+       cells on touched leaves listed as frozen exceptions, every path through
+       a touched clock net timed again, clock check before routing.
+     - clock check at every corner and mode on the placed and the routed ECO
+   * - 18
+     - The APB side rejects the new offsets. Its decode accepts only the listed
+       core-side words, so a write to 0x040 completes with ``apb_pslverr`` and
+       never reaches the core.
+     - serious
+     - The APB decode changes too, and the ECO's cones, equivalence and repair
+       include it.
+     - testbench run that writes, reads back and uses both registers;
+       equivalence of the ECO netlist with the patched RTL
+   * - 19
+     - The first cycle of effect is not fixed at the ports. The core takes a
+       write behind a two-flop synchronizer, so the same stimulus gives one
+       cycle or the next, and a header in that cycle splits between its half-
+       cells.
+     - serious
+     - The interface states the effect against the APB transfer (after
+       ``apb_pready`` both half-cells, before the setup phase neither, during
+       it free per half-cell), and the internal cycle is an assertion.
+     - testbench checks at the ports by that rule; the internal assertion in
+       the wrapper around the testbench
+   * - 20
+     - The plan said the testbench asserts cycle ``t+3`` after the take, but
+       ``t`` lies behind the synchronizer and a port-level testbench cannot
+       compute it; a hierarchical probe would not survive the flat ECO netlist.
+     - serious
+     - The internal cycle is an assertion inside the design in RTL simulation
+       only (the wrapper), and the port-level testbench checks the interface
+       rule.
+     - the wrapper's assertion in ``make bench`` on the patched RTL; the port-
+       level write-during-traffic run on the RTL and the netlists
+   * - 21
+     - The ``cells_added`` goal of 500 left 6 cells of margin over new function
+       alone, but the ECO copies whole fan-in cones, so the core-side read
+       multiplexer (about 160 to 175 gates) and the APB decode cones are copied
+       too: 514 to 594 cells.
+     - serious
+     - Goals derived with the copied cones: at most 800 cells added, 1,500 nets
+       rerouted, with the net count derived again.
+     - the frozen figures of the ECO's sign-off against its goals
+   * - 22
+     - Every stagger region reaches the link input unit, which lines the north
+       edge, so the group rule chooses nothing, and a placer may put a flop far
+       from its group's leaves: a 100 um branch is about 40 clock pins of load.
+       Placement-ordered stitching can put 40 flops into one chain (9.4%
+       spread).
+     - serious
+     - New flops placed inside the chosen group's region, each on the nearest
+       leaf with no branch longer than release 1.0's longest, exactly 16 to a
+       chain and at most 18.
+     - scan check and clock check on the placed ECO; the layout picture with
+       the ECO's cells marked
+   * - 23
+     - The group rule ignores the stagger gap (225.6 ps at FF) and the group 3
+       enable nets: added sinks delay a group's late arrivals and eat the gap
+       to the next group.
+     - minor
+     - The choice is named with its reason in the ECO record, and the stagger
+       gap is checked at every corner on the placed and routed ECO.
+     - clock check (stagger gap) and capture timing of the enable nets on the
+       ECO
+   * - 24
+     - The hold margin of 6 ps read as an uncertainty would be below the 8 ps
+       of the budgets.
+     - minor
+     - Stated as repair margins of 25 ps setup and 6 ps hold slack beyond the
+       constraints' uncertainties of 25 ps and 8 ps.
+     - sign-off hold at SS and FF in every mode on the ECO
+   * - 25
+     - Resizing old cells on a locked database at 62% utilization either
+       overlaps a neighbour or moves it, and resized data cells are not frozen
+       exceptions; the clock check ran only before routing.
+     - minor
+     - Old data cells are not resized; clock cell changes only on touched
+       leaves, listed; the clock check runs again on the routed ECO.
+     - frozen comparison of the ECO sign-off; clock check on the routed ECO
+   * - 26
+     - For a header accepted during a disable write the text allowed half-cell
+       0 on the new mask and half-cell 1 on the old, which one write can never
+       give, so a testbench would pass an RTL that swapped the half-cells'
+       timing.
+     - minor
+     - Half-cell 1 uses the new mask whenever half-cell 0 does.
+     - the testbench's write-during-traffic check
+   * - 27
+     - An APB reset during a disable write was specified against whether the
+       request had reached the core, which the ports do not show.
+     - minor
+     - Stated at the ports: the transfer never completes, and the register then
+       holds its old or its whole new value.
+     - testbench reset runs with a disable write in flight and a read-back
+       after the reset
