@@ -515,7 +515,9 @@ include scripts/views.mk
 # The worst paths of the final layout for the run records, timed with the
 # parasitics of a whole sign-off run: the three worst setup paths in func at
 # SS, the worst hold path at FF in each mode, and the worst capture path and
-# scan enable path at SS.
+# scan enable path at SS. The sessions run in OpenROAD, one after the other,
+# because the layout tool's own timer reads the clock muxes and the port
+# budgets otherwise than the sign-off timer (runs/worst_paths.rst).
 PATHS_RUN    ?= $(BUILD)/lead/signoff-func
 PATHS_OUT    ?= runs/worst_paths.txt
 PATHS_SPLITS := func:SS func:FF shift:FF capture:SS capture:FF
@@ -524,13 +526,14 @@ worst-paths: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/paths
 	@for split in $(PATHS_SPLITS); do \
 	  mode=$${split%:*}; corner=$${split#*:}; \
-	  ( PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
+	  rm -f $(BUILD)/paths/$$mode-$$corner.txt; \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
 	    PATHS_DEF=$(FINAL_DEF) PATHS_REPORT=$(BUILD)/paths/$$mode-$$corner.txt \
-	    $(LAYOUT_CMD) scripts/worst_paths.tcl > $(BUILD)/paths/$$mode-$$corner.log 2>&1; \
-	    echo $$? > $(BUILD)/paths/$$mode-$$corner.status ) & \
-	done; wait
-	@{ echo "Worst paths of $(FINAL_DEF) with the parasitics of $(notdir $(PATHS_RUN))," \
-	    "made by make worst-paths (scripts/worst_paths.tcl)"; \
+	    $(OPENROAD_CMD) scripts/worst_paths.tcl > $(BUILD)/paths/$$mode-$$corner.log 2>&1; \
+	  echo $$? > $(BUILD)/paths/$$mode-$$corner.status; \
+	done
+	@{ echo "Worst paths of $(FINAL_DEF) with the parasitics of $(notdir $(PATHS_RUN)), timed as sign-off" \
+	    "times, made by make worst-paths (scripts/worst_paths.tcl)"; \
 	  for split in $(PATHS_SPLITS); do cat $(BUILD)/paths/$${split/:/-}.txt; done; } > $(PATHS_OUT)
 	@cat $(PATHS_OUT)
 	@for split in $(PATHS_SPLITS); do \
