@@ -518,7 +518,7 @@ include scripts/views.mk
 # scan enable path at SS. The sessions run in OpenROAD, one after the other,
 # because the layout tool's own timer reads the clock muxes and the port
 # budgets otherwise than the sign-off timer (runs/worst_paths.rst).
-PATHS_RUN    ?= $(BUILD)/lead/signoff-func
+PATHS_RUN    ?= $(BUILD)/signoff/$(DESIGN)-func
 PATHS_OUT    ?= runs/worst_paths.txt
 PATHS_SPLITS := func:SS func:FF shift:FF capture:SS capture:FF
 
