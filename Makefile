@@ -514,7 +514,8 @@ include scripts/views.mk
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the
 # parasitics of a whole sign-off run: the three worst setup paths in func at
-# SS, the worst hold path at FF in each mode, and the worst capture path and
+# SS, the three worst between registers and the worst at an SRAM pin there,
+# the worst hold path at FF in each mode, and the worst capture path and
 # scan enable path at SS. The sessions run in OpenROAD, one after the other,
 # because the layout tool's own timer reads the clock muxes and the port
 # budgets otherwise than the sign-off timer (runs/worst_paths.rst).

@@ -39,7 +39,7 @@ proc path_line {label path} {
   set launch [get_full_name [get_property $path startpoint_clock]]
   set capture [get_full_name [get_property $path endpoint_clock]]
   set slack [get_property $path slack]
-  return [format "%-22s %-7s %-2s %8.1f ps  %s (%s) -> %s (%s)" $label $::mode $::corner $slack \
+  return [format "%-26s %-7s %-2s %8.1f ps  %s (%s) -> %s (%s)" $label $::mode $::corner $slack \
     $start $launch $end $capture]
 }
 
@@ -54,8 +54,39 @@ proc worst {label count args} {
   }
 }
 
+# The worse of the paths into an SRAM input pin and out of an SRAM output.
+# Each line is written before the next search, which frees the paths of the
+# one before.
+proc sram_worst {srams} {
+  set worst_line ""
+  foreach {label side} {"setup to SRAM" -to "setup from SRAM" -from} {
+    set path [lindex [find_timing_paths -path_delay max $side $srams -sort_by_slack] 0]
+    if {$path eq ""} {
+      puts $::report "FAIL $label: no path found"
+      return
+    }
+    set slack [get_property $path slack]
+    if {$worst_line eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_line [path_line $label $path]
+    }
+  }
+  puts $::report $worst_line
+}
+
 if {$corner eq "SS"} {
   worst setup [expr {$mode eq "func" ? 3 : 1}] -path_delay max
+  if {$mode eq "func"} {
+    set srams [get_cells -hierarchical -filter "ref_name == $macro_master"]
+    set flops {}
+    foreach cell [all_registers -edge_triggered -cells] {
+      if {[get_property $cell ref_name] ne $macro_master} {
+        lappend flops $cell
+      }
+    }
+    worst "setup register to register" 3 -path_delay max -from $flops -to $flops
+    sram_worst $srams
+  }
   if {$mode eq "capture"} {
     set enables [get_pins u_clocking.g_group*.u_scan_enable/Y]
     worst "scan enable to capture" 1 -path_delay max -through $enables
