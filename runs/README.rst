@@ -249,3 +249,7 @@ survive the sign-off mutant check of ``signoff-func8``. Runs ``ir-func1``, ``fun
 ``--only`` sign-off runs on intermediate layouts of :doc:`closure`, and
 ``signoff-func8`` and ``signoff-shift8`` are the whole runs of the final
 layout (``signoff.rst``).
+
+The worst paths of the final layout (``worst_paths.txt``) are timed as the
+sign-off command times. :doc:`worst_paths` records why the layout tool's own
+timer read capture setup and hold lower.

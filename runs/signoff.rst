@@ -388,8 +388,8 @@ of branches; mutants 29 of 30 and 19 of 20 caught (survivors: the group 2
 shift enable register stuck at 0, and group 1's mux without its shift
 select). The committed views equal the ones just built (``rebuilt``).
 The worst paths, read by ``make worst-paths`` with the parasitics of
-``signoff-func8``, are in ``worst_paths.txt``; that session reads func setup
-2.5 ps better and capture hold 0.7 ps worse than the sign-off timer.
+``signoff-func8``, are in ``worst_paths.txt``. They are timed as sign-off
+times and give the same figures (:doc:`worst_paths`).
 
 release-func and release-shift (commit e5a1405, final layout, --release)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
