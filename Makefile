@@ -510,6 +510,7 @@ include scripts/checks.mk
 include scripts/tests.mk
 include scripts/handoff.mk
 include scripts/views.mk
+include scripts/eco.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the
