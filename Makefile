@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/scan.mk
+include tools/equiv.mk
 -include tools/sim.mk
 
 .DEFAULT_GOAL := all
