@@ -1,29 +1,150 @@
-Equivalence proof of our own, retired
-=====================================
+Equivalence of the final netlist with the RTL
+=============================================
 
-Until commit 566b90a the project ran an equivalence proof of its own
-(``make equiv``) beside the sign-off command's ``equiv`` and ``rtl``
-checks. It ran two jobs that chained, with scan held off:
+``make equiv`` proves the final netlist (``build/final/mcp_top.final.v``)
+equal to the RTL in one job, against a reference written from the RTL. CI
+runs it after the flow, beside the sign-off command's ``equiv`` and ``rtl``
+checks. The job compares the functional mode:
+
+- ``scan_mode`` and ``scan_en`` are held at 0.
+- ``scan_out`` is removed from the reference and from a copy of the netlist.
+- All three clocks are named (``clk``, ``apb_clk``, ``scan_clk``).
+- Registers may pair in any way, and the netlist must act as the RTL from
+  any state in which it powers up.
+- Glitches on clocks and resets are not looked for, because the design has
+  several clocks, and the 16 SRAMs are compared at their pins.
+
+The RTL files, the netlist and the job folder are ``EQUIV_RTL_FILES``,
+``EQUIV_NETLIST`` and ``EQUIV_DIR``, so that the ECO stage can prove its
+patched RTL copy against its own netlist with the same job. Every run below
+is on the final netlist of release 1.0 (final DEF ``1f100eb8433e``), at
+4 threads with a 600 s budget. The checker's own lines of each run are kept
+in ``tools/equiv_runs.txt``.
+
+Attempts
+--------
+
+The three attempts share the job settings above and differ only in the
+netlist copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Job
-     - Result on the layout of 96952ea
-   * - RTL reference against the synthesized netlist
+   * - Attempt
+     - Netlist copy
+     - Result
+     - Exit
+     - Time
+   * - 1
+     - ``scan_out`` removed
+     - no answer: no pairing of the registers found
+     - 2
+     - 225 s
+   * - 2
+     - as 1, and the 12 lockup latches replaced by buffers from D to Q
+     - no answer, the search used up its share of the budget
+     - 2
+     - 422 s
+   * - 3
+     - as 1, and every scan flop written as the plain flop behind its scan
+       mux
      - proved
-   * - Synthesized netlist against the final one
-     - no answer (exit 2): no relation between the registers was found
+     - 0
+     - 3 s
 
-The second job had no answer because the stagger step copies 30 clock
-gates into a second group, and the proof paired no copy. Pairing registers
-one to one with copied gates allowed was refused by the 15 lockup latches.
-That job was listed in ``signoff/pending`` as ``equivalence_layout`` and
-was never counted as a pass.
+The first attempt named the 12 lockup latches as registers without a
+partner, and 5,043 points differed under the pairing that it guessed, with
+4,485 RTL registers left unknown. The retired proof had blamed the 30 clock
+gate copies of the stagger step and 15 lockup latches. The layout of
+release 1.0 has no gate copies, because whole clusters met the 5% group
+balance, and it has 12 latches. The second attempt treated the latches as
+transparent, which changes nothing in the functional mode, since they only
+feed scan inputs behind a low scan enable. It ended the same way.
 
-The proof repeated what the sign-off command checks, and the command's
-checks pass on the final netlist (``equiv`` and ``rtl`` in signoff-func7).
-We retired ``make equiv`` and its CI step, and removed the pending row. CI
-now runs ``signoff run signoff/mcp_top.toml --only equiv,rtl`` with its own
-output folder on the final netlist. The settings tried for the second job
-are kept in the tools notes.
+Cause
+-----
+
+We ran the same job on other netlists to find what breaks the pairing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Time
+   * - synthesized
+     - proved
+     - 3 s
+   * - synthesized, every load of group clock 1 moved to group clock 2
+     - proved
+     - 2 s
+   * - synthesized, every flop swapped for its scan twin, SE and SI tied to 0
+     - no answer
+     - 421 s
+   * - placed (scan swap, stagger groups, chains and latches)
+     - no answer
+     - 235 s
+
+The scan flop cell alone stops the proof. The kit describes its next state
+as a sum of products of D, SE and SI over the complement of the stored bit,
+and the checker pairs no RTL register with it, even with SE tied low. The
+moves between group clocks and the lockup latches play no part. The
+checker's setting that lets a register hold its partner's complement needs
+registers paired by name and clocks that reach the flops through buffers and
+clock gates alone, and the group clocks pass through the AO222 muxes, so
+that setting was refused.
+
+Fix
+---
+
+``scripts/plain_scan_flops.tcl`` writes each scan flop of the netlist copy
+as the plain flop of the same edge and threshold voltage behind an inverter
+and an AO22, which is the cell's own function, QN = !(SE ? SI : D). Nothing
+is tied or removed, so a scan enable on the wrong net still shows. Its line
+in the run reads ``Scan flops: 6480 written as plain flops behind their scan
+mux``. The lockup latches stay in the copy. They have no partner in the RTL,
+and every output and SRAM pin is proved, so nothing that the functional mode
+shows rests on them.
+
+``make equiv`` takes 5 s with the reference and the copies, and
+``make equiv-broken`` 21 s. ``make equiv-broken`` must find a difference
+(exit 1) in both of its broken netlists, and no answer fails it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+     - Time
+   * - gate
+     - the AND that gates ``cp_valid[0]`` with the raw reset turned into an
+       OR
+     - differs at ``cp_valid[0]``
+     - 10 s
+   * - enable
+     - ``hdr_valid`` on the scan enable of ``u_regs.apb_pready``, before the
+       scan flops are rewritten
+     - differs at ``u_regs.apb_pready``
+     - 10 s
+
+Not checked
+-----------
+
+- The shift and capture modes. The chains and lockup latches are covered by
+  the shift simulations, not by this job.
+- Glitches on clocks and resets, and the crossings between the three clocks.
+- The rewrite itself is not proved. The enable case shows that it keeps the
+  scan enable, and a scan cell that it does not know stops the job.
+- Attempt 2 and the runs on other netlists were made by hand on copies in
+  the build folder. Attempt 3 and the broken cases are the make targets.
+- The ECO stage's call of the job has not been run.
+
+Earlier proof
+-------------
+
+Until commit 566b90a the project chained two jobs, the RTL against the
+synthesized netlist (proved) and that netlist against the final one (no
+answer on the layouts of 96952ea and f97fa09), and then retired both for
+the sign-off command's checks. The second job was not rerun, but its final
+netlist held the same scan flops.
