@@ -91,8 +91,9 @@ Closed on this layout: the SRAM clocks stop on `scan_mode` from any start
 state, and the annotated shift runs pass by the written protocol from five
 start states at SS and FF; shift group 0 meets its skew target; the three
 test-mode mutants have a bench run that checks the clocks and SRAM clocks in
-the test modes; the project's own equivalence proof is retired for the
-sign-off command's; the functional IR drop has margin (2.39% before); the
+the test modes; the final netlist is proved equal to the RTL in one job of
+our own (`make equiv`, `runs/equivalence.rst`) beside the sign-off
+command's equivalence checks; the functional IR drop has margin (2.39% before); the
 hand-off views, scan protocol, power and integration notes are in `doc/`
 and `views/`.
 
@@ -141,8 +142,9 @@ a clean checkout and runs the sign-off command for both workloads together
 with the project's clock, cell, scan and view checks and the scan shift
 simulations. `.ci/run` is what CI runs: the tests, the function sign-off with
 coverage and mutants, the flow to the final layout with its checks, the
-early and layout sign-off, the shift simulations, the views and their checks
-and the sign-off equivalence checks.
+early and layout sign-off, the shift simulations, the views and their checks,
+the sign-off equivalence checks and our own equivalence job with its broken
+netlists.
 
 The project needs the installed tools named in `tools/README.rst`, which
 also says which tool runs each step, and the sign-off command `signoff`. The
