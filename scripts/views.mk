@@ -1,20 +1,34 @@
 # HAND-OFF VIEWS
-# Abstract, timing models, netlist, parasitics, constraints, DEF and GDS of
-# the final layout, in build/views. The abstract and the timing models are
-# also committed in views/ (make views-update copies them there).
-VIEWS_DIR      := $(BUILD)/views
+# Abstract, timing models, netlist, parasitics, constraints, DEF and GDS of a
+# layout, in VIEWS_DIR. The abstract and the timing models are also committed
+# in VIEWS_COMMITTED (make views-update copies them there). The source layout
+# and both folders can be set, so that a later layout builds its own views
+# beside these.
+VIEWS_DB        ?= $(ECO_DB)
+VIEWS_SPEF_IN   ?= $(ECO_SPEF)
+VIEWS_NETLIST   ?= $(FINAL_V)
+VIEWS_DEF_IN    ?= $(FINAL_DEF)
+VIEWS_GDS_IN    ?= $(FINAL_GDS)
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_COMMITTED ?= views
+
+# Logs and intermediate files stay out of the hand-off folder.
+VIEWS_WORK     := $(VIEWS_DIR)-work
 VIEWS_SDC_DIR  := $(VIEWS_DIR)/constraints
 VIEWS_MODES    := func shift capture
 VIEWS_CORNERS  := ss tt ff
 VIEWS_LEF      := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_SPEFS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
+VIEWS_SDCS     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).sdc)
 
 # Functional models at every corner, test-mode models at SS and FF
 VIEWS_MODELS   := func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff
 VIEWS_LIBS     := $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/$(DESIGN)_$(model).lib)
 
 VIEWS_FILES    := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).def \
-                  $(VIEWS_DIR)/$(DESIGN).gds $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).sdc)
+                  $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_SDCS)
+
+upper = $(shell echo $(1) | tr a-z A-Z)
 
 .PHONY: views views-update check-views-liberty check-views-liberty-bad check-views-lef check-views-lef-bad
 
@@ -22,8 +36,13 @@ views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
 # CONSTRAINTS
-# The mode constraints are handed over as they stand. The models are written
-# from copies whose driving cell leaves out the clock ports.
+# The mode constraints are handed over as they stand.
+$(VIEWS_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The models are written from copies of the mode constraints whose driving
+# cell leaves out the clock ports.
 # In the func copy the apb_rst_n bound on the apb_pready reset gate ends at
 # input B, the reset side, alone. Bounding input A as well, which the APB
 # register drives, makes the timer cut that register's path to apb_pready at
@@ -32,11 +51,7 @@ views: $(VIEWS_FILES)
 PREADY_GATE_LINE := ^set pready_gate .*-filter "direction == input"\]$$
 PREADY_GATE_B    := -filter "lib_pin_name == B"]
 
-$(VIEWS_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_SDC_DIR)/$(DESIGN).%.model.sdc: constraints/$(DESIGN).%.sdc
+$(VIEWS_WORK)/$(DESIGN).%.model.sdc: constraints/$(DESIGN).%.sdc
 	@mkdir -p $(@D)
 	sed -e '/^set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' \
 	  -e '/$(PREADY_GATE_LINE)/s/-filter "direction == input"\]$$/$(PREADY_GATE_B)/' $< > $@.new
@@ -48,64 +63,64 @@ $(VIEWS_SDC_DIR)/$(DESIGN).%.model.sdc: constraints/$(DESIGN).%.sdc
 	@mv $@.new $@
 
 # LAYOUT FILES
-$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_V)
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).def: $(FINAL_DEF)
+$(VIEWS_DIR)/$(DESIGN).def: $(VIEWS_DEF_IN)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS_IN)
 	@mkdir -p $(@D)
 	cp $< $@
 
 # PARASITICS
 # The extraction rules of the kit hold one process model, so the ECO stage's
 # extraction of the final layout serves every corner.
-$(VIEWS_SPEFS): $(ECO_DB)
+$(VIEWS_SPEFS): $(VIEWS_DB)
 	@mkdir -p $(@D)
-	cp $(ECO_SPEF) $@
+	cp $(VIEWS_SPEF_IN) $@
 
 # ABSTRACT
-$(VIEWS_LEF): $(ECO_DB) flow/views_lef.tcl flow/config.tcl
-	@mkdir -p $(@D)
-	VIEWS_DB=$(ECO_DB) VIEWS_OUT=$@ \
-	  $(LAYOUT_CMD) flow/views_lef.tcl > $(VIEWS_DIR)/lef.log 2>&1 || (tail -20 $(VIEWS_DIR)/lef.log; false)
-	@grep -E '^Abstract' $(VIEWS_DIR)/lef.log
+$(VIEWS_LEF): $(VIEWS_DB) flow/views_lef.tcl flow/config.tcl
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$@ \
+	  $(LAYOUT_CMD) flow/views_lef.tcl > $(VIEWS_WORK)/lef.log 2>&1 || (tail -20 $(VIEWS_WORK)/lef.log; false)
+	@grep -E '^Abstract' $(VIEWS_WORK)/lef.log
 
 # TIMING MODELS
 # One session for each model, with one corner loaded.
 define views_model
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(ECO_DB) $(VIEWS_DIR)/$(DESIGN).$(2).spef \
-    $(VIEWS_SDC_DIR)/$(DESIGN).$(1).model.sdc flow/views_model.tcl flow/config.tcl
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).$(2).spef \
+    $(VIEWS_WORK)/$(DESIGN).$(1).model.sdc flow/views_model.tcl flow/config.tcl
 	@mkdir -p $$(@D)
-	VIEWS_DB=$(ECO_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef \
-	  VIEWS_SDC=$(VIEWS_SDC_DIR)/$(DESIGN).$(1).model.sdc VIEWS_MODE=$(1) \
-	  VIEWS_CORNER=$(shell echo $(2) | tr a-z A-Z) VIEWS_LIBRARY=$(DESIGN)_$(1)_$(2) VIEWS_OUT=$$@ \
-	  $(LAYOUT_CMD) flow/views_model.tcl > $(VIEWS_DIR)/$(1)_$(2).log 2>&1 || \
-	  (tail -20 $(VIEWS_DIR)/$(1)_$(2).log; false)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef \
+	  VIEWS_SDC=$(VIEWS_WORK)/$(DESIGN).$(1).model.sdc VIEWS_MODE=$(1) \
+	  VIEWS_CORNER=$(call upper,$(2)) VIEWS_LIBRARY=$(DESIGN)_$(1)_$(2) VIEWS_OUT=$$@ \
+	  $(LAYOUT_CMD) flow/views_model.tcl > $(VIEWS_WORK)/$(1)_$(2).log 2>&1 || \
+	  (tail -20 $(VIEWS_WORK)/$(1)_$(2).log; false)
 endef
 $(foreach model,$(VIEWS_MODELS),$(eval $(call views_model,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
 
 # The committed copies must equal the built ones (signoff's rebuilt check).
 views-update: $(VIEWS_LEF) $(VIEWS_LIBS)
-	@mkdir -p views
-	cp $(VIEWS_LEF) $(VIEWS_LIBS) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_COMMITTED)/
 
 # VIEW CHECKS
 # Each model is held to a timing session of the final DEF and SPEF at its
 # corner, with the constraints that it was written from. The test-mode
 # models are judged on the scan ports and scan_en alone.
-VIEWS_CHECK      := $(BUILD)/views-check
+VIEWS_CHECK      := $(VIEWS_DIR)-check
 VIEWS_TEST_PORTS := 'scan_in*' 'scan_out*' scan_en
 
-$(VIEWS_CHECK)/%.fig: $(FINAL_DEF) $(VIEWS_SPEFS) scripts/check_views_timing.tcl flow/config.tcl \
-    $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).model.sdc)
+$(VIEWS_CHECK)/%.fig: $(VIEWS_DEF_IN) $(VIEWS_SPEFS) scripts/check_views_timing.tcl flow/config.tcl \
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/$(DESIGN).$(mode).model.sdc)
 	@mkdir -p $(@D)
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
-	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).$$corner.spef \
-	  CHECK_SDC=$(VIEWS_SDC_DIR)/$(DESIGN).$$mode.model.sdc CHECK_CORNER=$$(echo $$corner | tr a-z A-Z) \
+	  CHECK_DEF=$(VIEWS_DEF_IN) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).$$corner.spef \
+	  CHECK_SDC=$(VIEWS_WORK)/$(DESIGN).$$mode.model.sdc CHECK_CORNER=$$(echo $$corner | tr a-z A-Z) \
 	  CHECK_FIGURES=$@.new $(LAYOUT_CMD) scripts/check_views_timing.tcl > $(VIEWS_CHECK)/$*.log 2>&1 || \
 	  { tail -5 $(VIEWS_CHECK)/$*.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
@@ -145,7 +160,7 @@ check-views-liberty-bad: $(VIEWS_DIR)/$(DESIGN)_func_ss.lib $(VIEWS_CHECK)/func_
 
 check-views-lef: $(VIEWS_LEF)
 	@mkdir -p $(VIEWS_CHECK)
-	python3 scripts/check_views.py lef $(VIEWS_LEF) --def $(FINAL_DEF) --report $(VIEWS_CHECK)/lef.rpt
+	python3 scripts/check_views.py lef $(VIEWS_LEF) --def $(VIEWS_DEF_IN) --report $(VIEWS_CHECK)/lef.rpt
 
 # The check must fail on an abstract of the wrong size, with one pin moved,
 # one on the wrong layer, one missing and one extra.
@@ -154,7 +169,7 @@ LEF_MISSES := 'FAIL size' 'FAIL pin hdr_data\[5\]' 'FAIL pin link_deq\[0\]' 'FAI
 check-views-lef-bad: $(VIEWS_LEF)
 	@mkdir -p $(VIEWS_CHECK)/bad
 	python3 tests/cases/views_lef_bad.py $(VIEWS_LEF) $(VIEWS_CHECK)/bad/damaged.lef
-	@if python3 scripts/check_views.py lef $(VIEWS_CHECK)/bad/damaged.lef --def $(FINAL_DEF) \
+	@if python3 scripts/check_views.py lef $(VIEWS_CHECK)/bad/damaged.lef --def $(VIEWS_DEF_IN) \
 	    --report $(VIEWS_CHECK)/bad/lef.rpt > /dev/null; then \
 	  echo "abstract check passed a damaged abstract"; exit 1; fi
 	@grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_CHECK)/bad/lef.rpt | cut -c1-160
