@@ -19,7 +19,7 @@ VIEWS_MODES    := func shift capture
 VIEWS_CORNERS  := ss tt ff
 VIEWS_LEF      := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_SPEFS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
-VIEWS_SDCS     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).sdc)
+VIEWS_SDCS     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).$(corner).sdc))
 
 # Functional models at every corner, test-mode models at SS and FF
 VIEWS_MODELS   := func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff
@@ -36,10 +36,25 @@ views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
 # CONSTRAINTS
-# The mode constraints are handed over as they stand.
-$(VIEWS_SDC_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The hand-off SDC of each mode and corner is written by the timer after it
+# has read the mode's constraints on the layout with that corner's
+# parasitics. The port budgets then name the register that the constraints
+# took as reference at that corner, which differs between corners, so each
+# corner has its own file.
+define views_sdc
+$(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).$(2).spef constraints/$(DESIGN).$(1).sdc \
+    flow/views_sdc.tcl scripts/handoff_sdc.py flow/config.tcl
+	@mkdir -p $$(@D) $(VIEWS_WORK)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef VIEWS_SDC=constraints/$(DESIGN).$(1).sdc \
+	  VIEWS_CORNER=$(call upper,$(2)) VIEWS_RAW=$(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
+	  $(LAYOUT_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || \
+	  (tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; false)
+	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
+	  --ports $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.ports --registers $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.registers \
+	  --units $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.units --source constraints/$(DESIGN).$(1).sdc \
+	  --layout $(VIEWS_DB) --parasitics $(VIEWS_DIR)/$(DESIGN).$(2).spef --corner $(call upper,$(2)) --out $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
 # The models are written from copies of the mode constraints whose driving
 # cell leaves out the clock ports.
