@@ -533,6 +533,146 @@ def check_lef(args):
                        f"{len(def_straps)} M8 and M9 straps in the DEF, {len(lef_straps)} ports in the LEF")
     report.finish()
 
+# CONSTRAINTS
+# A hand-off SDC holds SDC commands and object queries alone: no variable,
+# procedure or sourced file.
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_uncertainty",
+    "set_propagated_clock", "set_clock_latency", "set_clock_transition", "set_clock_groups", "set_clock_sense",
+    "set_case_analysis", "set_logic_zero", "set_logic_one", "set_disable_timing", "set_timing_derate", "set_load",
+    "set_driving_cell", "set_input_transition", "set_input_delay", "set_output_delay", "set_false_path",
+    "set_max_delay", "set_min_delay", "set_multicycle_path", "set_max_transition", "set_max_capacitance",
+    "set_max_fanout", "set_min_pulse_width",
+}
+SDC_QUERIES = {"get_ports", "get_pins", "get_cells", "get_nets", "get_clocks", "get_lib_cells", "all_inputs",
+               "all_outputs", "all_registers", "all_clocks", "list"}
+
+
+def sdc_commands(text):
+    """Commands of a Tcl file, each with the text outside braces, comments left out."""
+    found = []
+    current, outside = [], []
+    braces = brackets = 0
+    index = 0
+    while index < len(text):
+        char = text[index]
+        if char == "\\" and text[index + 1:index + 2] == "\n":
+            index += 2
+            continue
+        if char == "{":
+            braces += 1
+        elif char == "}":
+            braces -= 1
+        elif char == "[" and braces == 0:
+            brackets += 1
+        elif char == "]" and braces == 0:
+            brackets -= 1
+        if char == "\n" and braces == 0 and brackets == 0:
+            command = "".join(current).strip()
+            if command and not command.startswith("#"):
+                found.append((command, "".join(outside)))
+            current, outside = [], []
+        else:
+            current.append(char)
+            if braces == 0 and char != "}":
+                outside.append(char)
+        index += 1
+    if braces or brackets:
+        raise ValueError("unbalanced braces or brackets")
+    command = "".join(current).strip()
+    if command and not command.startswith("#"):
+        found.append((command, "".join(outside)))
+    return found
+
+
+def check_plain_sdc(report, path):
+    name = path.rsplit("/", 1)[-1]
+    try:
+        found = sdc_commands(open(path).read())
+    except (OSError, ValueError) as error:
+        report.verdict(False, f"plain {name}", f"cannot read: {error}")
+        return
+    faults = []
+    for command, outside in found:
+        word = command.split()[0]
+        if word not in SDC_COMMANDS:
+            faults.append(f"command {word}")
+        for query in re.findall(r"\[\s*([^\s\]]+)", outside):
+            if query not in SDC_QUERIES:
+                faults.append(f"query {query}")
+        if "$" in outside or ";" in outside:
+            faults.append(f"variable or second command in '{command[:60]}'")
+    if not found:
+        faults.append("no command")
+    report.verdict(not faults, f"plain {name}",
+                   f"{len(found)} SDC commands" if not faults else ", ".join(sorted(set(faults))[:6]))
+
+
+def read_slacks(path):
+    """{(kind, endpoint, clock): slack text} of a timing session's table, which must end with 'end'."""
+    slacks = {}
+    ended = False
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if ended:
+            raise ValueError(f"line {number} after the end")
+        if fields == ["end"]:
+            ended = True
+        elif fields and fields[0] in ("sdc", "corner") and len(fields) == 2:
+            continue
+        elif len(fields) == 4 and fields[0] in ("setup", "hold") and re.match(r"-?\d+\.\d{3}$", fields[3]):
+            slacks[tuple(fields[:3])] = fields[3]
+        else:
+            raise ValueError(f"line {number} not understood: {line.strip()[:80]}")
+    if not ended:
+        raise ValueError("cut off before its end")
+    return slacks
+
+
+def worst(slacks, kind):
+    values = [float(value) for key, value in slacks.items() if key[0] == kind]
+    return f"{min(values):.3f}" if values else "none"
+
+
+def check_sdc(args):
+    report = Report(args.report)
+    for path in args.sdc:
+        check_plain_sdc(report, path)
+    rows = []
+    for mode in args.modes:
+        for corner in args.corners:
+            item = f"{mode} {corner.upper()}"
+            tables = {}
+            for side in ("handoff", "project"):
+                path = f"{args.tables}/{mode}.{corner}.{side}.txt"
+                try:
+                    tables[side] = read_slacks(path)
+                except (OSError, ValueError) as error:
+                    report.verdict(False, item, f"{side} table {path}: {error}")
+            if len(tables) < 2:
+                continue
+            handoff, project = tables["handoff"], tables["project"]
+            rows.append((mode, corner.upper(), worst(handoff, "setup"), worst(project, "setup"),
+                         worst(handoff, "hold"), worst(project, "hold"), len(project)))
+            misses = []
+            for key in sorted(set(handoff) | set(project)):
+                if handoff.get(key) != project.get(key):
+                    misses.append(f"{key[0]} {key[1]} {key[2]}: hand-off {handoff.get(key, 'untimed')}, "
+                                  f"project {project.get(key, 'untimed')}")
+            for miss in misses:
+                report.verdict(False, f"{item} {miss.split(':')[0]}", miss.split(": ", 1)[1])
+            if not misses:
+                report.verdict(True, item, f"{len(project)} endpoint slacks equal")
+    report.say("Worst slack in ps, hand-off SDC against the project's constraints:")
+    columns = ["mode", "corner", "setup hand-off", "setup project", "hold hand-off", "hold project", "endpoints"]
+    widths = [8, 6, 14, 13, 13, 12, 9]
+    report.say("  ".join(f"{column:{'<' if index < 2 else '>'}{width}}"
+                         for index, (column, width) in enumerate(zip(columns, widths))))
+    for row in rows:
+        report.say("  ".join(f"{cell:{'<' if index < 2 else '>'}{width}}"
+                             for index, (cell, width) in enumerate(zip(row, widths))))
+    report.finish()
+
 
 def main():
     parser = argparse.ArgumentParser(description="Checks the hand-off views against the final layout.")
@@ -551,11 +691,19 @@ def main():
     lef.add_argument("--def", dest="def_file", required=True)
     lef.add_argument("--cell", default="mcp_top")
     lef.add_argument("--report")
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--sdc", nargs="+", required=True, help="hand-off SDC files, which must be plain SDC")
+    sdc.add_argument("--tables", required=True, help="folder of the endpoint slack tables, MODE.CORNER.SIDE.txt")
+    sdc.add_argument("--modes", nargs="+", required=True)
+    sdc.add_argument("--corners", nargs="+", required=True)
+    sdc.add_argument("--report")
     args = parser.parse_args()
     if args.command == "liberty":
         check_liberty(args)
-    else:
+    elif args.command == "lef":
         check_lef(args)
+    else:
+        check_sdc(args)
 
 
 if __name__ == "__main__":

@@ -30,7 +30,8 @@ VIEWS_FILES    := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_DIR)/$(DESIG
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-.PHONY: views views-update check-views-liberty check-views-liberty-bad check-views-lef check-views-lef-bad
+.PHONY: views views-update check-views-liberty check-views-liberty-bad check-views-lef check-views-lef-bad \
+        check-views-sdc check-views-sdc-bad
 
 views: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
@@ -190,4 +191,66 @@ check-views-lef-bad: $(VIEWS_LEF)
 	@grep -E '^(FAIL|[0-9]+ passed)' $(VIEWS_CHECK)/bad/lef.rpt | cut -c1-160
 	@for miss in $(LEF_MISSES); do \
 	  grep -q "^$$miss" $(VIEWS_CHECK)/bad/lef.rpt || { echo "not caught: $$miss"; exit 1; }; \
+	done
+
+# HAND-OFF SDC CHECK
+# Each hand-off SDC and the project's constraints of its mode are read in
+# sessions of their own on the DEF and SPEF of the views, one corner each.
+# Every endpoint must have the same worst setup and hold slack from both, to
+# 0.001 ps, and the hand-off files must hold plain SDC alone.
+VIEWS_SDC_CHECK   := $(VIEWS_CHECK)/sdc
+VIEWS_SDC_TIMEOUT := 600
+
+# $(call views_slacks,SDC,CORNER,TABLE)
+views_slacks = CHECK_DEF=$(VIEWS_DIR)/$(DESIGN).def CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef CHECK_SDC=$(1) \
+  CHECK_CORNER=$(call upper,$(2)) CHECK_TABLE=$(3).new timeout $(VIEWS_SDC_TIMEOUT) env $(LAYOUT_CMD) \
+  scripts/check_views_sdc.tcl > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; rm -f $(3).new; exit 1; }; \
+  mv $(3).new $(3)
+
+define views_sdc_tables
+$(VIEWS_SDC_CHECK)/$(1).$(2).handoff.txt: $(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc $(VIEWS_DIR)/$(DESIGN).def \
+    $(VIEWS_DIR)/$(DESIGN).$(2).spef scripts/check_views_sdc.tcl flow/config.tcl
+	@mkdir -p $$(@D)
+	@$$(call views_slacks,$(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc,$(2),$$@)
+
+$(VIEWS_SDC_CHECK)/$(1).$(2).project.txt: constraints/$(DESIGN).$(1).sdc $(VIEWS_DIR)/$(DESIGN).def \
+    $(VIEWS_DIR)/$(DESIGN).$(2).spef scripts/check_views_sdc.tcl flow/config.tcl
+	@mkdir -p $$(@D)
+	@$$(call views_slacks,constraints/$(DESIGN).$(1).sdc,$(2),$$@)
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_tables,$(mode),$(corner)))))
+
+VIEWS_SDC_TABLES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                      $(foreach side,handoff project,$(VIEWS_SDC_CHECK)/$(mode).$(corner).$(side).txt)))
+
+check-views-sdc: $(VIEWS_SDCS) $(VIEWS_SDC_TABLES)
+	@python3 scripts/check_views.py sdc --sdc $(VIEWS_SDCS) --tables $(VIEWS_SDC_CHECK) --modes $(VIEWS_MODES) \
+	  --corners $(VIEWS_CORNERS) --report $(VIEWS_SDC_CHECK)/check.rpt | grep -vE '^PASS plain'; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on the func SS file with the late output delay of
+# cp_data[17] 20 ps longer, on one that sources a file and calls a
+# procedure, and on a slack table cut off before its end.
+VIEWS_SDC_BAD := $(VIEWS_SDC_CHECK)/bad
+SDC_MISSES    := 'FAIL func SS setup cp_data\[17\] clk' 'FAIL plain unplain.sdc' 'FAIL func SS: handoff table'
+
+# $(call views_sdc_fails,CASE,SDC,TABLES)
+views_sdc_fails = if python3 scripts/check_views.py sdc --sdc $(2) --tables $(3) --modes func --corners ss \
+  --report $(VIEWS_SDC_BAD)/$(1).rpt > /dev/null; then echo "SDC check passed the $(1) case"; exit 1; fi
+
+check-views-sdc-bad: $(VIEWS_SDC_DIR)/$(DESIGN).func.ss.sdc $(VIEWS_SDC_CHECK)/func.ss.handoff.txt \
+    $(VIEWS_SDC_CHECK)/func.ss.project.txt
+	@rm -rf $(VIEWS_SDC_BAD)
+	@mkdir -p $(VIEWS_SDC_BAD)/damaged $(VIEWS_SDC_BAD)/cut
+	python3 tests/cases/views_sdc_bad.py $(VIEWS_SDC_DIR)/$(DESIGN).func.ss.sdc $(VIEWS_SDC_CHECK)/func.ss.handoff.txt \
+	  $(VIEWS_SDC_BAD)
+	@cp $(VIEWS_SDC_CHECK)/func.ss.project.txt $(VIEWS_SDC_BAD)/damaged/
+	@cp $(VIEWS_SDC_CHECK)/func.ss.project.txt $(VIEWS_SDC_BAD)/cut/
+	@$(call views_slacks,$(VIEWS_SDC_BAD)/damaged.sdc,ss,$(VIEWS_SDC_BAD)/damaged/func.ss.handoff.txt)
+	@$(call views_sdc_fails,damaged,$(VIEWS_SDC_BAD)/damaged.sdc,$(VIEWS_SDC_BAD)/damaged)
+	@$(call views_sdc_fails,unplain,$(VIEWS_SDC_BAD)/unplain.sdc,$(VIEWS_SDC_CHECK))
+	@$(call views_sdc_fails,cut,$(VIEWS_SDC_DIR)/$(DESIGN).func.ss.sdc,$(VIEWS_SDC_BAD)/cut)
+	@cat $(VIEWS_SDC_BAD)/*.rpt | grep -E '^FAIL' | sort -u | cut -c1-160 | head -6
+	@for miss in $(SDC_MISSES); do \
+	  cat $(VIEWS_SDC_BAD)/*.rpt | grep -q "^$$miss" || { echo "not caught: $$miss"; exit 1; }; \
 	done
