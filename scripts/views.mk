@@ -1,14 +1,15 @@
 # HAND-OFF VIEWS
-# Abstract, timing models, netlist, parasitics, constraints, DEF and GDS of a
-# layout, in VIEWS_DIR. The abstract and the timing models are also committed
-# in VIEWS_COMMITTED (make views-update copies them there). The source layout
-# and both folders can be set, so that a later layout builds its own views
-# beside these.
+# Abstract, timing models, netlist, parasitics, constraints, chain
+# description, DEF and GDS of a layout, in VIEWS_DIR. The abstract and the
+# timing models are also committed in VIEWS_COMMITTED (make views-update
+# copies them there). The source layout and both folders can be set, so that
+# a later layout builds its own views beside these.
 VIEWS_DB        ?= $(ECO_DB)
 VIEWS_SPEF_IN   ?= $(ECO_SPEF)
 VIEWS_NETLIST   ?= $(FINAL_V)
 VIEWS_DEF_IN    ?= $(FINAL_DEF)
 VIEWS_GDS_IN    ?= $(FINAL_GDS)
+VIEWS_CHAINS_IN ?= $(CHAINS)
 VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_COMMITTED ?= views
 
@@ -20,13 +21,14 @@ VIEWS_CORNERS  := ss tt ff
 VIEWS_LEF      := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_SPEFS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN).$(corner).spef)
 VIEWS_SDCS     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SDC_DIR)/$(DESIGN).$(mode).$(corner).sdc))
+VIEWS_CHAINS   := $(VIEWS_DIR)/$(DESIGN).chains.json $(VIEWS_DIR)/$(DESIGN).chains.txt
 
 # Functional models at every corner, test-mode models at SS and FF
 VIEWS_MODELS   := func_ss func_tt func_ff shift_ss shift_ff capture_ss capture_ff
 VIEWS_LIBS     := $(foreach model,$(VIEWS_MODELS),$(VIEWS_DIR)/$(DESIGN)_$(model).lib)
 
 VIEWS_FILES    := $(VIEWS_LEF) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).def \
-                  $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_SDCS)
+                  $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_SDCS) $(VIEWS_CHAINS)
 
 upper = $(shell echo $(1) | tr a-z A-Z)
 
@@ -97,6 +99,18 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS_IN)
 $(VIEWS_SPEFS): $(VIEWS_DB)
 	@mkdir -p $(@D)
 	cp $(VIEWS_SPEF_IN) $@
+
+# CHAIN DESCRIPTION
+# The stitch step's description goes over as it is, once the scan check has
+# held it to the netlist of the views, with a readable summary beside it.
+$(VIEWS_DIR)/$(DESIGN).chains.json: $(VIEWS_CHAINS_IN) $(VIEWS_NETLIST) scripts/check_scan.py
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	python3 scripts/check_scan.py $(VIEWS_NETLIST) --lef $(CELL_LEFS) --chains $(VIEWS_CHAINS_IN) \
+	  --report $(VIEWS_WORK)/chains.rpt > /dev/null || (tail -5 $(VIEWS_WORK)/chains.rpt; false)
+	cp $(VIEWS_CHAINS_IN) $@
+
+$(VIEWS_DIR)/$(DESIGN).chains.txt: $(VIEWS_DIR)/$(DESIGN).chains.json scripts/chains_view.py
+	python3 scripts/chains_view.py $< --source $(VIEWS_CHAINS_IN) --netlist $(VIEWS_NETLIST) --out $@
 
 # ABSTRACT
 $(VIEWS_LEF): $(VIEWS_DB) flow/views_lef.tcl flow/config.tcl
