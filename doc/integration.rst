@@ -177,7 +177,8 @@ Hand-off views
 
 ``make views`` builds the views that the chip reads from the final layout.
 The abstract and the timing models are committed in ``views/``, and the
-sign-off command compares them with a fresh build:
+sign-off command compares them with a fresh build. The other views are built
+into ``build/views/`` and not committed:
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +192,12 @@ sign-off command compares them with a fresh build:
      - ``views/mcp_top_func_{ss,tt,ff}.lib``
    * - Liberty timing models, shift and capture at SS and FF
      - ``views/mcp_top_{shift,capture}_{ss,ff}.lib``
-   * - Final netlist, SPEF at each corner, constraints of each mode, GDS, DEF
-     - ``build/views/`` (built, not committed)
+   * - Constraints of each mode at SS, TT and FF, as plain SDC
+     - ``build/views/constraints/mcp_top.{func,shift,capture}.{ss,tt,ff}.sdc``
+   * - Chain description, and a summary of it in tables
+     - ``build/views/mcp_top.chains.json``, ``build/views/mcp_top.chains.txt``
+   * - Final netlist, SPEF at each corner, GDS, DEF
+     - ``build/views/mcp_top.{v,ss.spef,tt.spef,ff.spef,gds,def}``
 
 Each model is written in a session with one corner, from a copy of its
 mode's constraints whose driving cell leaves out the clock ports, so its
@@ -206,11 +211,57 @@ with propagated clocks, since the models carry the clock tree's delay.
 clock-to-output within 2 ps or 2% of the block's own timing of the final
 layout, and ``make check-views-lef`` holds the abstract to the final DEF.
 
-The chain description goes with them: ``build/place/mcp_top.chains.json``,
-written by the stitch step of ``make place``, gives for each of the 16 chains
-its scan input and output port, its length, its cells in order, the stagger
-group of each segment, each lockup latch with its group and place, and the
-flops off the chains. The IR maps and figures of both workloads are in
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/`` look up the reference register of each
+port budget while they are read, through a helper of the sign-off command
+(:doc:`constraints`), so they cannot be read outside this project. The
+hand-off SDC is written by the timer instead, after it has read a mode's
+constraints on the final layout with the SPEF of one corner, and the
+budgets then name their reference register with ``-reference_pin``. The
+register nearest the mean clock arrival is not the same at every corner, so
+each mode has one file for each corner, and a file must be used at its own
+corner with the SPEF of the views.
+
+The written constraints are tidied without a change of meaning. Port lines
+that differ only in their port are joined, whole buses are written as
+``name[*]``, and a list that equals ``all_inputs``, ``all_outputs`` or
+``all_registers`` in the timer is written as that query. The files are in
+ps and fF (``set_units``). The shift files keep the explicit list of the
+functional D pins and clock gate enables that shift does not time, about
+6,600 pins. The reasons for every exception are in :doc:`constraints`.
+
+``make check-views-sdc`` times each hand-off file and the constraints of its
+mode in sessions of their own, one corner each, on the DEF and SPEF of the
+views. It fails unless every endpoint has the same worst setup and hold
+slack from both, to 0.001 ps, and unless the hand-off files hold SDC
+commands and object queries alone.
+
+The reference register is found by the timer that reads the constraints,
+with the parasitics that it has read. The open timer that sign-off runs
+picks other registers of nearly the same arrival, and so do other
+parasitics, so the files reproduce the project's constraints exactly only
+in the layout tool's timer with the SPEF of the views. The figures of the
+final layout are in the run record "Hand-off SDC of the final layout".
+
+The Liberty models are written from the model copies of the constraints
+described above, not from the hand-off files, since those keep the driving
+cell on the clock ports and the full ``apb_rst_n`` bound on the
+``apb_pready`` gate.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+``build/views/mcp_top.chains.json`` is the chain description that the
+stitch step of ``make place`` writes, and ``make views`` hands it over only
+after the scan check has held it to the final netlist. It gives for each of
+the 16 chains its scan input and output port, its length, its cells in
+order, the stagger group of each segment, each lockup latch with its group
+and place, and the flops off the chains. Its fields are listed in
+:doc:`scan`, section "Chain description". ``mcp_top.chains.txt`` beside it
+gives the stagger groups, the chains with their lockup latches and the flops
+off the chains in tables. The IR maps and figures of both workloads are in
 :doc:`power`.
 
 Test

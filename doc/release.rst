@@ -25,12 +25,17 @@ Contents
        and FF
      - ``views/mcp_top_*.lib`` (``make views``)
      - ``make check-views-liberty``, sign-off ``rebuilt``
-   * - Netlist, SPEF at each corner, SDC of each mode, GDS, DEF
+   * - SDC of each mode at SS, TT and FF, as plain SDC
+     - ``build/views/constraints/`` (``make views``, not committed)
+     - ``make check-views-sdc``
+   * - Netlist, SPEF at each corner, GDS, DEF
      - ``build/views/`` (``make views``, not committed)
      - the whole sign-off runs read the same layout
-   * - Chain description
-     - ``build/place/mcp_top.chains.json`` (``make place``)
-     - ``make check-scan``
+   * - Chain description and its summary
+     - ``build/views/mcp_top.chains.{json,txt}`` (``make views``, from
+       ``make place``)
+     - ``make check-scan``, and the scan check on the final netlist in
+       ``make views``
    * - Scan protocol
      - ``doc/scan.rst`` ("Test protocol"), ``doc/scan_protocol.json``
      - ``make scan-protocol-check``, ``make scan-sim-matrix``
