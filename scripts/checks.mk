@@ -127,7 +127,7 @@ check-cells-bad:
 # simulation take the final netlist.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim scan-sim-annotated \
-                 scan-protocol-check check-views-lef check-views-liberty
+                 scan-protocol-check check-views-lef check-views-liberty check-views-sdc
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
