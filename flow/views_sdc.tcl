@@ -3,11 +3,17 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count 3
 
 # LAYOUT AND ONE CORNER
-read_db $::env(VIEWS_DB)
+# The layout is read from DEF, so that either timer can write the files.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
 foreach lib [corner_libs $layout_vts $::env(VIEWS_CORNER)] {
   read_liberty $lib
 }
 read_liberty $macro_lib
+read_def $::env(VIEWS_DEF)
 
 # CONSTRAINTS
 # The parasitics are read before the constraints, as sign-off reads them,

@@ -13,6 +13,11 @@ VIEWS_CHAINS_IN ?= $(CHAINS)
 VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_COMMITTED ?= views
 
+# The timer that writes and checks the hand-off SDC. The layout tool's is
+# fast enough for CI, and OpenROAD's picks the reference registers as the
+# sign-off command does. Another timer needs a views folder of its own.
+VIEWS_TIMER_CMD ?= $(LAYOUT_CMD)
+
 # Logs and intermediate files stay out of the hand-off folder.
 VIEWS_WORK     := $(VIEWS_DIR)-work
 VIEWS_SDC_DIR  := $(VIEWS_DIR)/constraints
@@ -45,17 +50,18 @@ views: $(VIEWS_FILES)
 # took as reference at that corner, which differs between corners, so each
 # corner has its own file.
 define views_sdc
-$(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DB) $(VIEWS_DIR)/$(DESIGN).$(2).spef constraints/$(DESIGN).$(1).sdc \
-    flow/views_sdc.tcl scripts/handoff_sdc.py flow/config.tcl
+$(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).$(2).spef \
+    constraints/$(DESIGN).$(1).sdc flow/views_sdc.tcl scripts/handoff_sdc.py flow/config.tcl
 	@mkdir -p $$(@D) $(VIEWS_WORK)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef VIEWS_SDC=constraints/$(DESIGN).$(1).sdc \
-	  VIEWS_CORNER=$(call upper,$(2)) VIEWS_RAW=$(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
-	  $(LAYOUT_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || \
+	VIEWS_DEF=$(VIEWS_DIR)/$(DESIGN).def VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef \
+	  VIEWS_SDC=constraints/$(DESIGN).$(1).sdc VIEWS_CORNER=$(call upper,$(2)) \
+	  VIEWS_RAW=$(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
+	  $(VIEWS_TIMER_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || \
 	  (tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; false)
 	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
 	  --ports $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.ports --registers $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.registers \
 	  --units $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.units --source constraints/$(DESIGN).$(1).sdc \
-	  --layout $(VIEWS_DB) --parasitics $(VIEWS_DIR)/$(DESIGN).$(2).spef --corner $(call upper,$(2)) --out $$@
+	  --layout $(VIEWS_DIR)/$(DESIGN).def --parasitics $(VIEWS_DIR)/$(DESIGN).$(2).spef --corner $(call upper,$(2)) --out $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
 
@@ -217,7 +223,7 @@ VIEWS_SDC_TIMEOUT := 600
 
 # $(call views_slacks,SDC,CORNER,TABLE)
 views_slacks = CHECK_DEF=$(VIEWS_DIR)/$(DESIGN).def CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef CHECK_SDC=$(1) \
-  CHECK_CORNER=$(call upper,$(2)) CHECK_TABLE=$(3).new timeout $(VIEWS_SDC_TIMEOUT) env $(LAYOUT_CMD) \
+  CHECK_CORNER=$(call upper,$(2)) CHECK_TABLE=$(3).new timeout $(VIEWS_SDC_TIMEOUT) env $(VIEWS_TIMER_CMD) \
   scripts/check_views_sdc.tcl > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; rm -f $(3).new; exit 1; }; \
   mv $(3).new $(3)
 
