@@ -239,11 +239,15 @@ slack from both, to 0.001 ps, and unless the hand-off files hold SDC
 commands and object queries alone.
 
 The reference register is found by the timer that reads the constraints,
-with the parasitics that it has read. The open timer that sign-off runs
-picks other registers of nearly the same arrival, and so do other
-parasitics, so the files reproduce the project's constraints exactly only
-in the layout tool's timer with the SPEF of the views. The figures of the
-final layout are in the run record "Hand-off SDC of the final layout".
+with the parasitics that it has read. ``make views`` writes the files in
+the layout tool's timer with the SPEF of the views, and there they give the
+project's timing exactly. The open timer that sign-off runs picks other
+registers of nearly the same arrival, and so do the parasitics of a whole
+sign-off run. With ``VIEWS_TIMER_CMD='$(OPENROAD_CMD)'`` and
+``VIEWS_SPEF_IN`` set to the SPEF of a whole sign-off run, in a views folder
+of its own (``VIEWS_DIR``), ``make check-views-sdc`` writes and checks
+files that name the registers of that sign-off run. The figures of both are
+in the run record "Hand-off SDC of the final layout".
 
 The Liberty models are written from the model copies of the constraints
 described above, not from the hand-off files, since those keep the driving

@@ -10,10 +10,11 @@ and hold slack from those files to the slack from the project's
 constraints.
 
 Every run below is on the final layout of 20bf746 (final DEF sha256
-1f100eb8433e), in the layout tool's timer with one corner a session. The
-parasitics are the ECO stage's extraction, which is the SPEF of the views
-and which CI builds. The whole sign-off runs extract their own, with via
-resistance, and those exist only after such a run.
+1f100eb8433e), with one corner a session. Unless the last section says
+otherwise, the timer is the layout tool's and the parasitics are the ECO
+stage's extraction, which is the SPEF of the views and which CI builds. The
+whole sign-off runs extract their own, with via resistance, and those exist
+only after such a run.
 
 One file for each corner
 ------------------------
@@ -47,8 +48,9 @@ and timed at FF moves the port paths, so each corner has its own file:
 Check on the final layout
 -------------------------
 
-``make check-views-sdc`` took 81 s at three threads, 18 sessions of about
-4 s and the comparison. Writing the nine files in ``make views`` took 25 s.
+``make check-views-sdc`` took 70 s and 81 s in two runs at three threads,
+18 sessions of about 4 s and the comparison. Writing the nine files in
+``make views`` took 28 s, and ``make check-views-sdc-bad`` 4 s.
 Worst slack in ps, from the check's report:
 
 .. code-block:: text
@@ -81,19 +83,14 @@ parasitics differ.
 The longer output delay leaves the worst slack of func at SS as it was
 (22.803 ps), which is why the check compares every endpoint.
 
-Other parasitics and the open timer
------------------------------------
+Other timers and parasitics
+---------------------------
 
-With ``VIEWS_SPEF_IN`` set to the SPEF of signoff-func8 and a views folder
-of its own, the files written on those parasitics again agree with the
-project's constraints at every endpoint of all nine pairs (worst setup in
-func at SS 23.348 ps). The files of the views, written on the ECO stage's
-SPEF, do not serve the sign-off parasitics: there the constraints pick other
-reference registers, and the port paths differ by up to 18.5 ps (shift at
-SS).
-
-The same sessions in the open timer that sign-off runs, with the files of
-the views and the ECO stage's SPEF, give:
+The files of the views name the reference registers that the layout tool's
+timer picks with the ECO stage's SPEF. The open timer that sign-off runs
+picks others (run record "Worst paths and the sign-off timer"), and so do
+the parasitics of a whole sign-off run. The check sessions on the files of
+the views, run in the open timer with the ECO stage's SPEF, give:
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +117,35 @@ the views and the ECO stage's SPEF, give:
      - 2,138
      - 3.58
 
-The open timer finds the mean arrival with its own latencies and picks
-another register, so a file resolved in one timer reproduces the project's
-constraints exactly only in that timer. Not checked: TT in the open timer,
-slew, capacitance and pulse-width limits (no file sets any), and the files
-in any timer outside this machine.
+In the layout tool with the SPEF of signoff-func8 they differ by up to
+18.5 ps (shift at SS). Files written on those parasitics in the layout tool,
+in a views folder of their own (``VIEWS_SPEF_IN``, ``VIEWS_DIR``), agree
+again at every endpoint.
+
+With ``VIEWS_TIMER_CMD`` set to OpenROAD and ``VIEWS_SPEF_IN`` to the SPEF
+of signoff-func8, the files were written and checked in the open timer. In
+every mode and corner they name the reference registers of signoff-func8,
+and the constraints that the timer wrote equal that run's own written
+constraints line by line but for the units. The check passes at every
+endpoint, with the figures of signoff-func8:
+
+.. code-block:: text
+
+   mode      corner  setup hand-off  setup project  hold hand-off  hold project  endpoints
+   func      SS              20.762         20.762         17.794        17.794      30847
+   func      TT             109.506        109.506         11.651        11.651      30847
+   func      FF             154.900        154.900          7.930         7.930      30847
+   shift     SS             608.566        608.566         17.794        17.794      27426
+   shift     TT             755.479        755.479         11.651        11.651      27426
+   shift     FF             833.957        833.957          7.930         7.930      27426
+   capture   SS              86.968         86.968         17.794        17.794      47670
+   capture   TT             573.180        573.180         11.651        11.651      47670
+   capture   FF             689.153        689.153          7.930         7.930      47670
+   18 passed, 0 failed
+
+That run took 26 minutes at three threads, about 50 s for each of the nine
+files and 60 s for each of the 18 check sessions, too long for CI, which
+keeps the layout tool. It needs the SPEF of a whole sign-off run, which
+``make signoff`` writes. Not checked: the files in any timer outside this
+machine, and the slew, capacitance and pulse-width limits, which no file
+sets.
