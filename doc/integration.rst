@@ -215,14 +215,14 @@ Constraints
 ~~~~~~~~~~~
 
 The constraints in ``constraints/`` look up the reference register of each
-port budget while they are read, through a helper of the sign-off command
-(:doc:`constraints`), so they cannot be read outside this project. The
-hand-off SDC is written by the timer instead, after it has read a mode's
-constraints on the final layout with the SPEF of one corner, and the
-budgets then name their reference register with ``-reference_pin``. The
-register nearest the mean clock arrival is not the same at every corner, so
-each mode has one file for each corner, and a file must be used at its own
-corner with the SPEF of the views.
+port budget while they are read, through procedures that they source from
+the sign-off command (:doc:`constraints`), so they cannot be read outside
+this project. The hand-off SDC is written by the timer instead, after it
+has read a mode's constraints on the final layout with the SPEF of one
+corner, and the budgets then name their reference register with
+``-reference_pin``. The register nearest the mean clock arrival is not the
+same at every corner, so each mode has one file for each corner, and a file
+must be used at its own corner with the SPEF of the views.
 
 The written constraints are tidied without a change of meaning. Port lines
 that differ only in their port are joined, whole buses are written as

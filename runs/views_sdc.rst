@@ -2,7 +2,7 @@ Hand-off SDC of the final layout
 ================================
 
 The views used to carry the mode constraints as they stand. Those source
-the sign-off command's helper and call ``at_mean_arrival``, so no tool
+the sign-off command's procedures and call ``at_mean_arrival``, so no tool
 outside the project can read them. ``make views`` now writes each mode at
 each corner as plain SDC from the timer (integration notes, section
 "Constraints"), and ``make check-views-sdc`` holds every endpoint's setup
