@@ -57,7 +57,7 @@ CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asa
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place cts grt route trim eco final gds ir picture pictures clocks worst-paths \
-        check-floorplan check-floorplan-bad check-scan check-scan-bad scan-sim scan-sim-broken \
+        check-floorplan check-floorplan-bad check-scan check-scan-bad scan-sim scan-sim-broken scan-sim-broken-annotated \
         scan-sim-ss scan-sim-ff scan-sim-annotated scan-sim-timing-bad \
         early signoff-stage signoff-full cell-counts clean-flow layout-picture FORCE
 
@@ -67,12 +67,14 @@ FORCE:
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changes. The stamp is
-# rewritten only then, so its date is that of the last real change.
+# rewritten only then, so its date is that of the last real change. Each make
+# writes its own temporary file, because checks that run side by side in CI
+# read the same stamps.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+	  echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # $(call layout_stage,NAME,DATABASE) runs flow/NAME.tcl on the database of
@@ -355,13 +357,10 @@ scan-sim: scan-sim-unit-$(SCAN_SIM_START)
 
 # Each run must fail: one chain cut in the middle, a group without its shift
 # clock, a group whose shift clock is inverted, and an SRAM clocked in shift,
-# with unit delays. Then the SRAM gating as it was before it took scan_mode,
-# at SS from the one start, where group 0's scan enable starts at 0 and the
-# others unknown, which must give SRAM clock edges or timing-check
-# violations.
+# with unit delays.
 SCAN_SIM_FAULTS := $(SCAN_SIM_BREAK)5 +stop_group=1 +invert_group=3 +free_sram_clock
 
-scan-sim-broken: $(SCAN_SIM_NEEDS) $(SIM_SCAN)/sdf/$(DESIGN).SS.sdf
+scan-sim-broken: $(SCAN_SIM_NEEDS)
 	@mkdir -p $(SCAN_SIM_DATA)/broken
 	@failed=0; for fault in $(SCAN_SIM_FAULTS); do \
 	  log=$(SCAN_SIM_DATA)/broken/scan_sim_$$(echo $$fault | tr -dc 'a-z0-9_').log; \
@@ -372,7 +371,14 @@ scan-sim-broken: $(SCAN_SIM_NEEDS) $(SIM_SCAN)/sdf/$(DESIGN).SS.sdf
 	    echo "PASS shift simulation fails with $$fault: $$($(SCAN_SIM_ERROR) $$log | cut -c1-150)"; \
 	  fi; \
 	done; \
-	out=$(SCAN_SIM_DATA)/broken; log=$$out/scan_sim_old_sram_gating.log; began=$$SECONDS; \
+	exit $$failed
+
+# The SRAM gating as it was before it took scan_mode, at SS from the one
+# start, where group 0's scan enable starts at 0 and the others unknown,
+# must give SRAM clock edges or timing-check violations.
+scan-sim-broken-annotated: $(SCAN_SIM_NEEDS) $(SIM_SCAN)/sdf/$(DESIGN).SS.sdf
+	@mkdir -p $(SCAN_SIM_DATA)/broken
+	@failed=0; out=$(SCAN_SIM_DATA)/broken; log=$$out/scan_sim_old_sram_gating.log; began=$$SECONDS; \
 	$(call scan_sim_cmd,one) $(SDF_SIDE_SS)$(SIM_SCAN)/sdf/$(DESIGN).SS.sdf +incdir+$(SCAN_SIM_DATA) \
 	  $(SCAN_SIM_TCHK) $$out/timing_old_sram_gating.txt +old_sram_gating $(SCAN_SIM_INPUTS) > $$log 2>&1; \
 	$(SCAN_SIM_TIMING) --log $$log --report $$out/timing_old_sram_gating.txt > $$out/timing_old_sram_gating.verdict; \

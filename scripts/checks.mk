@@ -124,10 +124,12 @@ check-cells-bad:
 # are built first. Every step then runs even when one before it
 # fails, and the design is signed off only when both workloads give SIGNOFF
 # PASS and every check of our own passes. The scan check and the shift
-# simulation take the final netlist.
+# simulation take the final netlist. The annotated shift simulations, their
+# broken case and the timing model check run here and not in CI, since they
+# take the most time.
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim scan-sim-annotated \
-                 scan-protocol-check check-views-lef check-views-liberty check-views-sdc
+                 scan-sim-broken-annotated scan-protocol-check check-views-lef check-views-liberty check-views-sdc
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 

@@ -56,9 +56,9 @@ eco-synth: $(LINK_ECO_NETLIST)
 
 $(LINK_ECO_SYNTH)/inputs.sha256: $(LINK_ECO_LIST) $(FUNC_SDC) tools/synth.tcl flow/config.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $$(grep -v '^[-+]' $(LINK_ECO_LIST)) > $@.new
-	@echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) $$(grep -v '^[-+]' $(LINK_ECO_LIST)) > $$new && \
+	  echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(LINK_ECO_NETLIST): $(LINK_ECO_SYNTH)/inputs.sha256
 	SYNTH_FILE_LIST=$(LINK_ECO_LIST) SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) LANES=$(LANES) \
