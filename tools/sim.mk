@@ -15,7 +15,10 @@ POPPY          ?= poppy
 
 # The same build as sign-off: split functions, -O1, unknowns set at random.
 # Sign-off's bench is mcp_tb, which keeps to the ports; the top here wraps it
-# with the test-mode clock and SRAM checks inside the design.
+# with the test-mode clock and SRAM checks inside the design. SIM_OPT=-O0
+# gives the same runs: the compiler spends about 20 minutes on the largest
+# generated file at -O1 and under one at -O0, for runs about twice as long.
+SIM_OPT        ?= -O1
 VERILATOR_FLAGS := --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    --x-initial unique --x-assign unique --output-groups 3 --output-split-cfuncs 1000 \
                    --top-module mcp_clock_tb
@@ -29,7 +32,7 @@ $(BENCH_BIN): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_PROBES) rtl/files.f
 	$(VERILATOR) $(VERILATOR_FLAGS) $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) $(SIM_PROBES) \
 	  -Mdir $(SIM_DIR)/obj -o mcp_tb > $(SIM_DIR)/verilate.log 2>&1 || \
 	  { tail -40 $(SIM_DIR)/verilate.log; exit 1; }
-	$(MAKE) -s -C $(SIM_DIR)/obj -f Vmcp_clock_tb.mk -j $(SIM_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	$(MAKE) -s -C $(SIM_DIR)/obj -f Vmcp_clock_tb.mk -j $(SIM_THREADS) OPT_FAST=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT) \
 	  >> $(SIM_DIR)/verilate.log 2>&1 || { tail -40 $(SIM_DIR)/verilate.log; exit 1; }
 
 bench-build: $(BENCH_BIN)
