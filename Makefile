@@ -518,6 +518,7 @@ include scripts/tests.mk
 include scripts/handoff.mk
 include scripts/views.mk
 include scripts/eco.mk
+include scripts/eco_layout.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the

@@ -1,0 +1,145 @@
+# LINK DISABLE LAYOUT
+# Release 1.1 is a functional change made on the routed database of release
+# 1.0. Its stages read the release's final database, netlists and chain
+# description but never name them as prerequisites, so that no target here
+# can rebuild release 1.0. Their content goes into the stamps instead, and a
+# stage reruns when it changes.
+
+$(if $(DESIGN),,$(error scripts/eco_layout.mk must be included after the settings of the Makefile))
+
+LINK_LAYOUT_DIR  := $(BUILD)/link_disable
+LINK_ECO_NETLIST ?= $(LINK_LAYOUT_DIR)/synth/$(DESIGN).synth.v
+LINK_THREADS     ?= 6
+
+LINK_PLACE_DIR   := $(LINK_LAYOUT_DIR)/place
+LINK_ROUTE_DIR   := $(LINK_LAYOUT_DIR)/route
+LINK_FINAL_DIR   := $(LINK_LAYOUT_DIR)/final
+LINK_CHECK_DIR   := $(LINK_LAYOUT_DIR)/checks
+
+LINK_EDITS       := $(LINK_PLACE_DIR)/edits.tcl
+LINK_PLACE_DB    := $(LINK_PLACE_DIR)/$(DESIGN).place.odb
+LINK_CHAINS      := $(LINK_PLACE_DIR)/$(DESIGN).chains.json
+LINK_ROUTE_DB    := $(LINK_ROUTE_DIR)/$(DESIGN).route.odb
+LINK_FINAL_DEF   := $(LINK_FINAL_DIR)/$(DESIGN).final.def
+LINK_FINAL_V     := $(LINK_FINAL_DIR)/$(DESIGN).final.v
+LINK_FINAL_SPEF  := $(LINK_FINAL_DIR)/$(DESIGN).final.spef
+LINK_FINAL_GDS   := $(LINK_FINAL_DIR)/$(DESIGN).final.gds
+
+# The release layout that the change starts from
+RELEASE_DB       := $(ECO_DB)
+RELEASE_V        := $(ECO_DIR)/$(DESIGN).eco.v
+RELEASE_CHAINS   := $(CHAINS)
+RELEASE_NETLIST  := $(NETLIST)
+
+LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
+                           $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+                           $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
+
+.PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-checks-placed \
+        link-disable-checks
+
+link-disable: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_GDS)
+	@echo "release 1.1 layout: $(LINK_FINAL_DEF), $(LINK_FINAL_V), $(LINK_FINAL_SPEF), $(LINK_FINAL_GDS),"\
+	  "chain description $(LINK_CHAINS)"
+
+# $(call release_stamp,FILES) is the content stamp of the prerequisites and
+# of the release files given, which are read but not made here.
+define release_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "$$file is missing: release 1.0 must be built first"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define link_stage_env
+	FLOW_SDC=$(FUNC_SDC) FLOW_SDC_SHIFT=$(SHIFT_SDC) FLOW_SDC_CAPTURE=$(CAPT_SDC) FLOW_THREADS=$(LINK_THREADS) \
+	  FLOW_OUT=$(basename $@)
+endef
+
+# NETLIST EDIT
+# The patched netlist is compared with the release's, function by function,
+# and the cones of every changed register, clock gate enable and port are
+# planned as an edit of the release layout.
+link-disable-edits: $(LINK_EDITS)
+
+$(LINK_PLACE_DIR)/edits.sha256: $(LINK_ECO_NETLIST) flow/eco_cones.py FORCE
+	$(call release_stamp,$(RELEASE_NETLIST) $(RELEASE_V))
+
+$(LINK_EDITS): $(LINK_PLACE_DIR)/edits.sha256
+	python3 flow/eco_cones.py --old $(RELEASE_NETLIST) --new $(LINK_ECO_NETLIST) --layout $(RELEASE_V) \
+	  --lef $(CELL_LEFS) --liberty $(LINK_LIBERTY) --prefix link_disable --threads $(LINK_THREADS) \
+	  --edits $@.new --report $(@D)/cones.rpt > $(@D)/cones.log 2>&1 || (tail -20 $(@D)/cones.log; false)
+	@mv $@.new $@
+	@cat $(@D)/cones.log
+
+# PLACEMENT
+# Edit, sweep, clock leaves, legal placement with the old cells locked, scan
+# stitching and the incremental global route.
+link-disable-place: $(LINK_PLACE_DB)
+
+$(LINK_PLACE_DIR)/inputs.sha256: $(LINK_EDITS) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/link_disable_place.tcl FORCE
+	$(call release_stamp,$(RELEASE_DB) $(RELEASE_CHAINS))
+
+$(LINK_PLACE_DB): $(LINK_PLACE_DIR)/inputs.sha256
+	$(link_stage_env) FLOW_DB_IN=$(RELEASE_DB) ECO_EDITS=$(LINK_EDITS) ECO_CHAINS_IN=$(RELEASE_CHAINS) \
+	  ECO_CHAINS_OUT=$(LINK_CHAINS) \
+	  $(LAYOUT_CMD) flow/link_disable_place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
+	@grep -aE '^(Netlist edit|Sweep|  group|Stagger group|Clock leaves|  chain|Changed nets)' $(@D)/place.log
+	@grep -aE '^\[INFO GRT-0752\]' $(@D)/place.log | tail -1
+	@cat $(@D)/summary.rpt
+
+$(LINK_CHAINS) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/cells.txt: $(LINK_PLACE_DB)
+
+# DETAILED ROUTE, REPAIR AND FILL
+link-disable-route: $(LINK_ROUTE_DB)
+
+$(LINK_ROUTE_DIR)/inputs.sha256: $(LINK_PLACE_DB) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/cells.txt \
+                                 $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/link_disable_route.tcl FORCE
+	$(call release_stamp,)
+
+$(LINK_ROUTE_DB): $(LINK_ROUTE_DIR)/inputs.sha256
+	$(link_stage_env) FLOW_DB_IN=$(LINK_PLACE_DB) ECO_CHANGED_NETS=$(LINK_PLACE_DIR)/changed_nets.txt \
+	  ECO_CELLS=$(LINK_PLACE_DIR)/cells.txt \
+	  $(LAYOUT_CMD) flow/link_disable_route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; false)
+	@grep -aE '^Changed nets|RCX-091[01]' $(@D)/route.log
+	@grep -aE 'DRT-0199' $(@D)/route.log | tail -1 | tee -a $(@D)/summary.rpt
+	@cat $(@D)/summary.rpt
+
+# FINAL VIEWS
+$(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_ROUTE_DB)
+	@mkdir -p $(LINK_FINAL_DIR)
+	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.def $(LINK_FINAL_DEF)
+	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.v $(LINK_FINAL_V)
+	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.spef $(LINK_FINAL_SPEF)
+
+# The release's GDS merge on the change's DEF
+$(LINK_FINAL_GDS): $(LINK_FINAL_DEF) flow/merge_gds.py
+	$(KLAYOUT_CMD) -rd def_file=$(LINK_FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	  -rd cells="$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)" -rd allowed_empty='fakeregfile_.*' \
+	  -r flow/merge_gds.py > $(LINK_FINAL_DIR)/gds.log 2>&1 || (tail -20 $(LINK_FINAL_DIR)/gds.log; false)
+	@tail -2 $(LINK_FINAL_DIR)/gds.log
+
+# CHECKS
+# The project's clock, cell and scan checks on the change's layout. Before
+# routing, the clock check reads the estimate of the incremental global
+# route and the scan check the placed netlist.
+link-disable-checks-placed: $(LINK_PLACE_DB)
+	@failed=""; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(LINK_PLACE_DIR)/$(DESIGN).place.def \
+	  CLOCK_SPEF=$(LINK_PLACE_DIR)/$(DESIGN).place_func_slow.spef BUDGET_DIR=$(LINK_CHECK_DIR)/placed \
+	  || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LINK_PLACE_DIR)/$(DESIGN).place.v \
+	  CHAINS=$(LINK_CHAINS) CHECK_DIR=$(LINK_CHECK_DIR)/placed || failed="$$failed check-scan"; \
+	if [ -n "$$failed" ]; then echo "placed layout of release 1.1 failed:$$failed"; exit 1; fi
+
+link-disable-checks: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
+	@failed=""; \
+	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(LINK_FINAL_DEF) CLOCK_SPEF=$(LINK_FINAL_SPEF) \
+	  BUDGET_DIR=$(LINK_CHECK_DIR)/final || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(LINK_FINAL_DEF) BUDGET_DIR=$(LINK_CHECK_DIR)/final \
+	  || failed="$$failed check-cells"; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) \
+	  CHECK_DIR=$(LINK_CHECK_DIR)/final || failed="$$failed check-scan"; \
+	if [ -n "$$failed" ]; then echo "final layout of release 1.1 failed:$$failed"; exit 1; fi
