@@ -6,7 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 set edit_prefix   link_disable
 set group_tolerance 0.05
-set sinks_per_leaf  3               ;# new sinks on one leaf at most
+set sinks_per_leaf  3               ;# new sinks on one leaf, where the group has leaves enough
 set change_unit   u_link_in.*
 
 proc escaped {name} {
@@ -53,6 +53,7 @@ set rewired_nets {}
 set touched_nets {}
 set net_count 0
 set tie_count 0
+set old_net_loads [dict create]
 
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -118,6 +119,9 @@ while {[gets $edit_file line] >= 0} {
       set net [source_net $source $iterm]
       $iterm connect $net
       lappend touched_nets $net
+      if {[lindex $source 0] ne "constant" && ![string match $edit_prefix* [lindex $source 1]]} {
+        dict lappend old_net_loads $net "$name/$pin"
+      }
     }
     rewire {
       lassign $line kind name pin source
@@ -129,6 +133,9 @@ while {[gets $edit_file line] >= 0} {
       }
       $iterm connect $net
       lappend touched_nets $net
+      if {[lindex $source 0] ne "constant" && ![string match $edit_prefix* [lindex $source 1]]} {
+        dict lappend old_net_loads $net "[escaped $name]/$pin"
+      }
     }
     default {
       error "edit list: cannot read $line"
@@ -209,12 +216,14 @@ puts "Sweep: [llength $removed] cells removed"
 # Flops per group as the scan check counts them, through buffers, inverters
 # and clock gates from each group mux, with the APB tree in the group whose
 # tap it takes in shift.
+# Leaves below a clock gate are kept apart, since a flop hung there would
+# take that gate's enable.
 proc tree_sinks {net} {
   set sinks {}
   set leaves {}
-  set work [list $net]
+  set work [list [list $net 0]]
   while {[llength $work] > 0} {
-    set net [lindex $work end]
+    lassign [lindex $work end] net gated
     set work [lrange $work 0 end-1]
     set flops {}
     foreach iterm [$net getITerms] {
@@ -226,7 +235,7 @@ proc tree_sinks {net} {
       set name [$master getName]
       if {[string match ICG* $name]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend work [[$inst findITerm GCLK] getNet]
+          lappend work [list [[$inst findITerm GCLK] getNet] 1]
         }
       } elseif {[$master isBlock]} {
         continue
@@ -235,11 +244,11 @@ proc tree_sinks {net} {
           lappend flops $inst
         }
       } elseif {[regexp {^(BUF|INV|HB)} $name]} {
-        lappend work [[$inst findITerm Y] getNet]
+        lappend work [list [[$inst findITerm Y] getNet] $gated]
       }
     }
     lappend sinks {*}$flops
-    if {[llength $flops] > 0} {
+    if {[llength $flops] > 0 && !$gated} {
       lappend leaves [list $net $flops]
     }
   }
@@ -305,7 +314,7 @@ set eco_group [lindex $choice 0]
 puts "Stagger group $eco_group takes the $new_count new flops"
 
 # CLOCK LEAVES
-# Only leaves driven by a tree buffer take new sinks, never a gated branch.
+# Only ungated leaves driven by a tree buffer take new sinks.
 # Each flop goes to the nearest leaf with room, measured to the old registers
 # that it reaches through the new logic, and sits among the leaf's sinks.
 set leaves {}
@@ -322,7 +331,7 @@ foreach entry [lindex $group_leaves $eco_group] {
     incr x $fx
     incr y $fy
   }
-  lappend leaves [list $net [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] [lindex $flops 0]]
+  lappend leaves [list $net [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] [lindex $flops 0] $flops]
 }
 
 proc reached_registers {inst} {
@@ -371,6 +380,13 @@ foreach flop $new_registers {
   lappend anchors [list $flop [expr {$x / [llength $targets]}] [expr {$y / [llength $targets]}]]
 }
 
+# A group with few ungated leaves shares the new flops evenly among them.
+if {[llength $leaves] == 0} {
+  error "group $eco_group has no ungated leaf"
+}
+set sinks_per_leaf [expr {max($sinks_per_leaf, int(ceil(double($new_count) / [llength $leaves])))}]
+puts "Clock leaves: group $eco_group has [llength $leaves] ungated leaves, each takes up to $sinks_per_leaf new flops"
+
 set taken [dict create]
 set touched_leaves {}
 set placed_gap [to_dbu 1.0]
@@ -392,7 +408,7 @@ foreach entry [lsort -integer -index 2 $anchors] {
   if {$best eq ""} {
     error "no leaf of group $eco_group has room for [plain_name $flop]"
   }
-  lassign $best net lx ly first_sink
+  lassign $best net lx ly first_sink old_sinks
   dict incr taken $net
   [$flop findITerm CLK] connect $net
   [$flop findITerm SE] connect [[$first_sink findITerm SE] getNet]
@@ -403,7 +419,59 @@ foreach entry [lsort -integer -index 2 $anchors] {
     lappend touched_leaves $net
   }
 }
-puts "Clock leaves: [llength $new_registers] flops on [llength $touched_leaves] leaves of group $eco_group"
+puts "Clock leaves: [llength $new_registers] flops on [llength $touched_leaves] leaves"
+
+# LEAF DRIVERS
+# A touched leaf keeps its slew where its driver grows with its sinks: the
+# driver takes the clock buffer whose drive is closest above the old drive
+# times the growth in sinks, as far as the free sites beside it allow, since
+# a resized driver keeps its place.
+proc drive_of {master_name} {
+  regexp {^BUFx(\d+)} $master_name -> drive
+  return $drive
+}
+
+proc overlaps_other {inst x_min y_min x_max y_max} {
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_sizes [lsort -command {apply {{a b} {expr {[drive_of $a] - [drive_of $b]}}}} $clock_buffers]
+set resized_drivers {}
+foreach net $touched_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  set old_master [[$driver getMaster] getName]
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  set wanted [expr {[drive_of $old_master] * double($sinks) / ($sinks - [dict get $taken $net])}]
+  lassign [$driver getLocation] x y
+  set choice ""
+  foreach master_name $clock_sizes {
+    if {[drive_of $master_name] <= [drive_of $old_master]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {[overlaps_other $driver $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]} {
+      break
+    }
+    set choice $master
+    if {[drive_of $master_name] >= $wanted} {
+      break
+    }
+  }
+  if {$choice ne ""} {
+    $driver swapMaster $choice
+    lappend resized_drivers [list [plain_name $driver] $old_master [$choice getName]]
+    puts "  leaf [$net getName]: $sinks sinks, [plain_name $driver] from $old_master to [$choice getName]"
+  }
+}
 
 # PLACEMENT
 # A gate that drives a new flop's D pin starts beside that flop. The other
@@ -663,6 +731,18 @@ foreach entry $removed {
 }
 foreach net $touched_leaves {
   puts $handle "leaf [$net getName] [[[$net getFirstOutput] getInst] getName]"
+}
+foreach entry $resized_drivers {
+  puts $handle "resized [join $entry]"
+}
+close $handle
+
+# Old nets that took new loads, with those loads
+set handle [open [stage_dir]/new_loads.txt w]
+dict for {net pins} $old_net_loads {
+  if {![dict exists $destroyed $net]} {
+    puts $handle [list [$net getName] $pins]
+  }
 }
 close $handle
 puts "Changed nets: [llength $changed]"

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(FLOW_THREADS)
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+set isolation_buffer BUFx2_ASAP7_75t_R
 
 # CHANGED NETS
 # Their wires are destroyed, so that the router takes them from scratch along
@@ -34,73 +35,59 @@ puts "Changed nets: [llength $changed], $destroyed wires destroyed"
 detailed_route -output_drc [stage_dir]/route_drc.rpt -verbose 1
 layout_finish_route
 
-# REPAIR
-# The margins of the release's own repair. Cells and nets of the release
-# that the change did not touch are held, so that the repair works on the
-# new logic and the changed nets alone and leaves the frozen layout as it is.
-# An old cell that drives a changed net may be resized, because the new loads
-# slow some of the release's own paths.
-set new_cells {}
-set handle [open $::env(ECO_CELLS)]
+# LOAD ISOLATION
+# Where the new loads on an old net leave its driver under the setup margin,
+# a buffer takes them off that net, so that the release's own paths see
+# nearly the load that they had. The buffers are placed with the old cells
+# locked and routed incrementally.
+extract_parasitics -for_timing {*}$extraction
+set isolated {}
+set handle [open $::env(ECO_NEW_LOADS)]
 while {[gets $handle line] >= 0} {
-  if {[lindex $line 0] eq "added"} {
-    dict set new_cells [lindex $line 1] 1
+  lassign $line name pins
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$driver_pin eq ""} {
+    continue
+  }
+  set slack [expr {min([get_property $driver_pin slack_max_rise], [get_property $driver_pin slack_max_fall])}]
+  if {$slack < $eco_setup_margin && [llength [$net getITerms]] > [llength $pins] + 1} {
+    lappend isolated [list $net $pins $slack]
   }
 }
 close $handle
-foreach net $changed {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set new_cells [plain_name [$driver getInst]] 1
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [plain_name $inst]] && ![$inst isDoNotTouch]} {
-    lappend held $inst
-  }
-}
-set open_nets [dict create]
-foreach net $changed {
-  dict set open_nets $net 1
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $open_nets $net] && ![$net isDoNotTouch]} {
-    lappend held $net
-  }
-}
-foreach object $held {
-  $object setDoNotTouch 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [plain_name $inst]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 
-extract_parasitics -for_timing {*}$extraction
-report_checks -path_delay max -group_path_count 20 -format end -digits 1 > [stage_dir]/before_max.rpt
-report_checks -path_delay min -group_path_count 20 -format end -digits 1 > [stage_dir]/before_min.rpt
-layout_repair_routed $extraction [stage_dir]/repair_drc.rpt $eco_setup_margin $eco_hold_margin
-
-foreach object $held {
-  $object setDoNotTouch 0
+set placed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed_cells $inst
+  }
 }
-foreach inst $locked {
+set isolation_buffers {}
+global_route -start_incremental
+foreach entry $isolated {
+  lassign $entry net pins slack
+  set buffer [insert_buffer -buffer_cell $isolation_buffer -load_pins [get_pins $pins] \
+    -buffer_name link_disable_isolation -net_name link_disable_isolation]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend changed [[$buffer findITerm Y] getNet]
+  lappend isolation_buffers [plain_name $buffer]
+}
+foreach inst $placed_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed_cells {
   $inst setPlacementStatus PLACED
 }
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc [stage_dir]/isolation_drc.rpt -verbose 1
+layout_finish_route
+puts "Load isolation: [llength $isolated] old nets"
 
 save_stage
-
-extract_parasitics -for_timing {*}$extraction
-write_spef $::env(FLOW_OUT).spef
 report_stage
-layout_wiring_report [stage_dir]/wiring.rpt
-drt::check_drc -output_file [stage_dir]/drc.rpt

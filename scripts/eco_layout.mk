@@ -13,6 +13,7 @@ LINK_THREADS     ?= 6
 
 LINK_PLACE_DIR   := $(LINK_LAYOUT_DIR)/place
 LINK_ROUTE_DIR   := $(LINK_LAYOUT_DIR)/route
+LINK_REPAIR_DIR  := $(LINK_LAYOUT_DIR)/repair
 LINK_FINAL_DIR   := $(LINK_LAYOUT_DIR)/final
 LINK_CHECK_DIR   := $(LINK_LAYOUT_DIR)/checks
 
@@ -20,6 +21,7 @@ LINK_EDITS       := $(LINK_PLACE_DIR)/edits.tcl
 LINK_PLACE_DB    := $(LINK_PLACE_DIR)/$(DESIGN).place.odb
 LINK_CHAINS      := $(LINK_PLACE_DIR)/$(DESIGN).chains.json
 LINK_ROUTE_DB    := $(LINK_ROUTE_DIR)/$(DESIGN).route.odb
+LINK_REPAIR_DB   := $(LINK_REPAIR_DIR)/$(DESIGN).repair.odb
 LINK_FINAL_DEF   := $(LINK_FINAL_DIR)/$(DESIGN).final.def
 LINK_FINAL_V     := $(LINK_FINAL_DIR)/$(DESIGN).final.v
 LINK_FINAL_SPEF  := $(LINK_FINAL_DIR)/$(DESIGN).final.spef
@@ -35,7 +37,8 @@ LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
 
-.PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-checks-placed \
+.PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-repair \
+        link-disable-checks-placed \
         link-disable-checks
 
 link-disable: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_GDS)
@@ -89,29 +92,54 @@ $(LINK_PLACE_DB): $(LINK_PLACE_DIR)/inputs.sha256
 	@grep -aE '^\[INFO GRT-0752\]' $(@D)/place.log | tail -1
 	@cat $(@D)/summary.rpt
 
-$(LINK_CHAINS) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/cells.txt: $(LINK_PLACE_DB)
+$(LINK_CHAINS) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/cells.txt $(LINK_PLACE_DIR)/new_loads.txt: \
+  $(LINK_PLACE_DB)
 
-# DETAILED ROUTE, REPAIR AND FILL
+# Parasitics of the placed change for its clock check: the release's
+# extraction for every unchanged net and the global route's estimate for the
+# changed ones.
+LINK_PLACE_SPEF := $(LINK_PLACE_DIR)/$(DESIGN).place.spef
+
+$(LINK_PLACE_SPEF): $(LINK_PLACE_DB) flow/merge_spef.py
+	python3 flow/merge_spef.py --extracted $(ECO_SPEF) --estimated $(LINK_PLACE_DIR)/$(DESIGN).place_func_slow.spef \
+	  --changed $(LINK_PLACE_DIR)/changed_nets.txt --out $@
+
+# DETAILED ROUTE
+# The changed nets, then buffers that take the new loads off old nets whose
+# drivers lost setup slack.
 link-disable-route: $(LINK_ROUTE_DB)
 
-$(LINK_ROUTE_DIR)/inputs.sha256: $(LINK_PLACE_DB) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/cells.txt \
+$(LINK_ROUTE_DIR)/inputs.sha256: $(LINK_PLACE_DB) $(LINK_PLACE_DIR)/changed_nets.txt $(LINK_PLACE_DIR)/new_loads.txt \
                                  $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/link_disable_route.tcl FORCE
 	$(call release_stamp,)
 
 $(LINK_ROUTE_DB): $(LINK_ROUTE_DIR)/inputs.sha256
 	$(link_stage_env) FLOW_DB_IN=$(LINK_PLACE_DB) ECO_CHANGED_NETS=$(LINK_PLACE_DIR)/changed_nets.txt \
-	  ECO_CELLS=$(LINK_PLACE_DIR)/cells.txt \
+	  ECO_NEW_LOADS=$(LINK_PLACE_DIR)/new_loads.txt \
 	  $(LAYOUT_CMD) flow/link_disable_route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; false)
-	@grep -aE '^Changed nets|RCX-091[01]' $(@D)/route.log
+	@grep -aE '^(Changed nets|Load isolation)' $(@D)/route.log
 	@grep -aE 'DRT-0199' $(@D)/route.log | tail -1 | tee -a $(@D)/summary.rpt
 	@cat $(@D)/summary.rpt
 
+# REPAIR AND FILL
+link-disable-repair: $(LINK_REPAIR_DB)
+
+$(LINK_REPAIR_DIR)/inputs.sha256: $(LINK_ROUTE_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/link_disable_repair.tcl FORCE
+	$(call release_stamp,)
+
+$(LINK_REPAIR_DB): $(LINK_REPAIR_DIR)/inputs.sha256
+	$(link_stage_env) FLOW_DB_IN=$(LINK_ROUTE_DB) \
+	  $(LAYOUT_CMD) flow/link_disable_repair.tcl > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
+	@grep -aE 'RCX-091[01]' $(@D)/repair.log
+	@grep -aE 'DRT-0199' $(@D)/repair.log | tail -1 | tee -a $(@D)/summary.rpt
+	@cat $(@D)/summary.rpt
+
 # FINAL VIEWS
-$(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_ROUTE_DB)
+$(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_REPAIR_DB)
 	@mkdir -p $(LINK_FINAL_DIR)
-	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.def $(LINK_FINAL_DEF)
-	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.v $(LINK_FINAL_V)
-	cp $(LINK_ROUTE_DIR)/$(DESIGN).route.spef $(LINK_FINAL_SPEF)
+	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.def $(LINK_FINAL_DEF)
+	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.v $(LINK_FINAL_V)
+	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.spef $(LINK_FINAL_SPEF)
 
 # The release's GDS merge on the change's DEF
 $(LINK_FINAL_GDS): $(LINK_FINAL_DEF) flow/merge_gds.py
@@ -123,12 +151,11 @@ $(LINK_FINAL_GDS): $(LINK_FINAL_DEF) flow/merge_gds.py
 
 # CHECKS
 # The project's clock, cell and scan checks on the change's layout. Before
-# routing, the clock check reads the estimate of the incremental global
-# route and the scan check the placed netlist.
-link-disable-checks-placed: $(LINK_PLACE_DB)
+# routing, the scan check reads the placed netlist.
+link-disable-checks-placed: $(LINK_PLACE_DB) $(LINK_PLACE_SPEF)
 	@failed=""; \
 	$(MAKE) --no-print-directory check-clocks CLOCK_DEF=$(LINK_PLACE_DIR)/$(DESIGN).place.def \
-	  CLOCK_SPEF=$(LINK_PLACE_DIR)/$(DESIGN).place_func_slow.spef BUDGET_DIR=$(LINK_CHECK_DIR)/placed \
+	  CLOCK_SPEF=$(LINK_PLACE_SPEF) BUDGET_DIR=$(LINK_CHECK_DIR)/placed \
 	  || failed="$$failed check-clocks"; \
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LINK_PLACE_DIR)/$(DESIGN).place.v \
 	  CHAINS=$(LINK_CHAINS) CHECK_DIR=$(LINK_CHECK_DIR)/placed || failed="$$failed check-scan"; \
