@@ -486,35 +486,24 @@ def main():
             raise SystemExit(f"the clock of {key[0]} changes")
 
     # NETS THE LAYOUT KEEPS
-    # An old net is available where its driver is in the layout under its
-    # name with the same function: a register, clock gate, SRAM, port or a
-    # gate that repair may have resized.
+    # A net of the layout serves where it computes what the patched netlist
+    # needs, by the layout's own cells. Names alone do not tell: repair may
+    # have turned a gate of the synthesized netlist into the complement of
+    # what it drove there and inverted its loads.
+    layout_cones = Cones(layout, functions, ids)
     available = {}
     by_vector = {}
-    for net, (inst, pin) in old.driver.items():
+    by_signature = {}
+    for net, (inst, pin) in layout.driver.items():
         if inst == "port":
             target = ("port", pin)
+        elif layout.cells[inst][0].startswith("TIE"):
+            continue
         else:
-            master = old.cells[inst][0]
-            if master.startswith("TIE"):
-                continue
-            if is_register(master):
-                name = layout_registers.get(register_key(inst))
-                if name is None:
-                    continue
-                target = ("inst", name, pin)
-            else:
-                kept = layout.cells.get(inst)
-                if kept is None or family(kept[0]) != family(master):
-                    continue
-                target = ("inst", inst, pin)
+            target = ("inst", inst, pin)
         available[net] = target
-        vector = old_cones.visit(net)
-        by_vector.setdefault(vector, []).append(net)
-
-    by_signature = {}
-    for net in available:
-        by_signature.setdefault(old_cones.signature[net], net)
+        by_vector.setdefault(layout_cones.visit(net), []).append(net)
+        by_signature.setdefault(layout_cones.signature[net], net)
 
     # CONE COPY
     edits = []
@@ -535,7 +524,7 @@ def main():
             candidates = by_vector.get(new_cones.vector[net], [])[:8]
             if candidates:
                 proofs[0] += len(candidates)
-                answers = prove([(c, net) for c in candidates], old_cones, new_cones, 1)
+                answers = prove([(c, net) for c in candidates], layout_cones, new_cones, 1)
                 for candidate, same in zip(candidates, answers):
                     if same:
                         old_net = candidate

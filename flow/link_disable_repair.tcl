@@ -2,13 +2,14 @@ set stage_corners {slow fast}
 set stage_modes {func shift capture}
 set clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ECO_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 
 # REPAIR
-# The release's own repair with its margins, in a session of its own as in
-# the release. Every old cell stays locked, so that the repair can resize but
+# The release's margins, in a session of its own as in the release, with
+# more rounds. Every old cell stays locked, so that the repair can resize but
 # never move it, and the clock trees are held. The new cells all carry the
 # change's name.
 set new_pattern *link_disable*
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
 extract_parasitics -for_timing {*}$extraction
 report_checks -path_delay max -group_path_count 20 -format end -digits 1 > [stage_dir]/before_max.rpt
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > [stage_dir]/before_min.rpt
-layout_repair_routed $extraction [stage_dir]/repair_drc.rpt $eco_setup_margin $eco_hold_margin
+layout_repair_change $extraction [stage_dir]/repair_drc.rpt $eco_setup_margin $eco_hold_margin
 
 foreach object $held {
   $object setDoNotTouch 0

@@ -10,6 +10,7 @@ $(if $(DESIGN),,$(error scripts/eco_layout.mk must be included after the setting
 LINK_LAYOUT_DIR  := $(BUILD)/link_disable
 LINK_ECO_NETLIST ?= $(LINK_LAYOUT_DIR)/synth/$(DESIGN).synth.v
 LINK_THREADS     ?= 6
+LINK_HOOKS_FILE  := tools/eco_hooks.tcl
 
 LINK_PLACE_DIR   := $(LINK_LAYOUT_DIR)/place
 LINK_ROUTE_DIR   := $(LINK_LAYOUT_DIR)/route
@@ -124,11 +125,12 @@ $(LINK_ROUTE_DB): $(LINK_ROUTE_DIR)/inputs.sha256
 # REPAIR AND FILL
 link-disable-repair: $(LINK_REPAIR_DB)
 
-$(LINK_REPAIR_DIR)/inputs.sha256: $(LINK_ROUTE_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/link_disable_repair.tcl FORCE
+$(LINK_REPAIR_DIR)/inputs.sha256: $(LINK_ROUTE_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) $(LINK_HOOKS_FILE) \
+                                  flow/link_disable_repair.tcl FORCE
 	$(call release_stamp,)
 
 $(LINK_REPAIR_DB): $(LINK_REPAIR_DIR)/inputs.sha256
-	$(link_stage_env) FLOW_DB_IN=$(LINK_ROUTE_DB) \
+	$(link_stage_env) FLOW_DB_IN=$(LINK_ROUTE_DB) ECO_HOOKS=$(LINK_HOOKS_FILE) \
 	  $(LAYOUT_CMD) flow/link_disable_repair.tcl > $(@D)/repair.log 2>&1 || (tail -20 $(@D)/repair.log; false)
 	@grep -aE 'RCX-091[01]' $(@D)/repair.log
 	@grep -aE 'DRT-0199' $(@D)/repair.log | tail -1 | tee -a $(@D)/summary.rpt
