@@ -380,11 +380,76 @@ foreach flop $new_registers {
   lappend anchors [list $flop [expr {$x / [llength $targets]}] [expr {$y / [llength $targets]}]]
 }
 
-# A group with few ungated leaves shares the new flops evenly among them.
+# LEAF DRIVERS
+# A touched leaf keeps its slew where its driver grows with its sinks: the
+# driver takes the clock buffer whose drive is closest above the old drive
+# times the growth in sinks, as far as the free sites beside it allow, since
+# a resized driver keeps its place. That bounds the new sinks of a leaf to
+# half as many again as its largest fitting driver gives. A leaf whose
+# driver cannot grow (three of the seven in group 3) took ten new flops in
+# the first layouts and arrived 13 ps late.
+proc drive_of {master_name} {
+  regexp {^BUFx(\d+)} $master_name -> drive
+  return $drive
+}
+
+proc overlaps_other {inst x_min y_min x_max y_max} {
+  foreach other [$::block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] eq "NONE" || [dict exists $::added_set $other]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# New cells stand where they were put, not yet legal, and give way later.
+set added_set [dict create]
+foreach inst $added {
+  dict set added_set $inst 1
+}
+set clock_sizes [lsort -command {apply {{a b} {expr {[drive_of $a] - [drive_of $b]}}}} $clock_buffers]
+set capacity [dict create]
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  set driver [[$net getFirstOutput] getInst]
+  set old_drive [drive_of [[$driver getMaster] getName]]
+  lassign [$driver getLocation] x y
+  set largest $old_drive
+  foreach master_name $clock_sizes {
+    if {[drive_of $master_name] <= $old_drive} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {[overlaps_other $driver $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]} {
+      break
+    }
+    set largest [drive_of $master_name]
+  }
+  set sinks [expr {[llength [$net getITerms]] - 1}]
+  dict set capacity $net [expr {max(int(1.5 * $sinks * $largest / $old_drive) - $sinks, 1)}]
+}
+
+# The new flops are shared among the leaves as evenly as their room allows.
 if {[llength $leaves] == 0} {
   error "group $eco_group has no ungated leaf"
 }
-set sinks_per_leaf [expr {max($sinks_per_leaf, int(ceil(double($new_count) / [llength $leaves])))}]
+while 1 {
+  set shared 0
+  dict for {net room} $capacity {
+    incr shared [expr {min($room, $sinks_per_leaf)}]
+  }
+  if {$shared >= $new_count} {
+    break
+  }
+  if {$sinks_per_leaf > $new_count} {
+    error "the ungated leaves of group $eco_group have no room for $new_count new flops"
+  }
+  incr sinks_per_leaf
+}
 puts "Clock leaves: group $eco_group has [llength $leaves] ungated leaves, each takes up to $sinks_per_leaf new flops"
 
 set taken [dict create]
@@ -396,7 +461,7 @@ foreach entry [lsort -integer -index 2 $anchors] {
   set best_cost Inf
   foreach leaf $leaves {
     lassign $leaf net lx ly
-    if {[dict exists $taken $net] && [dict get $taken $net] >= $sinks_per_leaf} {
+    if {[dict exists $taken $net] && [dict get $taken $net] >= min($sinks_per_leaf, [dict get $capacity $net])} {
       continue
     }
     set cost [expr {abs($lx - $ax) + abs($ly - $ay)}]
@@ -421,30 +486,6 @@ foreach entry [lsort -integer -index 2 $anchors] {
 }
 puts "Clock leaves: [llength $new_registers] flops on [llength $touched_leaves] leaves"
 
-# LEAF DRIVERS
-# A touched leaf keeps its slew where its driver grows with its sinks: the
-# driver takes the clock buffer whose drive is closest above the old drive
-# times the growth in sinks, as far as the free sites beside it allow, since
-# a resized driver keeps its place.
-proc drive_of {master_name} {
-  regexp {^BUFx(\d+)} $master_name -> drive
-  return $drive
-}
-
-proc overlaps_other {inst x_min y_min x_max y_max} {
-  foreach other [$::block getInsts] {
-    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$other getBBox]
-    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set clock_sizes [lsort -command {apply {{a b} {expr {[drive_of $a] - [drive_of $b]}}}} $clock_buffers]
 set resized_drivers {}
 foreach net $touched_leaves {
   set driver [[$net getFirstOutput] getInst]
