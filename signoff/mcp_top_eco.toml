@@ -1,0 +1,173 @@
+include = ["signoff/mcp_top.limits.toml", "signoff/workload-$workload.toml"]
+name = "mcp_top_eco-$workload"
+design = "eco/design.json"
+patience = 3
+
+[vars]
+workload = "func"
+
+[files]
+synth = "build/link_disable/synth/mcp_top.synth.v"
+def = "build/link_disable/final/mcp_top.final.def"
+gds = "build/link_disable/final/mcp_top.final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mcp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcp_top.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mcp_top.capture.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain leaves its stagger group or starts in a later group than its scan input"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned, so the byte address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave decodes a transfer in its setup phase, where every APB input is already stable, and registers pready into the access phase, so penable carries nothing it uses"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["*"]
+modes = ["shift", "capture"]
+reason = "in the scan modes every register runs on scan_clk; the tap clocks of the capture constraints are copies of scan_clk at the clock mux inputs that time the shift-to-capture switch, not separate domains, and the APB side takes its group's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.ack_toggle", "u_cfg.core_up", "u_init.clear_busy", "u_init.init_busy", "u_regs.req_toggle"]
+reason = "request and acknowledge toggles and the core status levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clocking.u_core_reset_apb_sync.first_stage", "u_clocking.u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and synchronized into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_clocking.u_apb_reset_core_sync.first_stage", "u_clocking.u_apb_reset_sync.first_stage"]
+modes = ["func"]
+reason = "the APB reset pin is asynchronous and synchronized into both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_addr", "u_regs.req_write", "u_regs.req_wdata"]
+to = ["u_cfg.access_addr", "u_cfg.access_write", "u_cfg.access_wdata"]
+reason = "held from the request toggle until the next request, and captured by the core only on a synchronized toggle edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ack_rdata"]
+to = ["u_regs.apb_prdata"]
+reason = "held from the acknowledge toggle until the next one, and taken by the APB side only on a synchronized toggle edge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_regs.*"]
+to = ["scan_lockup_chain*", "scan_out"]
+modes = ["func"]
+reason = "scan chain paths: from the scan inputs, and from APB registers where a chain runs from the APB side into a lockup latch or a scan output; the scan-in pins are not sampled while scan_en is held low, and in shift one group clock drives both ends"
+
+# TIMING
+[[timing.offset]]
+name = ["u_clocking.g_group*.shift_enable*"]
+reason = "each group's scan enable register clocks on the falling edge of its own stagger tap, up to three steps after tap 0, by design"
+
+# FROZEN LAYOUT
+# Release 1.1 is an edit of the routed release 1.0 layout. Every old cell
+# stays where it was, and the clock trees keep their cells and sinks but
+# for the exceptions below, which the placement stage lists in its cells.txt.
+[frozen]
+start = "build/final/mcp_top.final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # new flops
+  "u_cfg.link_disable_*",
+  # resized leaf drivers
+  "clkbuf_leaf_11__07510_",      # BUFx4f to BUFx6f
+  "clkbuf_leaf_12__07510_",      # BUFx4f to BUFx8
+  "clkbuf_leaf_10__07510_",      # BUFx4f to BUFx16f
+  "clkbuf_leaf_8__07510_",       # BUFx4f to BUFx16f
+  "clkbuf_leaf_13__07510_",      # BUFx4f to BUFx12
+  # swept gates and hold buffers
+  "hold6786", "_54472_", "_34369_", "hold7232", "_54812_", "_54811_",
+  "_34396_", "_54813_", "hold5060", "_54768_", "_34368_", "_40971_",
+  "hold7546", "_40970_", "_40969_", "_40968_", "hold7550", "_40967_",
+  "hold7532", "_40966_", "hold7556", "_40965_", "hold7549", "_40993_",
+  "_40992_", "_40964_", "_40963_", "hold7551", "_40991_", "_40990_",
+  "_40989_", "_40988_", "_40987_", "_40986_", "hold7548", "_40985_",
+  "hold7544", "_40984_", "_40983_", "_40982_", "_40962_", "_40961_",
+  "_40958_", "hold7538", "_40981_", "hold7545", "_40980_", "hold7543",
+  "_40979_", "_40978_", "hold7555", "_40977_", "_40976_", "rebuffer1077",
+  "hold7536", "_40975_", "hold7553", "_40974_", "hold7542", "_40973_",
+  "_40972_", "rebuffer1076", "_40960_", "_40957_", "_40956_", "_40955_",
+  "_40952_", "_40951_", "_40949_", "_34367_", "_34366_", "_34365_",
+  "_34364_", "_34362_", "_34361_", "_34363_", "_34360_", "hold6149",
+  "_41062_", "_41061_", "_41060_", "_41059_", "_41057_", "_41055_",
+  "_41056_", "_41054_", "_41052_", "_41051_", "_41005_", "_41004_",
+  "_41050_", "_41048_", "_41049_", "_41045_", "_41043_", "_41041_",
+  "_41042_", "_41040_", "hold6551", "_41038_", "_41035_", "_41037_",
+  "_41036_", "_41033_", "_41031_", "_41032_", "_41028_", "_41188_",
+  "_41187_", "_41186_", "_41185_", "_41184_", "_41183_", "_41182_",
+  "_41181_", "_41180_", "_41026_", "_41021_", "_41025_", "_41024_",
+  "_41178_", "_41177_", "_41176_", "_41175_", "_41174_", "_41173_",
+  "_41172_", "_41171_", "_41170_", "_41169_", "_41168_", "_41167_",
+  "_41166_", "_41165_", "_41164_", "_41163_", "_41162_", "_41161_",
+  "_41160_", "_41159_", "_41158_", "_41157_", "_41156_", "_41155_",
+  "_41153_", "_41152_", "_41151_", "_41150_", "_41149_", "_41148_",
+  "_41146_", "_41147_", "_41145_", "_41143_", "_41140_", "_41142_",
+  "_41141_", "_41138_", "_41135_", "_41137_", "_41136_", "_41133_",
+  "_41131_", "_41132_", "_41130_", "_41018_", "_41017_", "_41016_",
+  "_41015_", "_41128_", "_41126_", "_41127_", "_41125_", "_41123_",
+  "_41121_", "_41122_", "_41118_", "_41116_", "_41114_", "_41115_",
+  "_41113_", "_41111_", "_41110_", "_41109_", "_41108_", "_41106_",
+  "_41104_", "_41105_", "_41101_", "_41099_", "_41098_", "_41097_",
+  "_41094_", "_41093_", "_41091_", "_41086_", "_41090_", "_41089_",
+  "_41084_", "_41083_", "_41082_", "rebuffer1068", "rebuffer1069", "_41079_",
+  "rebuffer1074", "_41077_", "_41075_", "_41076_", "_41072_", "rebuffer1075",
+  "_41070_", "_41069_", "_41068_", "_41065_", "_41064_", "_41013_",
+  "_41011_", "_41012_", "_41010_", "rebuffer1071",
+]
+reason = "the 64 link disable flops are new sinks of the ungated group 3 leaves; the drivers of the five leaves that have room beside them are resized so that the old sinks keep their slew; the 220 removed cells are the gates and hold buffers of the old cones of the changed registers, left without loads by the edit and swept"
+
+# GOALS
+[[goal]]
+figure = "cells_moved"             # every old cell is locked
+max = 0
+
+[[goal]]
+figure = "cells_added"             # 64 flops, up to 300 gates, about 130 repair buffers
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"           # new cells' nets, changed D, clock leaf and chain nets, neighbours
+max = 1500
