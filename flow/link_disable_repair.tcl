@@ -10,16 +10,18 @@ set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 # REPAIR
 # The release's margins, in a session of its own as in the release, with
 # more rounds. Every old cell stays locked, so that the repair can resize but
-# never move it, and the clock trees are held. The new cells all carry the
-# change's name.
+# never move it, and the clock trees and tie cells are held. Free ties gave
+# 67 new tie cells on SRAM pins that the change does not touch. The new cells
+# all carry the change's name.
 set new_pattern *link_disable*
 set held {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+  set driver [$net getFirstOutput]
+  set tied [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+  if {!$tied && [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
     continue
   }
   lappend held $net
-  set driver [$net getFirstOutput]
   if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
     lappend held [$driver getInst]
   }
