@@ -202,6 +202,14 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 9,966
+   * - :doc:`eco_link_disable`, release 1.1 on the release 1.0 layout
+     - change repair
+     - 22.0
+     - 0
+     - 6.8 (FF)
+     - 0
+     - 0
+     - 10,019
 
 The first clean pass is the build of the scripts and constraints before the
 SRAM clock join of :doc:`sram_clock_join`.

@@ -1,0 +1,214 @@
+Link disable change on the release 1.0 layout
+=============================================
+
+Release 1.1 adds the registers ``LINK_DISABLE_LO`` and ``LINK_DISABLE_HI``
+to ``mcp_cfg``, masks the live links in ``mcp_link_in`` with them and widens
+the core-side decode of ``mcp_regs``. The layout is an edit of the routed
+release 1.0 database, built by ``make link-disable`` into
+``build/link_disable/`` in four stages (edit plan, placement, detailed route,
+repair), each saved and restarted from its own content stamp. It reads the
+release's final database, netlist and chain description and never rebuilds
+them.
+
+The change
+----------
+
+The edit plan compares the release and patched synthesized netlists point by
+point (register, clock gate and SRAM inputs, output ports). Synthesis
+restructured 4,664 cones that it did not change, and the solver proved those
+equal, so only the points below are edited:
+
+.. code-block:: text
+
+   endpoints 16447: 134 changed, 4664 restructured by synthesis and proved by the solver, 38 of them different
+   registers added 64, removed 0, with a changed input 132
+   clock gates with a changed input 2, output ports changed 0
+   cells copied 376, old nets taken 441, 1823 of them tried by the solver
+
+That is ``u_link_in.live`` (64), ``u_cfg.ack_rdata`` (32),
+``u_regs.apb_prdata`` (32), ``req_toggle``, ``waiting``, ``apb_pready``,
+``apb_pslverr`` and the enables of ``u_request_gate`` and
+``u_response_gate``, which is the list that came with the patched netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Note
+   * - new flops
+     - 64
+     - SDFHx1, RTL names kept, on group 3
+   * - gates copied from the patched netlist
+     - 376
+     - D multiplexers, live mask, read-back and APB decode
+   * - load isolation buffers
+     - 32
+     - take the new loads off old nets whose drivers fell under 25 ps
+   * - repair buffers
+     - 96
+     - slew and setup on the new and changed nets
+   * - removed
+     - 220
+     - 193 gates, 20 hold buffers and 7 repair buffers of the old cones
+   * - resized clock cells
+     - 5
+     - drivers of touched leaves, listed in the frozen table
+   * - moved
+     - 0
+     - every old cell locked in placement and repair
+
+Sign-off counts 568 cells added, 220 removed, 5 resized, 0 moved and 2,077
+nets rerouted (``build/link_disable/signoff-logic``), against goals of 500
+added and 1,500 rerouted that were set from the plan's estimate before the
+first run. Both goals are missed. Synthesis restructured the read-back
+multiplexer, so 376 gates were copied where the plan expected up to 300, and
+the plan did not count the isolation buffers. The 936 changed nets brought
+about 1,100 neighbours into the router's reach.
+
+Stagger group
+-------------
+
+The plan places the new flops in the smallest group whose region reaches
+``mcp_link_in``. The unit lies in groups 0 and 1 (x 2.5 to 81.6 um), and 64
+flops in group 0 give 1,712 against 1,578 in group 3, 7.8% apart. Group 2
+would give 1,663, still 5.1% apart. Only group 3 keeps the groups within 5%,
+so the placement stage takes it and prints why:
+
+.. code-block:: text
+
+   group 0   1648 flops  region x    1.9 to   92.7 um  reaches the unit, more than 5% off with the new flops
+   group 1   1655 flops  region x   41.2 to   90.2 um  reaches the unit, more than 5% off with the new flops
+   group 2   1599 flops  region x   76.9 to  122.6 um  reaches the unit, more than 5% off with the new flops
+   group 3   1578 flops  region x   86.4 to  133.9 um  misses the unit, balanced with the new flops
+
+The cost is wire. The flops sit on the west edge of group 3 (x 113 to
+117 um), 80 to 100 um from the access registers and 35 to 70 um from the live
+registers. Group 3 is mostly gated (the split unit and the copy registers),
+and only seven of its leaves are driven by a plain tree buffer. They take
+the 64 flops, up to 18 a leaf where the driver can grow, two where it cannot.
+Five drivers grow in place (BUFx4f to BUFx6f, BUFx8, BUFx12 and twice
+BUFx16f).
+
+Chains and groups
+-----------------
+
+Each group 3 chain takes 16 flops where they add the least wire, between two
+of its flops. The scan check passes on the placed and the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - chains (flops)
+     - 394 to 414
+     - 399 to 414
+   * - groups (flops)
+     - 1,578 to 1,655
+     - 1,599 to 1,655
+   * - group 3 chains
+     - 395, 394, 395, 394
+     - 411, 410, 411, 410
+
+Before and after
+----------------
+
+Slack in ps from each stage's own report (release: ``build/eco``, release
+1.1: ``build/link_disable/repair``), clock figures from ``make
+link-disable-checks`` against the release's ``make check-clocks``, cell
+figures from the cell check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - func setup SS / FF
+     - 24.0 / 157.3
+     - 22.0 / 157.3
+   * - func hold SS / FF
+     - 17.8 / 8.0
+     - 17.8 / 8.0
+   * - shift setup SS / FF
+     - 607.8 / 833.8
+     - 610.0 / 836.0
+   * - shift hold SS / FF
+     - 17.8 / 8.0
+     - 17.8 / 8.0
+   * - capture setup SS / FF
+     - 70.8 / 685.2
+     - 28.2 / 688.8
+   * - capture hold SS / FF
+     - 17.8 / 8.0
+     - 13.8 / 6.8
+   * - func core insertion SS / FF
+     - 287.8 / 174.6
+     - 293.2 / 179.6
+   * - func core skew SS / FF (5% OCV)
+     - 53.2 / 36.3
+     - 57.7 / 40.9
+   * - shift skew of group 3, SS / FF
+     - 28.4 / 18.8
+     - 37.5 / 24.9
+   * - least stagger gap (FF, 2 to 3)
+     - 225.6
+     - 225.3
+   * - hold buffers (share of cell area)
+     - 4.43%
+     - 4.36%
+   * - SLVT share
+     - 8.47%
+     - 8.52%
+   * - cells (cell check)
+     - 37,262
+     - 37,610
+   * - utilization
+     - 66.9%
+     - 67.2%
+
+Capture setup at SS falls from 70.8 to 28.2 ps on the group 3 scan enable,
+which now also reaches the 64 new flops on the west edge of the group. This
+is the path that bounds the stagger step (half a period less three steps).
+Routing ends with no router violation, and frozen, equiv and rtl pass on the
+final layout.
+
+What failed on the way
+----------------------
+
+- The first layout hung the flops on the nearest leaves of group 3, most of
+  them below clock gates of the split unit. The flops then took those gates'
+  enables, and equivalence failed on all 64. Only ungated leaves are taken
+  now.
+- The edit took old nets by the name of the gate that drove them in the
+  release netlist. The release's repair had turned one of them (the core
+  reset into ``mcp_cfg``) into its complement and inverted its loads, and
+  equivalence failed on the 64 flops again. Old nets are now simulated and
+  proved by the layout's own cells.
+- New read-back loads on the threshold registers cost the release's
+  ``thresh`` to ``fill_class`` paths 20 ps (-9.2 ps at SS). Buffers now take
+  the new loads off an old net whose driver falls under the setup margin.
+- Three leaves whose drivers had no room to grow took ten flops each, their
+  sinks arrived 13 ps late and the func core skew at SS read 63.2 ps with
+  OCV. A leaf now takes only the sinks that its driver can carry.
+- The repair in the routing session, and the release's repair hook in a
+  session of its own, undid every round (setup stayed at -238.9 ps). The
+  change's own hook takes four rounds with more rounds and all gains, and
+  reaches +22.0 ps.
+- With the tie nets free, the repair split the SRAM tie cells into 67 new
+  ones. The repair now holds tie cells as it holds the clock trees.
+
+Open
+----
+
+- The clock check before routing, on the release extraction with the global
+  route's estimate for the 936 changed nets, reads a func core skew of
+  60.0 ps at SS, at the limit. The routed check reads 57.7 ps and passes.
+- The goals on cells added and nets rerouted are missed (above).
+- Only frozen, equiv and rtl, and the timing, layout and goals groups, were
+  run on the change. The whole sign-off runs of both workloads, the scan
+  shift simulation of the final netlist and the hand-off views of release
+  1.1 were not. The configuration has no ``[[rebuilt]]`` entry until those
+  views exist.
