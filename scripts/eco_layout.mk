@@ -28,10 +28,12 @@ LINK_FINAL_V     := $(LINK_FINAL_DIR)/$(DESIGN).final.v
 LINK_FINAL_SPEF  := $(LINK_FINAL_DIR)/$(DESIGN).final.spef
 LINK_FINAL_GDS   := $(LINK_FINAL_DIR)/$(DESIGN).final.gds
 
-# The release layout that the change starts from
+# The release layout that the change starts from. The checks below hand the
+# change's chain description to the release's scan targets as CHAINS, so
+# the release's own is named here by its path.
 RELEASE_DB       := $(ECO_DB)
 RELEASE_V        := $(ECO_DIR)/$(DESIGN).eco.v
-RELEASE_CHAINS   := $(CHAINS)
+RELEASE_CHAINS   := $(PLACE_DIR)/$(DESIGN).chains.json
 RELEASE_NETLIST  := $(NETLIST)
 
 LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
@@ -39,7 +41,7 @@ LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
 
 .PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-repair \
-        link-disable-checks-placed \
+        link-disable-checks-placed link-disable-scan-sim \
         link-disable-checks
 
 link-disable: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_GDS)
@@ -172,3 +174,8 @@ link-disable-checks: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) \
 	  CHECK_DIR=$(LINK_CHECK_DIR)/final || failed="$$failed check-scan"; \
 	if [ -n "$$failed" ]; then echo "final layout of release 1.1 failed:$$failed"; exit 1; fi
+
+# The unit-delay shift simulation through every chain of the final netlist
+link-disable-scan-sim: $(LINK_FINAL_V)
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) \
+	  SIM_SCAN=$(LINK_LAYOUT_DIR)/scan-sim
