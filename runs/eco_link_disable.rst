@@ -169,11 +169,43 @@ figures from the cell check.
      - 66.9%
      - 67.2%
 
+Sign-off reads the func workload's layout groups alike
+(``build/link_disable/signoff-timing-layout`` against the release's
+``signoff-func8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.0
+     - Release 1.1
+   * - setup slack (worst mode and corner)
+     - 20.8 ps
+     - 20.8 ps
+   * - hold slack (worst mode and corner)
+     - 7.9 ps
+     - 7.9 ps
+   * - power, func workload
+     - 171.2 mW
+     - 171.4 mW
+   * - IR drop
+     - 2.20%
+     - 2.20%
+   * - router violations
+     - 0
+     - 0
+
 Capture setup at SS falls from 70.8 to 28.2 ps on the group 3 scan enable,
 which now also reaches the 64 new flops on the west edge of the group. This
 is the path that bounds the stagger step (half a period less three steps).
-Routing ends with no router violation, and frozen, equiv and rtl pass on the
-final layout.
+Routing ends with no router violation. On the final layout frozen, equiv
+and rtl pass (``build/link_disable/signoff-logic``), and so do placement,
+grid, macros, routing, parasitics, electrical, slack, corners, power, ir,
+clocks, exceptions, constrained and sdc
+(``build/link_disable/signoff-timing-layout``). The goals fail on the two
+figures above. ``make link-disable-checks`` passes (clock check in nine
+sessions, cell check, scan check), and ``make link-disable-scan-sim`` shifts
+all 16 chains of the final netlist with unit delays from the random1 start.
 
 What failed on the way
 ----------------------
@@ -207,8 +239,9 @@ Open
   route's estimate for the 936 changed nets, reads a func core skew of
   60.0 ps at SS, at the limit. The routed check reads 57.7 ps and passes.
 - The goals on cells added and nets rerouted are missed (above).
-- Only frozen, equiv and rtl, and the timing, layout and goals groups, were
-  run on the change. The whole sign-off runs of both workloads, the scan
-  shift simulation of the final netlist and the hand-off views of release
-  1.1 were not. The configuration has no ``[[rebuilt]]`` entry until those
-  views exist.
+- The whole sign-off runs of both workloads were not made, nor drc, lvs,
+  crossings, structure and the bench checks, nor the annotated shift
+  simulations. The power check ran the release's bench, since the patched
+  bench was not yet in ``build/link_disable/src/tb``.
+- The hand-off views of release 1.1 do not exist yet, so the configuration
+  has no ``[[rebuilt]]`` entry.
