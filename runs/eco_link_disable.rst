@@ -206,6 +206,8 @@ clocks, exceptions, constrained and sdc
 figures above. ``make link-disable-checks`` passes (clock check in nine
 sessions, cell check, scan check), and ``make link-disable-scan-sim`` shifts
 all 16 chains of the final netlist with unit delays from the random1 start.
+The project's own equivalence job proves the final netlist equal to the
+patched RTL (``make link-disable-equiv``, 2 s).
 
 What failed on the way
 ----------------------

@@ -41,7 +41,7 @@ LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
 
 .PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-repair \
-        link-disable-checks-placed link-disable-scan-sim \
+        link-disable-checks-placed link-disable-scan-sim link-disable-equiv \
         link-disable-checks
 
 link-disable: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_GDS)
@@ -53,9 +53,9 @@ link-disable: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_
 define release_stamp
 	@mkdir -p $(@D)
 	@for file in $(1); do test -f $$file || { echo "$$file is missing: release 1.0 must be built first"; exit 1; }; done
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
-	@echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) $(1) > $$new && \
+	  echo "LANES=$(LANES) SDC=$(FUNC_SDC)" >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define link_stage_env
@@ -179,3 +179,8 @@ link-disable-checks: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
 link-disable-scan-sim: $(LINK_FINAL_V)
 	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) \
 	  SIM_SCAN=$(LINK_LAYOUT_DIR)/scan-sim
+
+# The project's equivalence job, on the final netlist against the patched RTL
+link-disable-equiv: $(LINK_FINAL_V) $(LINK_ECO_LIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LINK_FINAL_V) EQUIV_DIR=$(LINK_LAYOUT_DIR)/equiv \
+	  EQUIV_RTL_FILES="$$(grep -v '^[-+]' $(LINK_ECO_LIST) | xargs)"
