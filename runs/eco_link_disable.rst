@@ -15,7 +15,7 @@ The change
 
 The edit plan compares the release and patched synthesized netlists point by
 point (register, clock gate and SRAM inputs, output ports). Synthesis
-restructured 4,664 cones that it did not change, and the solver proved those
+rebuilt 4,664 cones whose function did not change, and the solver proved them
 equal, so only the points below are edited:
 
 .. code-block:: text
