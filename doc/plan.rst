@@ -526,9 +526,9 @@ from the release 1.0 final database and:
   not) and sweeps the gates left dead
 - places the new cells legally while every old cell stays locked, the new
   flops inside the chosen group's region
-- hangs each new flop's clock pin on the nearest leaf of that group's tree,
-  a few per leaf, with no new branch longer than the longest leaf branch of
-  release 1.0
+- hangs each new flop's clock pin on an ungated leaf of that group's tree,
+  no more than the leaf's driver can carry, resizing that driver in place
+  where the sinks need it
 - stitches them into that group's four chains, 16 to each
 - routes the changed nets incrementally, and repairs setup and hold with
   buffers and with sizes of new cells only (old data cells are not
@@ -538,8 +538,15 @@ from the release 1.0 final database and:
 
 Release 1.0 has chains of 394 to 414 flops and groups of 1,578 to 1,655.
 Sixty-four flops added to the largest group would give a spread of 8.2%, so
-the flops go to the group with the fewest flops whose region reaches
-``mcp_link_in``, 16 to each of its chains. While a chain of 394 flops stays
+the flops go to the group with the fewest flops, group 3 (1,578), 16 to
+each of its chains. The link input unit lies in the regions of groups 0 to
+2, but 64 more flops in any of them would put the groups 7.8% (group 0),
+8.2% (group 1) or 5.1% (group 2) apart. In group 3 the new flops sit at the
+west edge of its region, 35 to 100 um from the registers that they read and
+feed, which costs wire and some capture setup on group 3's scan enable.
+Group 3 is mostly gated (the split unit), and only seven of its leaves are
+driven by a plain tree buffer, so five of those take up to 18 flops each on
+a driver resized in place, and two take two each. While a chain of 394 flops stays
 in another group, no chain may exceed 414 flops, so a chain takes at most 18
 new flops. The stagger gap of release 1.0 is 225.6 ps at FF with OCV; sinks
 added to group ``g`` delay its late arrivals and eat the gap to group

@@ -165,9 +165,9 @@ figure = "cells_moved"             # every old cell is locked
 max = 0
 
 [[goal]]
-figure = "cells_added"             # 64 flops, up to 300 gates, about 130 repair buffers
-max = 500
+figure = "cells_added"             # 64 flops, up to 260 gates of new function and 215 of copied cones, 130 repair buffers, 130 of margin
+max = 800
 
 [[goal]]
-figure = "nets_rerouted"           # new cells' nets, changed D, clock leaf and chain nets, neighbours
+figure = "nets_rerouted"           # about 670 nets of new cells, held data, clock leaf and chain nets, neighbours
 max = 1500
