@@ -184,3 +184,27 @@ link-disable-scan-sim: $(LINK_FINAL_V)
 link-disable-equiv: $(LINK_FINAL_V) $(LINK_ECO_LIST)
 	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LINK_FINAL_V) EQUIV_DIR=$(LINK_LAYOUT_DIR)/equiv \
 	  EQUIV_RTL_FILES="$$(grep -v '^[-+]' $(LINK_ECO_LIST) | xargs)"
+
+# HAND-OFF VIEWS
+# The views of release 1.1 are written from its final layout into a folder of
+# their own, and its abstract and timing models are committed in views/1.1,
+# apart from those of release 1.0.
+LINK_VIEWS_DIR  := $(LINK_LAYOUT_DIR)/views
+LINK_VIEWS_VARS  = VIEWS_DB=$(LINK_REPAIR_DB) VIEWS_SPEF_IN=$(LINK_FINAL_SPEF) VIEWS_NETLIST=$(LINK_FINAL_V) \
+                   VIEWS_DEF_IN=$(LINK_FINAL_DEF) VIEWS_GDS_IN=$(LINK_FINAL_GDS) VIEWS_CHAINS_IN=$(LINK_CHAINS) \
+                   VIEWS_DIR=$(LINK_VIEWS_DIR) VIEWS_COMMITTED=views/1.1
+
+.PHONY: link-disable-views link-disable-views-update link-disable-check-views
+
+link-disable-views: $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) $(LINK_FINAL_GDS)
+	@$(MAKE) --no-print-directory views $(LINK_VIEWS_VARS)
+
+link-disable-views-update: link-disable-views
+	@$(MAKE) --no-print-directory views-update $(LINK_VIEWS_VARS)
+
+link-disable-check-views: link-disable-views
+	@failed=""; \
+	for check in check-views-lef check-views-liberty check-views-sdc; do \
+	  $(MAKE) --no-print-directory $$check $(LINK_VIEWS_VARS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views of release 1.1 failed:$$failed"; exit 1; fi

@@ -24,6 +24,17 @@ sdc = ["constraints/mcp_top.shift.sdc"]
 name = "capture"
 sdc = ["constraints/mcp_top.capture.sdc"]
 
+# HAND-OFF VIEWS
+# The abstract and the timing models of release 1.1 are committed in
+# views/1.1 and written again by make link-disable-views from its layout.
+[[rebuilt]]
+committed = "views/1.1/mcp_top.lef"
+built = "build/link_disable/views/mcp_top.lef"
+
+[[rebuilt]]
+committed = "views/1.1/mcp_top_*.lib"
+built = "build/link_disable/views/mcp_top_*.lib"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
