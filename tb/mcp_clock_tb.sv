@@ -1,25 +1,25 @@
-module mcp_clock_tb;
-
-  mcp_tb bench ();
+package mcp_clock_probes;
 
   localparam int GROUPS = 4;
-  localparam int LANES  = 8;
-  localparam int RAMS   = 2 * LANES;
+  localparam int RAMS   = 16;
 
-  // SETTINGS
+  logic [GROUPS-1:0] tap;
+  logic [GROUPS-1:0] group_clk;
+  logic [GROUPS-1:0] group_scan_en;
+  logic              apb_side_clk;
+  logic [RAMS-1:0]   ram_rclk;
+  logic [RAMS-1:0]   ram_wclk;
+  logic [RAMS-1:0]   ram_ren;
+  logic [RAMS-1:0]   ram_wen;
+  int                ram_changes [RAMS];
+  logic              scan_mode;
 
-  string test;
-  int    max_errors;
-  int    errors = 0;
-  real   scan_period_ns;
+  int muxes_found = 0;
+  int enables_found = 0;
+  int rams_found = 0;
 
-  initial begin
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    if (!$value$plusargs("max_errors=%d", max_errors))
-      max_errors = 1;
-    scan_period_ns = bench.scan_period_ns;
-  end
+  int errors = 0;
+  int max_errors = 1;
 
   function automatic void fail(string text);
     errors++;
@@ -31,79 +31,240 @@ module mcp_clock_tb;
     end
   endfunction
 
+  // The number after key in an instance path, or -1 where key is absent.
+  function automatic int index_after(string path, string key);
+    int value;
+    int last;
+    for (int start = 0; start + key.len() <= path.len(); start++) begin
+      if (path.substr(start, start + key.len() - 1) == key) begin
+        value = 0;
+        last = start + key.len();
+        while (last < path.len() && path.getc(last) >= "0" && path.getc(last) <= "9") begin
+          value = 10 * value + (path.getc(last) - "0");
+          last++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit contains(string path, string key);
+    for (int start = 0; start + key.len() <= path.len(); start++)
+      if (path.substr(start, start + key.len() - 1) == key)
+        return 1;
+    return 0;
+  endfunction
+
+endpackage
+
+// CELL PROBES
+
+// Group clock muxes: the output is the group clock and the shift input is the
+// group's tap.
+module mcp_clock_mux_probe (
+  input logic Y,
+  input logic B1
+);
+
+  int  group = -1;
+  bit  apb_side = 0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (mcp_clock_probes::contains(path, "u_apb_clock_mux."))
+      apb_side = 1;
+    else if (mcp_clock_probes::contains(path, ".u_clock_mux."))
+      group = mcp_clock_probes::index_after(path, "g_group[");
+    if (apb_side || group >= 0)
+      mcp_clock_probes::muxes_found++;
+    forever begin
+      if (apb_side)
+        mcp_clock_probes::apb_side_clk = Y;
+      if (group >= 0) begin
+        mcp_clock_probes::group_clk[group] = Y;
+        mcp_clock_probes::tap[group] = B1;
+      end
+      @(Y or B1);
+    end
+  end
+
+endmodule
+
+module mcp_scan_enable_probe (
+  input logic Y
+);
+
+  int group = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    if (mcp_clock_probes::contains(path, ".u_scan_enable."))
+      group = mcp_clock_probes::index_after(path, "g_group[");
+    if (group >= 0)
+      mcp_clock_probes::enables_found++;
+    forever begin
+      if (group >= 0)
+        mcp_clock_probes::group_scan_en[group] = Y;
+      @(Y);
+    end
+  end
+
+endmodule
+
+// SRAM 2l is the reachability SRAM of lane l, 2l+1 its usage SRAM. Contents and
+// read data must stay as they were over a stay in test mode.
+module mcp_ram_probe (
+  input logic        rclk,
+  input logic        wclk,
+  input logic        ren_in,
+  input logic        wen_in,
+  input logic [63:0] rdata_out,
+  input logic [63:0] memory [128]
+);
+
+  int          ram = -1;
+  logic [63:0] saved [128];
+
+  initial begin
+    string path;
+    int    lane;
+    path = $sformatf("%m");
+    lane = mcp_clock_probes::index_after(path, "g_lane[");
+    if (lane >= 0 && mcp_clock_probes::contains(path, ".u_reach.u_ram."))
+      ram = 2 * lane;
+    if (lane >= 0 && mcp_clock_probes::contains(path, ".u_usage.u_ram."))
+      ram = 2 * lane + 1;
+    if (ram >= 0)
+      mcp_clock_probes::rams_found++;
+    forever begin
+      if (ram >= 0) begin
+        mcp_clock_probes::ram_rclk[ram] = rclk;
+        mcp_clock_probes::ram_wclk[ram] = wclk;
+        mcp_clock_probes::ram_ren[ram] = ren_in;
+        mcp_clock_probes::ram_wen[ram] = wen_in;
+      end
+      @(rclk or wclk or ren_in or wen_in);
+    end
+  end
+
+  initial begin
+    forever begin
+      @(rdata_out);
+      if (ram >= 0 && mcp_clock_probes::scan_mode)
+        mcp_clock_probes::ram_changes[ram]++;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge mcp_clock_probes::scan_mode);
+      saved = memory;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge mcp_clock_probes::scan_mode);
+      for (int row = 0; row < 128; row++)
+        if (ram >= 0 && memory[row] != saved[row])
+          mcp_clock_probes::fail($sformatf("SRAM %0d, row %0d changed in test mode", ram, row));
+    end
+  end
+
+endmodule
+
+module mcp_clock_tb;
+
+  mcp_tb bench ();
+
+  localparam int GROUPS = 4;
+  localparam int RAMS   = 16;
+
+  // SETTINGS
+
+  string test;
+  real   scan_period_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("max_errors=%d", mcp_clock_probes::max_errors))
+      mcp_clock_probes::max_errors = 1;
+    scan_period_ns = bench.scan_period_ns;
+  end
+
+  function automatic void fail(string text);
+    mcp_clock_probes::fail(text);
+  endfunction
+
   // PROBES
+  // The design is read at the pins of its kit cells and SRAM macros, through
+  // probes bound to those cell types, and not by hierarchical names. The
+  // sign-off mutant check simulates the design flattened, where only the
+  // cell and macro instances keep their paths.
+  bind AO222x2_ASAP7_75t_L mcp_clock_mux_probe u_probe (
+    .Y  (Y),
+    .B1 (B1)
+  );
+
+  bind AND2x2_ASAP7_75t_L mcp_scan_enable_probe u_probe (
+    .Y (Y)
+  );
+
+  bind fakeregfile_128x64 mcp_ram_probe u_probe (
+    .rclk      (rclk),
+    .wclk      (wclk),
+    .ren_in    (ren_in),
+    .wen_in    (wen_in),
+    .rdata_out (rdata_out),
+    .memory    (memory)
+  );
 
   wire              scan_clk      = bench.scan_clk;
   wire              scan_mode     = bench.scan_mode;
   wire              scan_en       = bench.scan_en;
-  wire [GROUPS-1:0] tap           = bench.dut.u_clocking.tap;
-  wire [GROUPS-1:0] group_clk     = bench.dut.u_clocking.group_clk;
-  wire [GROUPS-1:0] group_scan_en = bench.dut.u_clocking.group_scan_en;
-  wire              apb_side_clk  = bench.dut.u_clocking.apb_side_clk;
+  wire [GROUPS-1:0] tap           = mcp_clock_probes::tap;
+  wire [GROUPS-1:0] group_clk     = mcp_clock_probes::group_clk;
+  wire [GROUPS-1:0] group_scan_en = mcp_clock_probes::group_scan_en;
+  wire              apb_side_clk  = mcp_clock_probes::apb_side_clk;
+  wire [RAMS-1:0]   ram_rclk      = mcp_clock_probes::ram_rclk;
+  wire [RAMS-1:0]   ram_wclk      = mcp_clock_probes::ram_wclk;
+  wire [RAMS-1:0]   ram_ren       = mcp_clock_probes::ram_ren;
+  wire [RAMS-1:0]   ram_wen       = mcp_clock_probes::ram_wen;
 
-  // SRAM 2l is the reachability SRAM of lane l, 2l+1 its usage SRAM.
-  wire [RAMS-1:0]   ram_rclk;
-  wire [RAMS-1:0]   ram_wclk;
-  wire [RAMS-1:0]   ram_ren;
-  wire [RAMS-1:0]   ram_wen;
-  wire [RAMS-1:0]   read_request;   // enables ahead of the test-mode gate
-  wire [RAMS-1:0]   write_request;
-  int               ram_changes [RAMS];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [63:0] reach_saved [128];
-    logic [63:0] usage_saved [128];
-
-    assign ram_rclk[2 * lane]      = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.rclk;
-    assign ram_wclk[2 * lane]      = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.wclk;
-    assign ram_ren[2 * lane]       = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.ren_in;
-    assign ram_wen[2 * lane]       = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.wen_in;
-    assign read_request[2 * lane]  = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.read_enable;
-    assign write_request[2 * lane] = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.write_enable;
-
-    assign ram_rclk[2 * lane + 1]      = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.rclk;
-    assign ram_wclk[2 * lane + 1]      = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.wclk;
-    assign ram_ren[2 * lane + 1]       = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.ren_in;
-    assign ram_wen[2 * lane + 1]       = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.wen_in;
-    assign read_request[2 * lane + 1]  = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.read_enable;
-    assign write_request[2 * lane + 1] = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.write_enable;
-
-    // Contents and read data over a stay in test mode.
-    always @(posedge scan_mode) begin
-      reach_saved = bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.memory;
-      usage_saved = bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.memory;
+  initial begin
+    forever begin
+      mcp_clock_probes::scan_mode = scan_mode;
+      @(scan_mode);
     end
+  end
 
-    always @(negedge scan_mode) begin
-      for (int row = 0; row < 128; row++) begin
-        if (bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.memory[row] != reach_saved[row])
-          fail($sformatf("reachability SRAM of lane %0d, row %0d changed in test mode", lane, row));
-        if (bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.memory[row] != usage_saved[row])
-          fail($sformatf("usage SRAM of lane %0d, row %0d changed in test mode", lane, row));
-      end
-    end
-
-    initial begin
-      forever begin
-        @(bench.dut.g_lane[lane].u_lane.g_bank[0].u_reach.u_ram.rdata_out);
-        if (scan_mode)
-          ram_changes[2 * lane]++;
-      end
-    end
-
-    initial begin
-      forever begin
-        @(bench.dut.g_lane[lane].u_lane.g_bank[0].u_usage.u_ram.rdata_out);
-        if (scan_mode)
-          ram_changes[2 * lane + 1]++;
-      end
-    end
+  // Every probe must have found its cell, or its checks would see nothing.
+  initial begin
+    #1.0;
+    if (mcp_clock_probes::muxes_found != GROUPS + 1 || mcp_clock_probes::enables_found != GROUPS
+        || mcp_clock_probes::rams_found != RAMS)
+      fail($sformatf("probes found %0d clock muxes, %0d scan enables and %0d SRAMs",
+                     mcp_clock_probes::muxes_found, mcp_clock_probes::enables_found,
+                     mcp_clock_probes::rams_found));
   end
 
   // SRAM CLOCKS
 
-  longint read_samples = 0;
-  longint write_samples = 0;
+  // Headers and APB writes taken in test mode make the lanes request SRAM
+  // reads and writes, which the stopped clocks must hold off.
+  longint headers_taken = 0;
+  longint apb_writes = 0;
+
+  always @(posedge scan_clk) begin
+    if (scan_mode && bench.hdr_valid && bench.hdr_ready)
+      headers_taken++;
+    if (scan_mode && bench.apb_psel && bench.apb_penable && bench.apb_pwrite && bench.apb_pready)
+      apb_writes++;
+  end
 
   initial begin
     forever begin
@@ -180,7 +341,7 @@ module mcp_clock_tb;
     apb_rises = 0;
     apb_falls = 0;
     for (int ram = 0; ram < RAMS; ram++)
-      ram_changes[ram] = 0;
+      mcp_clock_probes::ram_changes[ram] = 0;
   endfunction
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -305,12 +466,8 @@ module mcp_clock_tb;
     if (ram_ren != '0 || ram_wen != '0)
       fail($sformatf("SRAM enables in test mode, read %b write %b", ram_ren, ram_wen));
     for (int ram = 0; ram < RAMS; ram++)
-      if (ram_changes[ram] != 0)
+      if (mcp_clock_probes::ram_changes[ram] != 0)
         fail($sformatf("read data of SRAM %0d changed in test mode", ram));
-    if (read_request != '0)
-      read_samples++;
-    if (write_request != '0)
-      write_samples++;
 
     for (int group = 0; group < GROUPS; group++) begin
       tap_rises[group] = 0;
@@ -333,8 +490,8 @@ module mcp_clock_tb;
   // SUMMARY
 
   always @(negedge scan_mode)
-    $display("inside checks: %0d shift and %0d capture half periods, %0d switches, SRAM requests in %0d read and %0d write samples",
-             shift_checks, capture_checks, switches, read_samples, write_samples);
+    $display("inside checks: %0d shift and %0d capture half periods, %0d switches, %0d headers and %0d APB writes taken",
+             shift_checks, capture_checks, switches, headers_taken, apb_writes);
 
   // The test-mode runs must have reached every case, or the checks above saw
   // nothing.
@@ -348,10 +505,10 @@ module mcp_clock_tb;
         missing = {missing, " capture"};
       if (switches < 2)
         missing = {missing, " switches"};
-      if (read_samples == 0)
-        missing = {missing, " SRAM reads"};
-      if (write_samples == 0)
-        missing = {missing, " SRAM writes"};
+      if (headers_taken == 0)
+        missing = {missing, " headers"};
+      if (apb_writes == 0)
+        missing = {missing, " APB writes"};
       if (missing != "")
         $display("BENCH FAIL: inside checks never saw:%s", missing);
     end
