@@ -40,6 +40,16 @@ built = "build/views/mcp_top_*.lib"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# BENCHES
+# The wrapper checks the group clocks, scan enables and SRAM pins in the test
+# modes, which the ports do not show because the RTL has no chains. It counts
+# for coverage and mutants outside a release.
+[[extra_bench]]
+top = "mcp_clock_tb"
+files = ["tb/mcp_model.sv", "tb/mcp_tb.sv", "tb/mcp_clock_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=test_clocks"]
+
 # SCAN
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }
