@@ -321,5 +321,6 @@ Known limits
 - ``scan_clk`` must be held low in functional mode, and ``clk`` and
   ``apb_clk`` low while ``scan_mode`` is 1.
 - ``signoff/pending`` holds one row on the final layout of commit 20bf746,
-  two test-mode mutants that the sign-off mutant check does not catch. The
-  known weaknesses are listed in the README.
+  two test-mode mutants that the testbench alone does not catch. The bench
+  wrapper catches both, but it counts in the sign-off mutant check only
+  outside a release. The known weaknesses are listed in the README.

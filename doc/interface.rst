@@ -476,6 +476,9 @@ needed after test mode.
 The RTL has no chains. The testbench keeps to the ports and checks in the
 test modes that every output changes only in the high half of ``scan_clk``.
 A wrapper around it, which ``make bench`` builds, also checks the test-mode
-clocking at the clocking block's outputs and at every SRAM clock pin. The
-scan shift simulation of the laid-out netlist checks the chains, the
-stagger, the lockup latches and the switch to capture.
+clocking at the group clock muxes and scan enable cells, and the clock,
+enable and read data pins of every SRAM. Its probes are bound to those cell
+types, so the sign-off mutant check, which simulates the design flattened,
+runs it as a second bench. The scan shift simulation of the laid-out
+netlist checks the chains, the stagger, the lockup latches and the switch
+to capture.
