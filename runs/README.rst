@@ -253,11 +253,19 @@ The final layout is now that of commit 20bf746, built from the RTL of
 e609715 (:doc:`closure`): 2,923 hold buffers (4.4% of cell area) and 8.5%
 SLVT cells. Every check of our own passes on it. ``signoff/pending`` holds
 one row of our own, ``signoff_mutant_survivors``: two test-mode mutants
-survive the sign-off mutant check of ``signoff-func8``. Runs ``ir-func1``, ``func-a``, ``func-b`` and ``func-c`` were
-``--only`` sign-off runs on intermediate layouts of :doc:`closure`, and
+survive the testbench alone, which is all that the sign-off mutant check
+counts at a release (below). Runs ``ir-func1``, ``func-a``, ``func-b`` and ``func-c``
+were ``--only`` sign-off runs on intermediate layouts of :doc:`closure`, and
 ``signoff-func8`` and ``signoff-shift8`` are the whole runs of the final
 layout (``signoff.rst``).
 
 The worst paths of the final layout (``worst_paths.txt``) are timed as the
 sign-off command times. :doc:`worst_paths` records why the layout tool's own
 timer read capture setup and hold lower.
+
+Runs ``mut1``, ``mut2``, ``func-wrapper`` and ``func-wrapper2`` are
+function sign-off runs on the RTL with the bench wrapper as a second bench,
+and ``func-base`` and ``func-base2`` the same runs without it
+(:doc:`mutant_wrapper`). With the wrapper every mutant of the draw is
+caught. At a release only the testbench counts, and the two test-mode
+mutants that survive it are the one row of ``signoff/pending``.
