@@ -35,6 +35,16 @@ built = "build/link_disable/views/mcp_top.lef"
 committed = "views/1.1/mcp_top_*.lib"
 built = "build/link_disable/views/mcp_top_*.lib"
 
+# SECOND BENCH
+# The wrapper that checks the test-mode clocking, from the patched copy. It
+# counts for coverage and mutants outside a release.
+[[extra_bench]]
+top = "mcp_clock_tb"
+files = ["build/link_disable/src/tb/mcp_model.sv", "build/link_disable/src/tb/mcp_tb.sv",
+         "build/link_disable/src/tb/mcp_clock_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=test_clocks"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
