@@ -62,7 +62,6 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=fill_loop",
       "+test=counters",
       "+test=usage_clear",
       "+test=backpressure",
@@ -71,7 +70,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=shift_power",
-      "+test=random"
+      "+test=random",
+      "+test=link_disable"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2 @@
+# Runs that the patched bench adds to those of make bench
+link_disable
