@@ -404,15 +404,21 @@ scan-sim-broken-annotated: $(SCAN_SIM_NEEDS) $(SIM_SCAN)/sdf/$(DESIGN).SS.sdf
 # counted in the line but not judged.
 SDF_DIR        := $(SIM_SCAN)/sdf
 ECO_SPEF       := $(ECO_DIR)/$(DESIGN).eco.spef
+
+# The routed database and parasitics that the SDF files and the port timing
+# are read from, by default those of the ECO stage. A later layout passes its
+# own, with its own SIM_SCAN folder.
+TIMING_DB      ?= $(ECO_DB)
+TIMING_SPEF_IN ?= $(ECO_SPEF)
 SDF_CORNER_SS  := slow
 SDF_CORNER_FF  := fast
 SDF_SIDE_SS    := $(SCAN_SIM_SDF_LATE)
 SDF_SIDE_FF    := $(SCAN_SIM_SDF_EARLY)
 
-$(SDF_DIR)/$(DESIGN).%.sdf: $(ECO_DB) $(CAPT_SDC) $(FLOW_LIB) flow/sdf.tcl scripts/sdf_exact_checks.py
+$(SDF_DIR)/$(DESIGN).%.sdf: $(TIMING_DB) $(CAPT_SDC) $(FLOW_LIB) flow/sdf.tcl scripts/sdf_exact_checks.py
 	@mkdir -p $(@D)
-	FLOW_DB_IN=$(ECO_DB) FLOW_SDC=$(CAPT_SDC) FLOW_OUT=$(SDF_DIR)/$* SDF_CORNER=$(SDF_CORNER_$*) \
-	  SDF_SPEF=$(ECO_SPEF) SDF_OUT=$@.all $(LAYOUT_CMD) flow/sdf.tcl > $(SDF_DIR)/$*.log 2>&1 || \
+	FLOW_DB_IN=$(TIMING_DB) FLOW_SDC=$(CAPT_SDC) FLOW_OUT=$(SDF_DIR)/$* SDF_CORNER=$(SDF_CORNER_$*) \
+	  SDF_SPEF=$(TIMING_SPEF_IN) SDF_OUT=$@.all $(LAYOUT_CMD) flow/sdf.tcl > $(SDF_DIR)/$*.log 2>&1 || \
 	  (tail -20 $(SDF_DIR)/$*.log; false)
 	python3 scripts/sdf_exact_checks.py $@.all $@
 	rm -f $@.all
@@ -471,9 +477,9 @@ scan-sim-annotated: scan-sim-matrix
 PORT_TIMING_DIR := $(SIM_SCAN)/port_timing
 PORT_TIMING     := $(foreach mode,capture shift,$(foreach corner,slow fast,$(PORT_TIMING_DIR)/$(mode).$(corner).log))
 
-$(PORT_TIMING_DIR)/%.log: $(ECO_DB) $(ECO_SPEF) $(SHIFT_SDC) $(CAPT_SDC) $(FLOW_LIB) scripts/scan_port_timing.tcl
+$(PORT_TIMING_DIR)/%.log: $(TIMING_DB) $(TIMING_SPEF_IN) $(SHIFT_SDC) $(CAPT_SDC) $(FLOW_LIB) scripts/scan_port_timing.tcl
 	@mkdir -p $(@D)
-	TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) TIMING_SPEF=$(ECO_SPEF) FLOW_DB_IN=$(ECO_DB) \
+	TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) TIMING_SPEF=$(TIMING_SPEF_IN) FLOW_DB_IN=$(TIMING_DB) \
 	  FLOW_SDC=constraints/$(DESIGN).$(basename $*).sdc $(LAYOUT_CMD) scripts/scan_port_timing.tcl > $@.new 2>&1 || \
 	  (tail -20 $@.new; false)
 	mv $@.new $@

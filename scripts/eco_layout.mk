@@ -208,3 +208,19 @@ link-disable-check-views: link-disable-views
 	  $(MAKE) --no-print-directory $$check $(LINK_VIEWS_VARS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "views of release 1.1 failed:$$failed"; exit 1; fi
+
+# ANNOTATED SHIFT SIMULATION AND SCAN PROTOCOL
+# The matrix of annotated shift runs (SS and FF, five start states) and the
+# protocol windows, with the delays and port timing of the release 1.1
+# layout, in a folder of their own. Release 1.1 has its own protocol file,
+# since its chain ends moved the scan_in and scan_out windows by a few ps.
+LINK_SIM_VARS = SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) SIM_SCAN=$(LINK_LAYOUT_DIR)/scan-sim \
+                TIMING_DB=$(LINK_REPAIR_DB) TIMING_SPEF_IN=$(LINK_FINAL_SPEF) SCAN_PROTOCOL=doc/scan_protocol_1.1.json
+
+.PHONY: link-disable-scan-sim-matrix link-disable-scan-protocol-check
+
+link-disable-scan-sim-matrix: $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
+	@$(MAKE) --no-print-directory scan-sim-matrix $(LINK_SIM_VARS)
+
+link-disable-scan-protocol-check: $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
+	@$(MAKE) --no-print-directory scan-protocol-check $(LINK_SIM_VARS)
