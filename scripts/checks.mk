@@ -133,17 +133,28 @@ SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan 
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
+# Release 1.1 is the ECO stage on the release 1.0 database, with its own
+# views, sign-off configuration and checks.
+ECO_SIGNOFF_STEPS := signoff-eco-func signoff-eco-shift link-disable-checks link-disable-scan-sim \
+                     link-disable-scan-sim-matrix link-disable-scan-protocol-check link-disable-check-views \
+                     link-disable-equiv
+
 signoff:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_V) views
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-src link-disable link-disable-views
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step SCAN_NETLIST=$(FINAL_V) \
 	    || failed="$$failed $$step"; \
 	done; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF, failed:$$failed"; exit 1; fi; \
 	open=$$(awk '!/^#/ && NF { printf " %s", $$1 }' $(PENDING) 2>/dev/null); \
-	if [ -n "$$open" ]; then echo "SIGNOFF PASS for both workloads, but open in $(PENDING):$$open"; \
+	if [ -n "$$open" ]; then echo "SIGNOFF PASS or OPEN for both workloads of both releases, open in $(PENDING):$$open"; \
 	else echo "SIGNED OFF"; fi
 
 # A whole sign-off run takes much memory, so the two workloads run one after
@@ -154,3 +165,13 @@ signoff-func signoff-shift: signoff-%:
 	  --out $(BUILD)/signoff/$(DESIGN)-$* > $(BUILD)/signoff/$(DESIGN)-$*.log 2>&1; \
 	  tail -25 $(BUILD)/signoff/$(DESIGN)-$*.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)-$*.log
+
+# The same for release 1.1, whose configuration names its layout under
+# build/link_disable. Its runs pass with SIGNOFF OPEN only for rows of the
+# pending list.
+signoff-eco-func signoff-eco-shift: signoff-eco-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF_CMD) run signoff/$(DESIGN)_eco.toml -D workload=$* -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(DESIGN)_eco-$* > $(BUILD)/signoff/$(DESIGN)_eco-$*.log 2>&1; \
+	  tail -25 $(BUILD)/signoff/$(DESIGN)_eco-$*.log; \
+	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_eco-$*.log
