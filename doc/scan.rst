@@ -656,3 +656,42 @@ timing sessions alone.
 
 The SDF files hold no crosstalk. The scan enable registers of groups 1 to 3
 start unknown in every run, so no run has them start at a known 0 or 1.
+
+Release 1.1
+-----------
+
+The link disable change adds 64 flops (``u_cfg.link_disable_lo`` and
+``link_disable_hi``) to stagger group 3, 16 to each of its chains, stitched
+where they add the least wire. Group 3 had the fewest flops, and 64 more in
+any group that reaches the link input unit would have put the groups more
+than 5% apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Chains
+     - 394 to 414 flops (4.8%)
+     - 399 to 414 flops (3.6%)
+   * - Groups
+     - 1,578 to 1,655 flops
+     - 1,599 to 1,655 flops
+   * - Group 3 chains (12 to 15)
+     - 395, 394, 395, 394
+     - 411, 410, 411, 410
+   * - Lockup latches
+     - 12
+     - 12
+
+The chain description of release 1.1 is ``build/link_disable/place/
+mcp_top.chains.json``, handed over with its views. Its chain ends moved the
+``scan_in`` windows by 3 ps and the ``scan_out`` windows by 6 to 12 ps, so
+release 1.1 has its own protocol file, ``doc/scan_protocol_1.1.json``, with
+the same edges, strobe and stagger. ``make link-disable-scan-protocol-check``
+holds it to the layout, and ``make link-disable-scan-sim-matrix`` runs the
+ten annotated shift runs on the release 1.1 netlist by it: all ten pass,
+with 16 chains loaded, captured and unloaded, no SRAM clock edge and no
+timing-check violation from the ``scan_mode`` rise on (up to 577 while the
+start state settled).
