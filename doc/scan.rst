@@ -693,5 +693,5 @@ the same edges, strobe and stagger. ``make link-disable-scan-protocol-check``
 holds it to the layout, and ``make link-disable-scan-sim-matrix`` runs the
 ten annotated shift runs on the release 1.1 netlist by it: all ten pass,
 with 16 chains loaded, captured and unloaded, no SRAM clock edge and no
-timing-check violation from the ``scan_mode`` rise on (up to 577 while the
+timing-check violation from the ``scan_mode`` rise on (up to 632 while the
 start state settled).
