@@ -220,9 +220,9 @@ clocks of release 1.0, and adds two core-side registers at 0x040 and 0x044
 1.0's, so its views are its own. ``make link-disable-views`` builds them
 into ``build/link_disable/views/`` in the same form as above, and its
 abstract and timing models are committed in ``views/1.1/``, which its
-sign-off configuration compares with a fresh build. The abstract equals
-release 1.0's in size, pins and bumps, and the models differ by the new
-sinks and the repaired paths. ``make link-disable-check-views`` holds the
+sign-off configuration compares with a fresh build. The abstract is
+identical to release 1.0's, and the models differ by the new sinks and the
+repaired paths. ``make link-disable-check-views`` holds the
 release 1.1 views to its own layout as the checks below do for release
 1.0. The scan protocol of release 1.1 is ``doc/scan_protocol_1.1.json``.
 
