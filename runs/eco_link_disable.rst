@@ -233,6 +233,28 @@ What failed on the way
   reaches +22.0 ps.
 - With the tie nets free, the repair split the SRAM tie cells into 67 new
   ones. The repair now holds tie cells as it holds the clock trees.
+- A second attempt held the release wiring of every net whose pins did not
+  change. Sign-off counts a net as rerouted when its wires differ from the
+  release DEF on any layer, and 782 of the 2,077 were such neighbours (565
+  moved by the detailed route, 217 by the repair's own routing). After each
+  of the two routing stages the neighbours got their release wiring back and
+  were made special nets in a scratch session read from DEF, so that the
+  router could not move them while it settled the other nets, whose wiring
+  was then spliced back. Held nets that shut in a new pin or lay beside a
+  violation were freed in further rounds (two or three a stage), and the
+  router ended with no violation. Two variants were measured.
+  Where the changed nets kept their own wiring and the held nets that it
+  crossed were freed, timing held (func setup +21.9 ps at SS, hold +8.0 ps
+  at FF, in the repair stage's report) and frozen, equiv and rtl passed, but
+  sign-off counted 1,602 nets rerouted (``build/held-logic-keep``). Where
+  the changed nets that crossed a held net were routed again from scratch,
+  sign-off counted 1,402 and frozen passed
+  (``build/held-logic-scratch``), but the detours of the repair's new nets
+  left func setup at -8.1 ps at SS in the stage's report. Neither met both the
+  goal and the timing, so the flow was left as it was. The scratch sessions
+  also showed that the repair must start from the stage's own database: one
+  read back from DEF lost the global route's state, and the repair then
+  padded 1,090 hold endpoints with 819 buffers.
 
 Open
 ----
