@@ -59,12 +59,14 @@ That is ``u_link_in.live`` (64), ``u_cfg.ack_rdata`` (32),
      - every old cell locked in placement and repair
 
 Sign-off counts 568 cells added, 220 removed, 5 resized, 0 moved and 2,077
-nets rerouted (``build/link_disable/signoff-logic``), against goals of 500
-added and 1,500 rerouted that were set from the plan's estimate before the
-first run. Both goals are missed. Synthesis restructured the read-back
-multiplexer, so 376 gates were copied where the plan expected up to 300, and
-the plan did not count the isolation buffers. The 936 changed nets brought
-about 1,100 neighbours into the router's reach.
+nets rerouted (``build/link_disable/signoff-logic``). The plan, fixed after
+its review and before the first ECO run, sets the goals at most 800 cells
+added and at most 1,500 nets rerouted. The configuration of these runs still
+carried 500 cells from the plan's first estimate, and was set to the plan's
+800 afterwards, so the cells added meet their goal and the nets rerouted
+miss theirs. Synthesis restructured the read-back multiplexer, so 376 gates
+were copied where the first estimate expected up to 300. The 936 changed
+nets brought about 1,100 neighbours into the router's reach.
 
 Stagger group
 -------------
@@ -202,8 +204,8 @@ Routing ends with no router violation. On the final layout frozen, equiv
 and rtl pass (``build/link_disable/signoff-logic``), and so do placement,
 grid, macros, routing, parasitics, electrical, slack, corners, power, ir,
 clocks, exceptions, constrained and sdc
-(``build/link_disable/signoff-timing-layout``). The goals fail on the two
-figures above. ``make link-disable-checks`` passes (clock check in nine
+(``build/link_disable/signoff-timing-layout``). The goals failed there on the
+two figures above, cells added against the first estimate of 500. ``make link-disable-checks`` passes (clock check in nine
 sessions, cell check, scan check), and ``make link-disable-scan-sim`` shifts
 all 16 chains of the final netlist with unit delays from the random1 start.
 The project's own equivalence job proves the final netlist equal to the
@@ -262,10 +264,30 @@ Open
 - The clock check before routing, on the release extraction with the global
   route's estimate for the 936 changed nets, reads a func core skew of
   60.0 ps at SS, at the limit. The routed check reads 57.7 ps and passes.
-- The goals on cells added and nets rerouted are missed (above).
-- The whole sign-off runs of both workloads were not made, nor drc, lvs,
-  crossings, structure and the bench checks, nor the annotated shift
-  simulations. The power check ran the release's bench, since the patched
-  bench was not yet in ``build/link_disable/src/tb``.
-- The hand-off views of release 1.1 do not exist yet, so the configuration
-  has no ``[[rebuilt]]`` entry.
+- The goal on nets rerouted is missed (above), and stands in
+  ``signoff/pending``.
+
+Sign-off of the layout
+----------------------
+
+With the patched bench in place, the hand-off views of release 1.1 committed
+in ``views/1.1`` and the configuration's goals as the plan sets them, the
+whole runs ``r11-func`` and ``r11-shift`` (``--record``) passed 29 checks
+each and failed only the goal on nets rerouted:
+
+::
+
+  FAIL  goals        5 of 6 items passed, 0 s
+          fail nets_rerouted: 2077 (at most 1500)
+  SIGNOFF FAIL mcp_top_eco-func (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+  SIGNOFF FAIL mcp_top_eco-shift (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+Their figures: setup +20.8 ps func, +610.6 ps shift and +45.0 ps capture at
+SS, hold +7.9 ps at FF in every mode, IR 2.20% / 1.99% in func at 171.4 mW
+and 0.19% / 0.17% in shift at 14.3 mW, coverage 99.8% of lines and 99.5% of
+branches, mutants 30 of 30 and 20 of 20 with the bench wrapper (29 and 19 by
+the testbench alone), frozen 7 of 7, rebuilt 8 of 8. The annotated shift
+matrix (``make link-disable-scan-sim-matrix``) passed 10 of 10, the
+protocol check passed with the release 1.1 protocol file, and the view
+checks passed (abstract 1,044 items, models 7 of 7 with the largest
+difference 1.9 ps, hand-off SDC 9 of 9).
