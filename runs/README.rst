@@ -269,3 +269,13 @@ and ``func-base`` and ``func-base2`` the same runs without it
 (:doc:`mutant_wrapper`). With the wrapper every mutant of the draw is
 caught. At a release only the testbench counts, and the two test-mode
 mutants that survive it are the one row of ``signoff/pending``.
+
+Release 1.1 is the change of :doc:`eco_link_disable` on the release 1.0
+layout. Its whole sign-off runs ``r11-func`` and ``r11-shift`` (recorded)
+passed 29 checks each and failed only the goal on nets rerouted (2,077
+against at most 1,500), which ``signoff/pending`` lists. The whole runs
+``r10-func`` and ``r10-shift`` repeated release 1.0's sign-off on the same
+layout and gave SIGNOFF PASS with the figures of ``signoff-func8`` and
+``signoff-shift8``. ``release10-*`` and ``release11-*`` are the release runs
+of both configurations (``signoff.rst``).
+
