@@ -10,124 +10,159 @@ full scan in 16 chains over four staggered shift-clock groups, and three modes
 
 ![Final layout by unit](doc/layout.png)
 
-The final layout is built by `make gds` at commit 20bf746 from the RTL of
-commit e609715, which stops the SRAM clocks on `scan_mode` and gives the
-group 0 and APB clock muxes one test input (see the plan, "RTL freeze").
-Its outline is the frozen die of 135.810 x 113.670 um (15,437.5 um2). Later
-commits touch no layout input. Both workloads give SIGNOFF PASS in whole
-sign-off runs on it (`signoff-func8` and `signoff-shift8`, recorded), and in
-the release runs of both workloads (`signoff run --release`, 30 checks
-passed each, `doc/release.rst`). Every check of our own passes. `signoff/pending` holds one row of
-our own: two mutants in test-mode clocking survive the sign-off mutant
-check, which passes at 29 of 30 and 19 of 20 (below). `make signoff` on a
-clean clone of e5a1405, before that row was written, rebuilt the same
-layout and printed SIGNED OFF (both workloads SIGNOFF PASS); with the row
-it prints the row's name after the two verdicts, and `.ci/run` on a clean clone of d7aa5e3 passed 41 of 41
-(`runs/clean_clone.rst`). The picture above is a small copy of the
-layout by unit, `doc/layout_units.png` (`make layout-picture
-readme-picture`).
+## Releases
+
+Release 1.1 is the current design. It adds software link disable (two
+core-side registers, `LINK_DISABLE_LO` and `LINK_DISABLE_HI`, that take links
+out of the candidates) as a functional ECO on the routed database of release
+1.0 (see the plan, "Change after release 1.0: link disable"). Its RTL, model
+and testbench changes are the patches in `eco/`, which make applies to a copy
+of the frozen sources, and its layout is built by `make link-disable` at
+commit 34b2e4b from the RTL patch of ca3159e. Ports, pins, outline, SRAMs and
+clocks are those of release 1.0, and its frozen table holds every old cell in
+place (0 moved; 568 cells added, 220 removed, 5 clock buffers resized on the
+leaves that took the new flops, `runs/eco_link_disable.rst`).
+
+Release 1.0 is the layout that `make gds` builds at commit 20bf746 from the
+RTL of e609715, in the frozen die of 135.810 x 113.670 um (15,437.5 um2). It
+stays frozen: later commits touch none of its inputs, and `make gds` still
+rebuilds its final DEF exactly (sha256 1f100eb8433e). Its whole sign-off runs
+again on the working tree at commit 4e6f7e5 (`r10-func`, `r10-shift`) give
+SIGNOFF PASS with 30 checks passed each and the figures of `signoff-func8` and
+`signoff-shift8`, and its release runs on the current configuration are in
+`doc/release.rst`.
+
+Release 1.1 is not signed off. Its whole sign-off runs (`r11-func`,
+`r11-shift`, recorded) pass 29 checks each and fail one goal of its own
+configuration: the router rerouted 2,077 nets against the goal of at most
+1,500 that the plan set before the first ECO run. That row stands in
+`signoff/pending` (`mcp_top_eco:goals:nets_rerouted`), so its release runs
+cannot pass either (`doc/release.rst`). Every check of our own passes on the
+release 1.1 layout. `signoff/pending` also holds one row of our own: two
+mutants in test-mode clocking survive the testbench, which is all that the
+sign-off mutant check counts at a release (29 of 30 and 19 of 20); the bench
+wrapper, which sign-off runs as a second bench outside a release, catches
+both (30 of 30 and 20 of 20).
 
 ## Targets and results
 
-Runs: `signoff-func8` and `signoff-shift8` are the whole sign-off runs of the
-functional and the shift workload (`signoff run signoff/mcp_top.toml -D
-workload=func|shift --record`); `checks` is the project's own clock, cell,
-scan and view checks and the scan shift simulations on the same layout, run
-on the working tree at commit 20bf746 and after. Excerpts of the sign-off
-reports are in `runs/signoff.rst`, the worst paths in `runs/worst_paths.txt`,
-the recorded figures in `runs/signoff.csv`, and the records of the runs
-that decided something in `runs/` (this layout: `runs/closure.rst`);
-`runs/clean_clone.rst` holds the runs of CI and `make signoff` on clean
-clones.
+Figures of the release 1.1 layout (`make link-disable` at 34b2e4b). Runs:
+`r11-func` and `r11-shift` are the whole sign-off runs of the functional and
+the shift workload (`signoff run signoff/mcp_top_eco.toml -D
+workload=func|shift --record` on the working tree at commit 6a84d7f);
+`checks` is the project's own checks on that layout (`make
+link-disable-checks link-disable-scan-sim-matrix
+link-disable-scan-protocol-check link-disable-check-views
+link-disable-equiv`, at commits 34b2e4b to 90cf014). Release 1.0's figure
+follows where it differs. Excerpts of the sign-off reports are in
+`runs/signoff.rst`, the worst paths in `runs/worst_paths.txt` (release 1.0),
+the recorded figures in `runs/signoff.csv`, and the records of the runs that
+decided something in `runs/`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | signoff-func8 (bench) |
-| Header to first copy, no contention | at most 12 cycles | 9 | signoff-func8 (bench) |
-| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +20.8 ps (SS) | signoff-func8 (slack) |
-| Setup, shift and capture | at least 0 | +608.6 ps shift, +87.0 ps capture (SS) | signoff-func8 (slack) |
-| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +7.9 ps (FF, the same path in all three modes) | signoff-func8 (slack) |
-| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 287.8 ps | checks (check-clocks) |
-| Core skew, func, SS, 5% OCV | at most 60 ps | 53.2 ps (16.8 ps without derate; TT 40.0 ps, FF 36.3 ps) | checks (check-clocks) |
-| Skew within each stagger group, shift, 5% OCV | at most 60 ps | 51.3 ps in group 0 at SS (12.1 ps without derate), groups 1 to 3 at most 32.7 ps | checks (check-clocks) |
-| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 225.6 ps (FF; 285.7 ps without derate) | checks (check-clocks) |
-| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.20% VDD, 1.99% VSS | signoff-func8 (ir) |
-| Static IR drop, shift workload (3% at 1.25 times its power) | at most 2.4% at its power | 0.19% VDD, 0.17% VSS | signoff-shift8 (ir) |
-| Hold buffers | under 7% of cell area | 4.43% | checks (check-cells) |
-| SLVT cells | at most 28% | 8.47% | checks (check-cells) |
-| Chains balanced | within 5% | 394 to 414 flops (4.8%) | checks (check-scan) |
-| Stagger groups balanced | within 5% | 1,578 to 1,655 flops | checks (check-scan) |
-| Shift simulation of the final netlist by the test protocol, SS and FF, five start states each | passes | all 10 pass: 16 chains, capture as with unit delays, 0 SRAM clock edges, 0 timing-check violations from the `scan_mode` rise on | checks (scan-sim-matrix) |
-| Starting utilization | 62% | 62% (66.9% final) | floorplan, checks (check-cells) |
-| Router DRC, DRC deck, LVS | none | 0, pass, pass | signoff-func8 |
-| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | signoff-func8 (equiv, rtl) |
-| Lines and branches covered | at least 90% | 99.8% lines, 99.4% branches | signoff-func8 (coverage) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 (two survivors in test-mode clocking) | signoff-func8 (mutants) |
-| Timing models against the layout's own timing | within 2 ps or 2% | 7 of 7 pass (largest difference 1.9 ps) | checks (check-views-liberty) |
-| Abstract against the final DEF | size and every pin | pass, 1,044 items | checks (check-views-lef) |
+| Target | Limit | Release 1.1 | Run | Release 1.0 |
+|---|---|---|---|---|
+| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | r11-func (bench) | 2.000 |
+| Header to first copy, no contention | at most 12 cycles | 9 | r11-func (bench) | 9 |
+| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +20.8 ps (SS) | r11-func (slack) | +20.8 ps |
+| Setup, shift and capture, SS | at least 0 | +610.6 ps shift, +45.0 ps capture | r11-func (slack) | +608.6 ps, +87.0 ps |
+| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +7.9 ps (FF, every mode) | r11-func (slack) | +7.9 ps |
+| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 293.2 ps | checks (clocks) | 287.8 ps |
+| Core skew, func, SS, 5% OCV | at most 60 ps | 57.7 ps (21.0 ps without derate) | checks (clocks) | 53.2 ps |
+| Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | 54.2 ps in group 0, groups 1 to 3 at most 37.5 ps | checks (clocks) | 51.3 ps, 32.7 ps |
+| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 225.3 ps (FF) | checks (clocks) | 225.6 ps |
+| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.20% VDD, 1.99% VSS at 171.4 mW | r11-func (ir) | 2.20%, 1.99% |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.3 mW | r11-shift (ir) | 0.19%, 0.17% |
+| Hold buffers | under 7% of cell area | 4.36% | checks (cells) | 4.43% |
+| SLVT cells | at most 28% | 8.52% | checks (cells) | 8.47% |
+| Chains balanced | within 5% | 399 to 414 flops (3.6%) | checks (scan) | 394 to 414 |
+| Stagger groups balanced | within 5% | 1,599 to 1,655 flops | checks (scan) | 1,578 to 1,655 |
+| Shift simulation by the test protocol, SS and FF, five start states each | passes | 10 of 10: 16 chains, capture as with unit delays, 0 SRAM clock edges, 0 timing-check violations from the `scan_mode` rise on | checks (scan-sim-matrix) | 10 of 10 |
+| Router DRC, DRC deck, LVS | none | 0, pass, pass | r11-func | same |
+| Frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass, 0 cells moved | r11-func (frozen) | not applicable |
+| Goals of the ECO | cells moved 0, added at most 800, nets rerouted at most 1,500 | 0, 568, **2,077 (missed)** | r11-func (goals) | not applicable |
+| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | r11-func (equiv, rtl) | passes |
+| Equivalence checker, final netlist against the RTL, scan held off | proved | proved | checks (link-disable-equiv) | proved (make equiv) |
+| Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r11-func (coverage) | 99.8%, 99.4% |
+| Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | r11-func (mutants) | 29 of 30, 19 of 20 |
+| Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r11-func (mutants) | 30 of 30, 20 of 20 (mut2) |
+| Timing models against the layout's own timing | within 2 ps or 2% | 7 of 7 (largest difference 1.9 ps) | checks (views) | 7 of 7 |
+| Abstract against the final DEF | size and every pin | pass, 1,044 items | checks (views) | pass |
+| Hand-off SDC against the project's constraints | every endpoint's slack equal to 0.001 ps, plain SDC | 9 of 9 mode and corner pairs equal | checks (views) | 9 of 9 |
 
 Skew is read over every pair of sinks with the constraints' 5% OCV, the late
 arrival of one less the early arrival of the other, with the common path
-credited back where the two paths part: inside a tree, ahead of the four
-group muxes (the clk port buffers), and for the stagger gap at the tap that
-both groups share (`runs/stagger_ocv.rst`, `runs/clock_trim.rst`).
+credited back where the two paths part (`runs/stagger_ocv.rst`,
+`runs/clock_trim.rst`). Capture setup fell from +87.0 to +45.0 ps because
+group 3's scan enable now also reaches the 64 new flops at the west edge of
+its region.
 
 The requirements estimate about 80,000 placed cells. The measured size is
-the planned size now: the synthesized netlist holds 30,672 cells in the
-synthesis report, which counts the 16 SRAMs, and 30,656 kit cells in the
-sign-off figure `synth_cells` (6,484 flops) at 8 lanes, the top of the allowed range, and the final layout has 36,670
-standard cells after the ECO stage, taps and fill not counted (ECO stage of
-20bf746). Nothing was padded or cut. Power is 171.2 mW (TT) in the
-functional workload and 14.0 mW (TT) in the shift workload. The sign-off
-power takes each SRAM as its Liberty view states it plus the
-specification's 1.5 mW in func (0.2 mW in shift), which overstates the
-SRAMs against the specification's 1.5 mW each, so the functional IR figure
-is pessimistic. Every figure that touches the SRAMs rests on their
-typical-only timing and power views and is an estimate.
+the planned size now: the synthesized netlist of release 1.0 holds 30,672
+cells in the synthesis report, which counts the 16 SRAMs, and 30,656 kit
+cells in the sign-off figure `synth_cells` (6,484 flops) at 8 lanes, the top
+of the allowed range. Release 1.0 has 36,670 standard cells after its ECO
+stage and release 1.1 37,018 (taps and fill not counted). Nothing was padded
+or cut. The sign-off power takes each SRAM as its Liberty view states it
+plus the specification's 1.5 mW in func (0.2 mW in shift), which overstates
+the SRAMs, so the functional IR figure is pessimistic. Every figure that
+touches the SRAMs rests on their typical-only timing and power views and is
+an estimate.
 
 ## Closed and open
 
-Closed on this layout: the SRAM clocks stop on `scan_mode` from any start
-state, and the annotated shift runs pass by the written protocol from five
-start states at SS and FF; shift group 0 meets its skew target; the three
-test-mode mutants have a bench run that checks the clocks and SRAM clocks in
-the test modes; the final netlist is proved equal to the RTL in one job of
-our own (`make equiv`, `runs/equivalence.rst`) beside the sign-off
-command's equivalence checks; the functional IR drop has margin (2.39% before); the
-hand-off views, scan protocol, power and integration notes are in `doc/`
-and `views/`.
+Closed: the equivalence checker proves the final netlists of both releases
+equal to their RTL in CI (`runs/equivalence.rst`); the hand-off SDC of each
+mode and corner is plain SDC and times like the project's constraints; the
+worst-path report times as sign-off does and lists register and SRAM paths;
+the bench wrapper counts in the sign-off mutant check outside a release; CI
+runs its checks side by side and leaves the annotated shift simulations and
+the timing model check to `make signoff`; release 1.1 is built, checked and
+run through sign-off.
 
 Open items and known weaknesses:
 
-- Mutants (row `signoff_mutant_survivors` of `signoff/pending`): two survive the sign-off mutant check, both in test-mode
-  clocking: the group 2 shift enable register stuck at 0, and group 1's mux
-  without its shift select. The sign-off bench keeps to the ports (its
-  rules allow twelve runs and no probes inside the design), and the RTL has
-  no chains, so a group that shifts on the wrong clock changes nothing at
-  the ports. The wrapper around the bench that `make bench` builds checks
-  every group clock, the taps and the SRAM clock pins in the test modes. It
-  failed on group 1's mux without its shift select, on an SRAM clock not
-  stopped and on tap 3 inverted, each applied by hand to a copy of the RTL;
-  the group 2 shift enable mutant was not tried on it. The shift simulation of the final
-  netlist fails on a stopped or inverted group clock too
-  (`make scan-sim-broken`).
-- The annotated shift runs count timing-check violations in the first
-  0.34 ns, while every input is held and the simulator settles the nets from
-  their start values (up to 789 in a run), and judge only what comes after
-  the rise of `scan_mode`. The scan enable registers of groups 1 to 3 start
-  unknown in every run. The runs change inputs at 750 ps and strobe at
-  3,000 ps only, so the ends of the protocol's windows rest on timing
-  sessions. The SDF files hold no crosstalk.
+- Release 1.1 goal on nets rerouted (row `mcp_top_eco:goals:nets_rerouted`):
+  2,077 against 1,500. The change touches 936 nets, and the incremental
+  detailed route reroutes about 1,100 of their neighbours.
+  `runs/eco_link_disable.rst` records the attempts.
+- Release 1.1 release runs fail while that row stands (`doc/release.rst`).
+- `make signoff` on a clean clone was not run for release 1.1.
+- Mutants (row `signoff_mutant_survivors`): at a release only the testbench
+  counts, and two mutants in test-mode clocking survive it, the group 2
+  shift enable register stuck at 0 and group 1's mux without its shift
+  select. The testbench keeps to the ports and the RTL has no chains, so a
+  group that shifts on the wrong clock changes nothing at the ports. The
+  bench wrapper checks every group clock, scan enable, tap and SRAM pin in
+  the test modes through probes bound to the clock mux, scan enable and SRAM
+  cells, and catches both (`runs/mutant_wrapper.rst`).
+- The first cycle of effect of a disable write (three cycles after the
+  core's take) is checked only by the wrapper in `make bench` on the patched
+  RTL; the sign-off bench checks the rule at the ports. After the whole runs
+  the model was narrowed so that half-cell 1 may not take the old mask where
+  half-cell 0 took the new one (design review row 26); the design and bench
+  checks passed again on it (`r11-bench`), the rest of the runs were not
+  repeated.
+- The clock check on the placed release 1.1 layout, before routing, failed
+  on the core skew at SS: 60.0 ps with OCV against the limit of 60 ps, on the
+  release extraction with the global route's estimate for the changed nets.
+  The routed layout reads 57.7 ps and passes. The release 1.1 flops sit in
+  group 3, 35 to 100 um from the registers that they read and feed, because
+  only group 3 keeps the groups within 5%.
+- The annotated shift runs count timing-check violations while the simulator
+  settles the start state (up to 789 in a run) and judge only what comes
+  after the rise of `scan_mode`. The scan enable registers of groups 1 to 3
+  start unknown in every run. The SDF files hold no crosstalk.
+- The project's clock check times in the layout tool, which reads the two
+  inputs of a group clock mux as switching together. That makes its
+  stagger gap pessimistic by up to about 11 ps (`runs/worst_paths.rst`).
 - The functional constraints bound `apb_rst_n` to both inputs of the
   `apb_pready` reset gate. The layout tool cuts the register's path to
   `apb_pready` there, while the sign-off timer times it and it passes. The
-  timing models are written from copies that name the reset input alone;
-  narrowing the mode constraints moved the placement too far
-  (`runs/closure.rst`).
-- The timing model check compares setup, hold and clock-to-output only, and
-  lists six early arcs a functional model that the constraints leave untimed
-  without comparing them.
-- The chains are balanced within 4.8% against the 5% limit.
+  timing models are written from copies that name the reset input alone.
+- The hand-off SDC are resolved in the layout tool's timer; in the sign-off
+  timer they pick other reference registers and differ at the ports by up
+  to 3.6 ps (`runs/views_sdc.rst`).
+- The timing model check compares setup, hold and clock-to-output only.
 
 ## Using it
 
@@ -136,33 +171,39 @@ The test command is
     make test
 
 which runs the thirteen testbench runs in Verilator and the four-state reset
-check in the simulator. `make gds` builds the layout from the RTL to GDS,
-`make views` the hand-off views, and `make signoff` rebuilds everything from
-a clean checkout and runs the sign-off command for both workloads together
-with the project's clock, cell, scan and view checks and the scan shift
-simulations. `.ci/run` is what CI runs: the tests, the function sign-off with
-coverage and mutants, the flow to the final layout with its checks, the
-early and layout sign-off, the shift simulations, the views and their checks,
-the sign-off equivalence checks and our own equivalence job with its broken
-netlists.
+check in the simulator. `make gds` builds the release 1.0 layout from the
+RTL to GDS, `make link-disable` the release 1.1 layout from it, `make views`
+and `make link-disable-views` the hand-off views of each (GDS, LEF, Liberty,
+netlist, SPEF, the SDC of each mode at SS, TT and FF, and the chain
+description), and `make eco-bench` the testbench on the patched copy. `make
+signoff` rebuilds everything from a clean checkout and runs the sign-off
+command for both workloads of both releases, with the project's clock, cell,
+scan and view checks, the scan shift simulations and the equivalence job.
+`.ci/run` is what CI runs: the tests, the function sign-off with coverage and
+mutants, the flow to the final layout of both releases with their checks,
+the early and layout sign-off, the unit-delay shift simulations, the views
+and their checks, and the equivalence checks (`runs/clean_clone.rst` gives
+its step times).
 
 The project needs the installed tools named in `tools/README.rst`, which
-also says which tool runs each step, and the sign-off command `signoff`. The
-documents are in `doc/`: the plan (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the constraints (`doc/constraints.rst`), scan and its
-test protocol (`doc/scan.rst`, `doc/scan_protocol.json`), the integration
-notes (`doc/integration.rst`), the power hand-off (`doc/power.rst`), the
-release note (`doc/release.rst`) and the design review
-(`doc/design_review.rst`).
+also says which tool runs each step, the sign-off command `signoff`, and
+ImageMagick's `convert` for the README picture. The documents are in `doc/`:
+the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), the
+constraints (`doc/constraints.rst`), scan and its test protocol
+(`doc/scan.rst`, `doc/scan_protocol.json`, `doc/scan_protocol_1.1.json`),
+the integration notes (`doc/integration.rst`), the power hand-off
+(`doc/power.rst`), the release note (`doc/release.rst`) and the design
+review (`doc/design_review.rst`).
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `models/` | RTL, one module per file, and the SRAM simulation model |
+| `rtl/`, `models/` | RTL of release 1.0, one module per file, and the SRAM simulation model |
+| `eco/` | the release 1.1 patches of the RTL and testbench, and its design description |
 | `tb/` | reference model, testbench, four-state check, scan shift simulation |
 | `constraints/` | SDC for func, shift and capture |
-| `flow/` | the layout scripts by stage, the SDF and view writers, the pictures |
+| `flow/` | the layout scripts by stage, the release 1.1 ECO stage, the SDF and view writers, the pictures |
 | `scripts/` | the project's own checks and hand-off tables |
-| `views/` | the LEF abstract and the timing models, built by `make views` |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `views/`, `views/1.1/` | the LEF abstract and the timing models of each release |
+| `signoff/` | sign-off configurations of both releases, locked limits, pending items |
 | `tools/` | everything that names the installed tools |
 | `runs/` | the run table and the records of the runs that decided something |
