@@ -37,7 +37,7 @@ Release 1.1 is not signed off. Its whole sign-off runs (`r11-func`,
 configuration: the router rerouted 2,077 nets against the goal of at most
 1,500 that the plan set before the first ECO run. That row stands in
 `signoff/pending` (`mcp_top_eco:goals:nets_rerouted`), so its release runs
-cannot pass either (`doc/release.rst`). Every check of our own passes on the
+cannot pass either (`doc/release.rst`). Every check of our own passes on the routed
 release 1.1 layout. `signoff/pending` also holds one row of our own: two
 mutants in test-mode clocking survive the testbench, which is all that the
 sign-off mutant check counts at a release (29 of 30 and 19 of 20); the bench
