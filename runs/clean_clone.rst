@@ -124,3 +124,86 @@ The lock check is not applicable in a clone outside the project's folder,
 since the locked files are not there to compare. The annotated matrix
 passed all ten runs, and the committed views equalled the rebuilt ones
 (``rebuilt``, 8 of 8).
+
+CI in lanes, commit b384e2a (releases 1.0 and 1.1)
+--------------------------------------------------
+
+The CI of the fourth run took 60 minutes at ``CI_JOBS=4`` on a busy machine.
+Its longest steps were ``make test`` (1,161 s, of which about 19 minutes
+were the compiler at -O1 on the largest generated file of the bench), the
+shift simulations (99 s unit delays, 503 s broken cases, 202 s at SS, 215 s
+at FF), the timing model check (486 s), the sign-off function step (289 s)
+and the early sign-off (191 s). We changed three things:
+
+- the bench is compiled at -O0 in CI (``SIM_OPT``), which gives the same
+  runs: ``make test`` fell to 137 s;
+- after the flow, independent checks run side by side in lanes (sign-off
+  runs, quick checks with the unit-delay shift simulation, views,
+  equivalence, the release 1.1 layout), each with its own log, while the
+  function lane (``make test``, function sign-off, release 1.1 bench and
+  function sign-off) runs from the start;
+- the annotated shift simulations at SS and FF, their broken case and the
+  timing model check, which the requirements' CI paragraph does not name,
+  run in ``make signoff`` only.
+
+Every check that paragraph names stays: the function sign-off with coverage
+and mutants, the flow through detailed routing (and the release 1.1 ECO
+stage), the early sign-off, the layout sign-off with the report check for
+router and slack markers, the floorplan and scan check, and the equivalence
+checker on the last netlist of each release.
+
+A trial on a clean clone of 527bb10 (release 1.0 only, ``CI_JOBS=8``) took
+25.5 minutes with 42 passed, of which ``make test`` at -O1 took 1,202 s.
+``.ci/run`` on a clean clone of b384e2a with an empty HOME and
+``CI_JOBS=8``, beside four release runs of sign-off, took 24 minutes 53 s and
+ended 51 passed, 0 failed (``make test``: 14 passed). It rebuilt the release
+1.0 final DEF (sha256 1f100eb8433e) and the release 1.1 final DEF (sha256
+e3320c284631) of the working tree. Step times, in the order they ended:
+
+.. code-block:: text
+
+   PASS  packages                                      3 s
+   PASS  release 1.1 sources                           0 s
+   PASS  make test                                   137 s
+   PASS  flow to final                               277 s
+   PASS  floorplan check                               5 s
+   PASS  equivalence with the RTL                      5 s
+   PASS  scan check                                    2 s
+   PASS  clock check                                   7 s
+   PASS  clock check on a broken tree                  7 s
+   PASS  cell check                                    1 s
+   PASS  cell check on a broken case                   0 s
+   PASS  scan check on a broken case                   1 s
+   PASS  equivalence on broken netlists               28 s
+   PASS  views                                       182 s
+   PASS  abstract check                                2 s
+   PASS  abstract check on a broken case               3 s
+   PASS  shift simulation, unit delays               176 s
+   PASS  hand-off constraints check                   99 s
+   PASS  hand-off constraints check on a broken case      7 s
+   PASS  early sign-off                              311 s
+   PASS  sign-off function                           536 s
+   PASS  sign-off layout                             192 s
+   PASS  sign-off equivalence                         66 s
+   PASS  release 1.1 ECO stage                       642 s
+   PASS  release 1.1 checks                            9 s
+   PASS  release 1.1 equivalence with the RTL          4 s
+   PASS  release 1.1 testbench                       282 s
+   PASS  shift simulation, broken cases              497 s
+   PASS  timing-check reader on a broken case          1 s
+   PASS  scan protocol against the layout             14 s
+   PASS  scan protocol check on a broken case          1 s
+   PASS  release 1.1 shift simulation, unit delays    123 s
+   PASS  release 1.1 scan protocol                    11 s
+   PASS  release 1.1 sign-off layout                 224 s
+   PASS  release 1.1 sign-off function               534 s
+   PASS  report check                                  1 s
+   PASS  report check on a broken case                 0 s
+   PASS  release 1.1 report check                      0 s
+   51 passed, 0 failed in 24 minutes
+
+The function lane (``make test``, both function sign-offs and the release
+1.1 bench, about 25 minutes) is the longest. The release 1.1 lane takes about
+19 minutes after the flow. Both were measured beside the release runs, so
+on a machine of its own the CI should be shorter; that was not measured.
+
