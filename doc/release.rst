@@ -1,5 +1,8 @@
-Mortirolo-MCP release 1.0
-=========================
+Mortirolo-MCP releases
+======================
+
+Release 1.0
+-----------
 
 Release 1.0 of ``mcp_top`` is the final layout built by ``make gds`` at
 commit 20bf746, from the RTL of commit e609715, in the frozen outline of
@@ -7,7 +10,7 @@ commit 20bf746, from the RTL of commit e609715, in the frozen outline of
 the commits after 20bf746, which touch no layout input.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +50,7 @@ Contents
      -
 
 Figures
--------
+~~~~~~~
 
 From the whole sign-off runs ``signoff-func8`` and ``signoff-shift8`` of the
 final layout (both SIGNOFF PASS, 29 checks passed each) and the project's own
@@ -82,7 +85,7 @@ checks on it (``runs/signoff.rst``, ``runs/closure.rst``):
      - 7 of 7 pass, pass
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/mcp_top.toml -D workload=func --release`` and the same
 for the shift workload, on the final layout at commit e5a1405 (runs
@@ -99,10 +102,135 @@ fresh build (``rebuilt`` passes). ``make signoff`` on a clean clone is
 recorded in ``runs/clean_clone.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
-``signoff/pending`` holds one row, the two test-mode mutants that the
-sign-off mutant check does not catch (it passes at 29 of 30 and 19 of 20).
-The known weaknesses are listed in the README: mutants that only the wrapper of the testbench catches, the
-settling of the annotated shift runs, the ``apb_pready`` bound in the layout
-tool, and what the timing model check does not compare.
+``signoff/pending`` holds one row of release 1.0, the two test-mode
+mutants that the testbench alone does not catch. At a release only the
+testbench counts, and the mutant check passes at 29 of 30 and 19 of 20;
+outside a release the bench wrapper counts as a second bench and catches
+both. The known weaknesses are listed in the README: the settling of the
+annotated shift runs, the ``apb_pready`` bound in the layout tool, and what
+the timing model check does not compare.
+
+Release 1.1
+-----------
+
+Release 1.1 adds software link disable: ``LINK_DISABLE_LO`` (0x040) and
+``LINK_DISABLE_HI`` (0x044) remove links from the candidates, as the plan's
+section "Change after release 1.0: link disable" and :doc:`interface`
+specify. It is a functional ECO on the routed database of release 1.0, built
+by ``make link-disable`` at commit 34b2e4b from the RTL patch of ca3159e,
+which ``eco/rtl.patch`` holds. The testbench and reference model changes are
+``eco/bench.patch``. Release 1.0 stays as it was, and ``make gds`` still
+rebuilds its final DEF exactly.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Check
+   * - RTL and testbench changes
+     - ``eco/rtl.patch``, ``eco/bench.patch``, ``eco/design.json``
+     - ``make eco-bench``, sign-off ``design``, ``bench``, ``coverage``,
+       ``mutants``, ``gatesim``
+   * - Layout (ECO stage on the release 1.0 database)
+     - ``make link-disable`` into ``build/link_disable/``
+     - sign-off ``frozen`` against release 1.0, ``equiv``, ``rtl``,
+       ``goals``; ``make link-disable-checks``, ``make link-disable-equiv``
+   * - LEF abstract and Liberty timing models
+     - ``views/1.1/`` (``make link-disable-views``)
+     - ``make link-disable-check-views``, sign-off ``rebuilt``
+   * - SDC of each mode and corner, netlist, SPEF, GDS, DEF, chain
+       description
+     - ``build/link_disable/views/`` (not committed)
+     - ``make link-disable-check-views``
+   * - Scan protocol
+     - ``doc/scan_protocol_1.1.json``
+     - ``make link-disable-scan-protocol-check``, ``make
+       link-disable-scan-sim-matrix``
+
+Figures
+~~~~~~~
+
+From the whole sign-off runs ``r11-func`` and ``r11-shift`` of the release
+1.1 layout (29 checks passed each, goals failed) and the project's own checks
+on it (``runs/eco_link_disable.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup, worst, SS
+     - +20.8 ps func, +610.6 ps shift, +45.0 ps capture
+     - +20.8, +608.6, +87.0 ps
+   * - Hold, worst, FF
+     - +7.9 ps in every mode
+     - +7.9 ps
+   * - Core insertion and skew, func, SS, 5% OCV
+     - 293.2 ps and 57.7 ps
+     - 287.8 and 53.2 ps
+   * - Skew in shift group 0 and group 3, SS, 5% OCV
+     - 54.2 ps and 37.5 ps
+     - 51.3 and 28.4 ps
+   * - Stagger gap, least, FF, 5% OCV
+     - 225.3 ps
+     - 225.6 ps
+   * - Static IR drop, func and shift (VDD / VSS)
+     - 2.20% / 1.99% and 0.19% / 0.17%
+     - the same
+   * - Power, TT
+     - 171.4 mW func, 14.3 mW shift
+     - 171.2 and 14.0 mW
+   * - Cells after the last stage
+     - 37,018 (568 added, 220 removed, 5 resized, 0 moved)
+     - 36,670
+   * - Nets rerouted against release 1.0
+     - 2,077 (goal at most 1,500)
+     -
+   * - Chains and groups
+     - 399 to 414 and 1,599 to 1,655 flops
+     - 394 to 414 and 1,578 to 1,655
+   * - Annotated shift runs, SS and FF, five start states
+     - 10 of 10 pass
+     - 10 of 10
+   * - Views against the layout
+     - abstract 1,044 items, models 7 of 7 (1.9 ps), SDC 9 of 9
+     - the same counts
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mcp_top_eco.toml -D workload=func --release`` and
+the same for the shift workload, on the release 1.1 layout at commit
+b384e2a (runs ``release11-func`` and ``release11-shift``), recorded as they
+stand. Every check but the goals passed, ``record`` against the figures of
+``r11-func`` and ``r11-shift`` and ``rebuilt`` against ``views/1.1``
+included. At a release the listed goal row fails the run:
+
+::
+
+  FAIL  goals        5 of 6 items passed, 0 s
+          fail nets_rerouted: 2077 (at most 1500) [open: ...]
+  SIGNOFF FAIL mcp_top_eco-func (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+  SIGNOFF FAIL mcp_top_eco-shift (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+The release runs of release 1.0 on the same commit and the current
+configuration (``release10-func``, ``release10-shift``) give SIGNOFF PASS
+with 30 checks passed each.
+
+Open items
+~~~~~~~~~~
+
+Release 1.1 is not signed off. Its goal on nets rerouted is missed (2,077
+against at most 1,500, row ``mcp_top_eco:goals:nets_rerouted`` of
+``signoff/pending``), so its whole runs end SIGNOFF OPEN on that row and
+its release runs fail on it. The router's incremental detailed route reroutes
+about 1,100 neighbours of the 936 nets that the change touches. The
+test-mode mutant row of release 1.0 applies to release 1.1 as well.
+``make signoff`` on a clean clone was not run for release 1.1.

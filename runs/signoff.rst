@@ -439,3 +439,65 @@ check run passed, setup 18.4 ps in func at SS, IR drop 2.20%.
 
   figures: period_ns=0.69 setup_slack_ns=0.020762 hold_slack_ns=0.00793
   SIGNOFF PARTIAL mcp_top-func (not signed off): 1 passed
+
+r10-func and r10-shift (commit 4e6f7e5, release 1.0 again)
+-----------------------------------------------------------
+
+Whole runs of the release 1.0 configuration on the release 1.0 layout,
+after the view, equivalence and worst-path changes of this release and
+before the bench wrapper joined as a second bench. Every figure equals
+``signoff-func8`` and ``signoff-shift8`` (setup +20.8 ps func, +87.0 ps
+capture, hold +7.9 ps, IR 2.20% and 0.19%):
+
+::
+
+  SIGNOFF PASS mcp_top-func: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
+
+r11-func and r11-shift (commit 6a84d7f, release 1.1, recorded)
+--------------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top_eco.toml`` on the release 1.1 layout with
+``--record``, before the goal row was listed:
+
+::
+
+  PASS  frozen       7 of 7 items passed, 124 s
+  PASS  equiv        6 of 6 items passed, 440 s
+  PASS  rtl          6 of 6 items passed, 1057 s
+  PASS  coverage     3 of 3 items passed, 1496 s
+          note: lines: 99.8% by the design's own bench alone, which is what binds at a release
+          note: branches: 99.5% by the design's own bench alone, which is what binds at a release
+  PASS  mutants      2 of 2 items passed, 2078 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 95.0% by the design's own bench alone, which is what binds at a release
+  FAIL  goals        5 of 6 items passed, 0 s
+          fail nets_rerouted: 2077 (at most 1500)
+  figures: ... power_mw=171.44 period_ns=0.69 setup_slack_ns=0.020829 hold_slack_ns=0.007864 ...
+  SIGNOFF FAIL mcp_top_eco-func (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+  SIGNOFF FAIL mcp_top_eco-shift (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+Capture setup at SS is +45.0 ps and IR 2.20% / 1.99% in func and 0.19% /
+0.17% in shift. The goal row now stands in ``signoff/pending``.
+
+release10 and release11 runs (commit b384e2a, --release)
+--------------------------------------------------------
+
+Release runs of both configurations on their layouts, with the bench
+wrapper as a second bench in both (it does not count at a release):
+
+::
+
+  SIGNOFF PASS mcp_top-func: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
+  FAIL  goals        5 of 6 items passed, 0 s
+          fail nets_rerouted: 2077 (at most 1500) [open: ...]
+  SIGNOFF FAIL mcp_top_eco-func (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+  SIGNOFF FAIL mcp_top_eco-shift (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+In the release 1.1 runs ``record`` (against ``r11-func`` and ``r11-shift``)
+and ``rebuilt`` (against ``views/1.1``) passed. The bench patch was narrowed
+for review row 26 while these runs were going; the runs that built the
+bench after that read the narrowed one, and ``r11-bench`` (design and bench
+only) passed on it alone.
+
