@@ -195,6 +195,23 @@ for name, (master, x0, y0, x1, y1) in components.items():
     box(target, x0, y0, x1, y1)
 
 
+# ECO CELLS
+# With a start DEF given, the cells that are not in it are drawn over the
+# units in black, enlarged a little so that single cells show.
+start_def = globals().get("start_def")
+added = []
+if start_def:
+    with open(start_def) as handle:
+        start_text = handle.read()
+    start_section = start_text[start_text.index("\nCOMPONENTS "):start_text.index("\nEND COMPONENTS")]
+    start_names = {name.replace("\\", "") for name in re.findall(r"^\s*-\s+(\S+)\s", start_section, re.M)}
+    added = [name for name in components if name not in start_names]
+    added_layer = new_layer("#000000")
+    for name in added:
+        master, x0, y0, x1, y1 = components[name]
+        box(added_layer, x0 - 0.15, y0 - 0.15, x1 + 0.15, y1 + 0.15)
+
+
 def label(x, y, lines, align="left", background=True):
     width = max(len(line) for line in lines) * char_width
     height = len(lines) * line_height
@@ -385,7 +402,8 @@ def legend_text(lines):
 
 
 legend_text(["%s final layout, %.3f x %.3f um" % (design, die[2] - die[0], die[3] - die[1]),
-             "made by make layout-picture", "power grid not drawn", ""])
+             "made by make %s" % ("link-disable-picture" if start_def else "layout-picture"),
+             "power grid not drawn", ""])
 legend_text(["Standard cells by unit"])
 counts = Counter(unit_of.values())
 for prefix, title, _ in units:
@@ -397,6 +415,8 @@ legend_text(["", "Gates that synthesis named without", "hierarchy take the unit 
              "the cells they drive or load.", ""])
 legend_row(macro_layer, "SRAM %s (lane, kind)" % macro_master)
 legend_row(mux_layer, "clock mux (u_clocking)")
+if start_def:
+    legend_row(added_layer, "%-25s %5d" % ("added by the ECO", len(added)))
 legend_text(["", "Signal pins by interface"])
 for title, _, _ in interfaces:
     count = sum(1 for name, _, _ in pins if interface_of(name) == title)

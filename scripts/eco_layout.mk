@@ -224,3 +224,17 @@ link-disable-scan-sim-matrix: $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
 
 link-disable-scan-protocol-check: $(LINK_FINAL_V) $(LINK_FINAL_SPEF)
 	@$(MAKE) --no-print-directory scan-protocol-check $(LINK_SIM_VARS)
+
+# PICTURE
+# The release 1.1 layout by unit with the cells that the change added marked,
+# for its run record. It is committed, so it is made only on request.
+LINK_PICTURE := runs/eco_link_disable.png
+
+.PHONY: link-disable-picture
+
+link-disable-picture: flow/layout_picture.py
+	@test -f $(LINK_FINAL_DEF) || { echo "$(LINK_FINAL_DEF) is missing, run make link-disable first"; exit 1; }
+	$(KLAYOUT_CMD) -rd def_file=$(LINK_FINAL_DEF) -rd start_def=$(FINAL_DEF) -rd png_file=$(LINK_PICTURE) \
+	  -rd design=$(DESIGN) -rd lefs="$(CELL_LEFS)" -rd image_width=2400 \
+	  -r flow/layout_picture.py > $(LINK_FINAL_DIR)/picture.log 2>&1 || (tail -20 $(LINK_FINAL_DIR)/picture.log; false)
+	@tail -1 $(LINK_FINAL_DIR)/picture.log
