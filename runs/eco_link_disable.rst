@@ -267,6 +267,20 @@ Open
 - The goal on nets rerouted is missed (above), and stands in
   ``signoff/pending``.
 
+Picture and worst paths
+-----------------------
+
+.. figure:: eco_link_disable.png
+
+   The release 1.1 layout by unit, with the 568 cells that the change added
+   in black (``make link-disable-picture``): the new flops on the west edge
+   of group 3 beside the split unit, the read-back and decode cones in the
+   configuration unit, and the repair buffers along the long nets.
+
+``worst_paths_1.1.txt`` gives the worst paths of the release 1.1 layout,
+timed as sign-off times them, with the parasitics of ``r11-func`` (``make
+worst-paths`` with the release 1.1 DEF).
+
 Sign-off of the layout
 ----------------------
 

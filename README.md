@@ -57,7 +57,9 @@ link-disable-checks link-disable-scan-sim-matrix
 link-disable-scan-protocol-check link-disable-check-views
 link-disable-equiv`, at commits 34b2e4b to 90cf014). Release 1.0's figure
 follows where it differs. Excerpts of the sign-off reports are in
-`runs/signoff.rst`, the worst paths in `runs/worst_paths.txt` (release 1.0),
+`runs/signoff.rst`, the worst paths in `runs/worst_paths_1.1.txt` (release
+1.0: `runs/worst_paths.txt`), the picture of the change in
+`runs/eco_link_disable.png`,
 the recorded figures in `runs/signoff.csv`, and the records of the runs that
 decided something in `runs/`.
 
