@@ -146,8 +146,9 @@ Open items and known weaknesses:
   half-cell 0 took the new one (design review row 26); the design and bench
   checks passed again on it (`r11-bench`), the rest of the runs were not
   repeated.
-- The clock check on the placed release 1.1 layout, before routing, failed
-  on the core skew at SS: 60.0 ps with OCV against the limit of 60 ps, on the
+- The clock check on the placed release 1.1 layout, before routing (row
+  `eco_placed_clock_check` of `signoff/pending`), failed on the core skew at
+  SS: 60.0 ps with OCV against the limit of 60 ps, on the
   release extraction with the global route's estimate for the changed nets.
   The routed layout reads 57.7 ps and passes. The release 1.1 flops sit in
   group 3, 35 to 100 um from the registers that they read and feed, because
