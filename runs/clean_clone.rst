@@ -207,3 +207,10 @@ The function lane (``make test``, both function sign-offs and the release
 19 minutes after the flow. Both were measured beside the release runs, so
 on a machine of its own the CI should be shorter; that was not measured.
 
+``.ci/run`` on a clean clone of f126422 (the landing commit's content, with
+the narrowed release 1.1 model and both pending rows of release 1.1), empty
+HOME, ``CI_JOBS=8``, with no other run on the machine: 51 passed, 0 failed in
+22 minutes (``make test`` 130 s, flow 150 s, early sign-off 231 s, function
+sign-off 445 s, release 1.1 ECO stage 450 s, release 1.1 function sign-off
+494 s). It rebuilt the same final DEFs (1f100eb8433e and e3320c284631).
+

@@ -42,9 +42,10 @@ release 1.1 layout. `signoff/pending` also holds one row of our own: two
 mutants in test-mode clocking survive the testbench, which is all that the
 sign-off mutant check counts at a release (29 of 30 and 19 of 20); the bench
 wrapper, which sign-off runs as a second bench outside a release, catches
-both (30 of 30 and 20 of 20). `.ci/run` on a clean clone of b384e2a passed
-51 of 51 in 25 minutes at 8 jobs and rebuilt the final DEFs of both
-releases (release 1.1: sha256 e3320c284631, `runs/clean_clone.rst`).
+both (30 of 30 and 20 of 20). `.ci/run` on a clean clone of f126422 with an
+empty HOME passed 51 of 51 in 22 minutes at 8 jobs and rebuilt the final
+DEFs of both releases (release 1.1: sha256 e3320c284631,
+`runs/clean_clone.rst`).
 
 ## Targets and results
 
