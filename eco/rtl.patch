@@ -1,5 +1,5 @@
 diff --git a/rtl/mcp_cfg.sv b/rtl/mcp_cfg.sv
-index 4ca8fa0..f49323b 100644
+index 4ca8fa0..a737309 100644
 --- a/rtl/mcp_cfg.sv
 +++ b/rtl/mcp_cfg.sv
 @@ -20,6 +20,7 @@ module mcp_cfg (
@@ -70,15 +70,50 @@ index 4ca8fa0..f49323b 100644
    // Both pulses last one cycle. A clear command while a clear runs is dropped
    // here as well as in the init unit.
    always_ff @(posedge clk) begin
-@@ -234,6 +265,8 @@ module mcp_cfg (
-       REG_FILL_CLASS1: read_data = fill_class[63:32];
-       REG_FILL_CLASS2: read_data = fill_class[95:64];
-       REG_FILL_CLASS3: read_data = fill_class[127:96];
-+      REG_LINK_DISABLE_LO: read_data = link_disable_lo;
-+      REG_LINK_DISABLE_HI: read_data = link_disable_hi;
-       default: read_data = '0;
+@@ -222,22 +253,32 @@ module mcp_cfg (
+   end
+ 
+   // READ AND ACKNOWLEDGE
++  // The release 1.0 read-back is kept whole as a net of its own, which reads
++  // 0 at the two link disable offsets, and the link disable words are ORed
++  // on behind it. The change then adds gates behind the release's read-back
++  // on its layout instead of building the whole read-back again.
++  (* keep *) logic [31:0] release_read_data;
++
+   always_comb begin
+     case (access_addr)
+-      REG_FILL_THRESH: read_data = {8'd0, thresh3, thresh2, thresh1};
+-      REG_REACH_LO: read_data = reach_lo;
+-      REG_REACH_HI: read_data = reach_hi;
+-      REG_CELL_COUNT: read_data = cell_count;
+-      REG_DROP_COUNT: read_data = drop_count;
+-      REG_COPY_COUNT: read_data = copy_count;
+-      REG_FILL_CLASS0: read_data = fill_class[31:0];
+-      REG_FILL_CLASS1: read_data = fill_class[63:32];
+-      REG_FILL_CLASS2: read_data = fill_class[95:64];
+-      REG_FILL_CLASS3: read_data = fill_class[127:96];
+-      default: read_data = '0;
++      REG_FILL_THRESH: release_read_data = {8'd0, thresh3, thresh2, thresh1};
++      REG_REACH_LO: release_read_data = reach_lo;
++      REG_REACH_HI: release_read_data = reach_hi;
++      REG_CELL_COUNT: release_read_data = cell_count;
++      REG_DROP_COUNT: release_read_data = drop_count;
++      REG_COPY_COUNT: release_read_data = copy_count;
++      REG_FILL_CLASS0: release_read_data = fill_class[31:0];
++      REG_FILL_CLASS1: release_read_data = fill_class[63:32];
++      REG_FILL_CLASS2: release_read_data = fill_class[95:64];
++      REG_FILL_CLASS3: release_read_data = fill_class[127:96];
++      default: release_read_data = '0;
      endcase
    end
+ 
++  assign read_data = release_read_data
++                   | ({32{access_addr == REG_LINK_DISABLE_LO}} & link_disable_lo)
++                   | ({32{access_addr == REG_LINK_DISABLE_HI}} & link_disable_hi);
++
+   always_ff @(posedge clk) begin
+     if (rst || apb_rst_core) begin
+       ack_toggle <= 1'b0;
 diff --git a/rtl/mcp_link_in.sv b/rtl/mcp_link_in.sv
 index e1c7fc7..0e768a5 100644
 --- a/rtl/mcp_link_in.sv
@@ -108,7 +143,7 @@ index e1c7fc7..0e768a5 100644
    end
  
 diff --git a/rtl/mcp_regs.sv b/rtl/mcp_regs.sv
-index 79a13ae..788c2a0 100644
+index 79a13ae..f041d2f 100644
 --- a/rtl/mcp_regs.sv
 +++ b/rtl/mcp_regs.sv
 @@ -40,6 +40,8 @@ module mcp_regs (
@@ -120,17 +155,34 @@ index 79a13ae..788c2a0 100644
  
    logic [9:0]  word;
    logic        started;        // transfer taken, response not yet given
-@@ -97,7 +99,9 @@ module mcp_regs (
+@@ -88,6 +90,11 @@ module mcp_regs (
+   assign start = apb_psel && !started;
+   assign local_hit = word == REG_ID || word == REG_STATUS;
+ 
++  // The release 1.0 decode is kept whole as a net of its own, and the two
++  // link disable words are ORed on behind it, so that the change adds gates
++  // behind the release's decode on its layout.
++  (* keep *) logic release_core_hit;
++
+   always_comb begin
+     case (word)
+       REG_CTRL,
+@@ -97,11 +104,13 @@ module mcp_regs (
        REG_REACH_WRITE,
        REG_CELL_COUNT,
        REG_DROP_COUNT,
 -      REG_COPY_COUNT: core_hit = 1'b1;
-+      REG_COPY_COUNT,
-+      REG_LINK_DISABLE_LO,
-+      REG_LINK_DISABLE_HI: core_hit = 1'b1;
-       default: core_hit = word >= REG_FILL_CLASS0 && word <= REG_FILL_CLASS3;
+-      default: core_hit = word >= REG_FILL_CLASS0 && word <= REG_FILL_CLASS3;
++      REG_COPY_COUNT: release_core_hit = 1'b1;
++      default: release_core_hit = word >= REG_FILL_CLASS0 && word <= REG_FILL_CLASS3;
      endcase
    end
+ 
++  assign core_hit = release_core_hit || word == REG_LINK_DISABLE_LO || word == REG_LINK_DISABLE_HI;
++
+   always_comb begin
+     if (apb_pwrite) begin
+       local_rdata = '0;
 diff --git a/rtl/mcp_top.sv b/rtl/mcp_top.sv
 index 64a4434..923e68c 100644
 --- a/rtl/mcp_top.sv
