@@ -50,6 +50,7 @@ foreach inst [$block getInsts] {
 set added {}
 set new_registers {}
 set rewired_nets {}
+set rewired_pins {}
 set touched_nets {}
 set net_count 0
 set tie_count 0
@@ -132,6 +133,7 @@ while {[gets $edit_file line] >= 0} {
         $iterm disconnect
       }
       $iterm connect $net
+      lappend rewired_pins $iterm
       lappend touched_nets $net
       if {[lindex $source 0] ne "constant" && ![string match $edit_prefix* [lindex $source 1]]} {
         dict lappend old_net_loads $net "[escaped $name]/$pin"
@@ -515,9 +517,12 @@ foreach net $touched_leaves {
 }
 
 # PLACEMENT
-# A gate that drives a new flop's D pin starts beside that flop. The other
-# new gates start at the mean of the pins that they connect to. All are then
-# legalized with every old cell locked.
+# A gate that drives a new flop's D pin starts beside that flop, and a new
+# gate whose only load is a rewired pin of an old cell starts beside that
+# cell: the old logic that reaches the pin through the gate then keeps its
+# short wire, and the long wire from the new flops starts a cycle of its own.
+# The other new gates start at the mean of the pins that they connect to.
+# All are then legalized with every old cell locked.
 set position [dict create]
 foreach inst $new_registers {
   dict set position $inst [centre $inst]
@@ -526,6 +531,16 @@ foreach inst $new_registers {
     dict set position [$driver getInst] [centre $inst]
   }
 }
+set beside_old 0
+foreach iterm $rewired_pins {
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $added [$driver getInst]] >= 0 && [llength [$net getITerms]] == 2} {
+    dict set position [$driver getInst] [centre [$iterm getInst]]
+    incr beside_old
+  }
+}
+puts "Placement: $beside_old new gates start beside the old pin that they drive"
 set gates {}
 foreach inst $added {
   if {![dict exists $position $inst]} {
@@ -734,6 +749,90 @@ foreach line $chain_lines {
   puts $out $line
 }
 close $out
+
+# REPAIR OF THE NEW NETS
+# The new flops lie 35 to 100 um from the logic that they load and read, and
+# their write decode and read-back nets fan out over that distance. These
+# nets are buffered and their new gates sized now, on the placement's wire
+# estimate, with every old cell and every net without a new cell held, so
+# that routing starts from nets that can meet the clock. Repair buffers take
+# the change's name and count as added cells.
+set added_set [dict create]
+foreach inst $added {
+  dict set added_set $inst 1
+}
+set free_nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[signal_pin $iterm] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+      dict set free_nets [$iterm getNet] 1
+    }
+  }
+}
+set held_here {}
+foreach inst [$block getInsts] {
+  if {![dict exists $added_set $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_here $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $free_nets $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_here $net
+  }
+}
+dict for {inst status} $old_status {
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair $inst 1
+}
+estimate_parasitics -placement
+repair_design -buffer_gain 0
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+# The repair may also remove or replace new gates, so the list of added
+# cells is read again from the database.
+set repair_cells 0
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_repair $inst]} {
+    $inst rename "$edit_prefix\_repair_[incr repair_cells]"
+  }
+  if {![dict exists $old_status $inst]} {
+    lappend added $inst
+  }
+}
+foreach object $held_here {
+  $object setDoNotTouch 0
+}
+# Nets that the repair merged away count as destroyed, like those of the
+# sweep.
+set live_nets [dict create]
+foreach net [$block getNets] {
+  dict set live_nets $net 1
+}
+foreach net [concat $touched_nets $freed_nets [dict keys $old_net_loads]] {
+  if {![dict exists $live_nets $net]} {
+    dict set destroyed $net 1
+  }
+}
+dict for {inst status} $old_status {
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst status} $old_status {
+  if {$status eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+puts "Placement repair: $repair_cells buffers added on the new nets"
 
 # INCREMENTAL GLOBAL ROUTE
 global_route -end_incremental -congestion_report_file [stage_dir]/congestion.rpt

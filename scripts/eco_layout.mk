@@ -15,6 +15,7 @@ LINK_HOOKS_FILE  := tools/eco_hooks.tcl
 LINK_PLACE_DIR   := $(LINK_LAYOUT_DIR)/place
 LINK_ROUTE_DIR   := $(LINK_LAYOUT_DIR)/route
 LINK_REPAIR_DIR  := $(LINK_LAYOUT_DIR)/repair
+LINK_WIRES_DIR   := $(LINK_LAYOUT_DIR)/wires
 LINK_FINAL_DIR   := $(LINK_LAYOUT_DIR)/final
 LINK_CHECK_DIR   := $(LINK_LAYOUT_DIR)/checks
 
@@ -23,6 +24,8 @@ LINK_PLACE_DB    := $(LINK_PLACE_DIR)/$(DESIGN).place.odb
 LINK_CHAINS      := $(LINK_PLACE_DIR)/$(DESIGN).chains.json
 LINK_ROUTE_DB    := $(LINK_ROUTE_DIR)/$(DESIGN).route.odb
 LINK_REPAIR_DB   := $(LINK_REPAIR_DIR)/$(DESIGN).repair.odb
+LINK_WIRES_DB    := $(LINK_WIRES_DIR)/$(DESIGN).wires.odb
+LINK_WIRES_ROUNDS ?= 12
 LINK_FINAL_DEF   := $(LINK_FINAL_DIR)/$(DESIGN).final.def
 LINK_FINAL_V     := $(LINK_FINAL_DIR)/$(DESIGN).final.v
 LINK_FINAL_SPEF  := $(LINK_FINAL_DIR)/$(DESIGN).final.spef
@@ -40,7 +43,7 @@ LINK_LIBERTY := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib*
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
                            $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
 
-.PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-repair \
+.PHONY: link-disable link-disable-edits link-disable-place link-disable-route link-disable-repair link-disable-wires \
         link-disable-checks-placed link-disable-scan-sim link-disable-equiv \
         link-disable-checks
 
@@ -91,7 +94,7 @@ $(LINK_PLACE_DB): $(LINK_PLACE_DIR)/inputs.sha256
 	$(link_stage_env) FLOW_DB_IN=$(RELEASE_DB) ECO_EDITS=$(LINK_EDITS) ECO_CHAINS_IN=$(RELEASE_CHAINS) \
 	  ECO_CHAINS_OUT=$(LINK_CHAINS) \
 	  $(LAYOUT_CMD) flow/link_disable_place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; false)
-	@grep -aE '^(Netlist edit|Sweep|  group|Stagger group|Clock leaves|  chain|Changed nets)' $(@D)/place.log
+	@grep -aE '^(Netlist edit|Sweep|Placement|Placement repair|  group|Stagger group|Clock leaves|  chain|Changed nets)' $(@D)/place.log
 	@grep -aE '^\[INFO GRT-0752\]' $(@D)/place.log | tail -1
 	@cat $(@D)/summary.rpt
 
@@ -138,12 +141,43 @@ $(LINK_REPAIR_DB): $(LINK_REPAIR_DIR)/inputs.sha256
 	@grep -aE 'DRT-0199' $(@D)/repair.log | tail -1 | tee -a $(@D)/summary.rpt
 	@cat $(@D)/summary.rpt
 
+# RELEASE WIRING OF THE NEIGHBOURS
+# The routing stages also move wires of nets whose pins did not change. Each
+# such neighbour gets its release wiring back where the router's rule check
+# finds no violation on it; nets named in a violation keep the router's
+# wiring in the next round, until a round is clean (flow/restore_wires.py).
+# The restored layout is then extracted and timed as a stage of its own.
+link-disable-wires: $(LINK_WIRES_DB)
+
+$(LINK_WIRES_DIR)/inputs.sha256: $(LINK_REPAIR_DB) flow/restore_wires.py flow/link_disable_wires.tcl \
+                                 $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) FORCE
+	$(call release_stamp,$(FINAL_DEF))
+
+$(LINK_WIRES_DB): $(LINK_WIRES_DIR)/inputs.sha256
+	@rm -f $(@D)/held.txt; touch $(@D)/held.txt; \
+	for round in $$(seq 1 $(LINK_WIRES_ROUNDS)); do \
+	  python3 flow/restore_wires.py restore --release $(FINAL_DEF) --layout $(LINK_REPAIR_DIR)/$(DESIGN).repair.def \
+	    --held $(@D)/held.txt --out $(@D)/restored.def --restored $(@D)/restored.txt || exit 1; \
+	  WIRES_STEP=check WIRES_DEF=$(@D)/restored.def WIRES_DRC=$(@D)/check_$$round.rpt WIRES_DB=$(@D)/restored.odb \
+	    FLOW_THREADS=$(LINK_THREADS) $(LAYOUT_CMD) flow/link_disable_wires.tcl > $(@D)/check_$$round.log 2>&1 || \
+	    { tail -20 $(@D)/check_$$round.log; exit 1; }; \
+	  if ! grep -q '^violation type' $(@D)/check_$$round.rpt; then echo "round $$round: no violation"; break; fi; \
+	  echo -n "round $$round: "; \
+	  python3 flow/restore_wires.py hold --report $(@D)/check_$$round.rpt --restored $(@D)/restored.txt \
+	    --held $(@D)/held.txt || exit 1; \
+	  if [ $$round = $(LINK_WIRES_ROUNDS) ]; then echo "violations remain after $$round rounds"; exit 1; fi; \
+	done
+	$(link_stage_env) WIRES_STEP=final FLOW_DB_IN=$(@D)/restored.odb \
+	  $(LAYOUT_CMD) flow/link_disable_wires.tcl > $(@D)/wires.log 2>&1 || (tail -20 $(@D)/wires.log; false)
+	@grep -aE 'violations' $(@D)/wires.log | tail -1
+	@cat $(@D)/summary.rpt
+
 # FINAL VIEWS
-$(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_REPAIR_DB)
+$(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_WIRES_DB)
 	@mkdir -p $(LINK_FINAL_DIR)
-	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.def $(LINK_FINAL_DEF)
-	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.v $(LINK_FINAL_V)
-	cp $(LINK_REPAIR_DIR)/$(DESIGN).repair.spef $(LINK_FINAL_SPEF)
+	cp $(LINK_WIRES_DIR)/$(DESIGN).wires.def $(LINK_FINAL_DEF)
+	cp $(LINK_WIRES_DIR)/$(DESIGN).wires.v $(LINK_FINAL_V)
+	cp $(LINK_WIRES_DIR)/$(DESIGN).wires.spef $(LINK_FINAL_SPEF)
 
 # The release's GDS merge on the change's DEF
 $(LINK_FINAL_GDS): $(LINK_FINAL_DEF) flow/merge_gds.py

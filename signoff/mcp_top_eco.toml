@@ -147,38 +147,25 @@ except = [
   "_40992_", "_40964_", "_40963_", "hold7551", "_40991_", "_40990_",
   "_40989_", "_40988_", "_40987_", "_40986_", "hold7548", "_40985_",
   "hold7544", "_40984_", "_40983_", "_40982_", "_40962_", "_40961_",
-  "_40958_", "hold7538", "_40981_", "hold7545", "_40980_", "hold7543",
-  "_40979_", "_40978_", "hold7555", "_40977_", "_40976_", "rebuffer1077",
-  "hold7536", "_40975_", "hold7553", "_40974_", "hold7542", "_40973_",
-  "_40972_", "rebuffer1076", "_40960_", "_40957_", "_40956_", "_40955_",
-  "_40952_", "_40951_", "_40949_", "_34367_", "_34366_", "_34365_",
-  "_34364_", "_34362_", "_34361_", "_34363_", "_34360_", "hold6149",
-  "_41062_", "_41061_", "_41060_", "_41059_", "_41057_", "_41055_",
-  "_41056_", "_41054_", "_41052_", "_41051_", "_41005_", "_41004_",
-  "_41050_", "_41048_", "_41049_", "_41045_", "_41043_", "_41041_",
-  "_41042_", "_41040_", "hold6551", "_41038_", "_41035_", "_41037_",
-  "_41036_", "_41033_", "_41031_", "_41032_", "_41028_", "_41188_",
-  "_41187_", "_41186_", "_41185_", "_41184_", "_41183_", "_41182_",
-  "_41181_", "_41180_", "_41026_", "_41021_", "_41025_", "_41024_",
-  "_41178_", "_41177_", "_41176_", "_41175_", "_41174_", "_41173_",
-  "_41172_", "_41171_", "_41170_", "_41169_", "_41168_", "_41167_",
-  "_41166_", "_41165_", "_41164_", "_41163_", "_41162_", "_41161_",
-  "_41160_", "_41159_", "_41158_", "_41157_", "_41156_", "_41155_",
-  "_41153_", "_41152_", "_41151_", "_41150_", "_41149_", "_41148_",
-  "_41146_", "_41147_", "_41145_", "_41143_", "_41140_", "_41142_",
-  "_41141_", "_41138_", "_41135_", "_41137_", "_41136_", "_41133_",
-  "_41131_", "_41132_", "_41130_", "_41018_", "_41017_", "_41016_",
-  "_41015_", "_41128_", "_41126_", "_41127_", "_41125_", "_41123_",
-  "_41121_", "_41122_", "_41118_", "_41116_", "_41114_", "_41115_",
-  "_41113_", "_41111_", "_41110_", "_41109_", "_41108_", "_41106_",
-  "_41104_", "_41105_", "_41101_", "_41099_", "_41098_", "_41097_",
-  "_41094_", "_41093_", "_41091_", "_41086_", "_41090_", "_41089_",
-  "_41084_", "_41083_", "_41082_", "rebuffer1068", "rebuffer1069", "_41079_",
-  "rebuffer1074", "_41077_", "_41075_", "_41076_", "_41072_", "rebuffer1075",
-  "_41070_", "_41069_", "_41068_", "_41065_", "_41064_", "_41013_",
-  "_41011_", "_41012_", "_41010_", "rebuffer1071",
+  "hold7538", "_40981_", "hold7545", "_40980_", "hold7543", "_40979_",
+  "_40978_", "hold7555", "_40977_", "_40976_", "rebuffer1077", "hold7536",
+  "_40975_", "hold7553", "_40974_", "hold7542", "_40973_", "_40972_",
+  "rebuffer1076", "_40960_", "_40957_", "_40956_", "_40955_", "_40952_",
+  "_40951_", "_40949_", "_34367_", "_34366_", "_34365_", "_34364_",
+  "_34362_", "_34361_", "_34363_", "_34360_", "_48335_", "_48334_",
+  "_48333_", "_48332_", "_48389_", "_48388_", "_48387_", "_48386_",
+  "_48331_", "_48385_", "_48384_", "_48383_", "_48382_", "_48381_",
+  "_48380_", "_48379_", "hold6149", "_48378_", "_48377_", "_48376_",
+  "_48330_", "_48375_", "_48374_", "_48373_", "_48372_", "_48371_",
+  "_48370_", "_48369_", "_48368_", "_48367_", "_48366_", "_48329_",
+  "_48365_", "_48364_", "_48363_", "_48362_", "_48361_", "_48360_",
+  "_48359_", "_48358_", "_48357_", "_48356_", "_48328_", "_48355_",
+  "_48354_", "_48353_", "_48352_", "_48351_", "_48350_", "_48349_",
+  "_48348_", "_48347_", "_48346_", "_48327_", "_48345_", "_48344_",
+  "_48343_", "_48342_", "_48341_", "_48340_", "_48339_", "_48338_",
+  "_48337_", "_48336_", "_48326_", "hold6551",
 ]
-reason = "the 64 link disable flops are new sinks of the ungated group 3 leaves; the drivers of the five leaves that have room beside them are resized so that the old sinks keep their slew; the 220 removed cells are the gates and hold buffers of the old cones of the changed registers, left without loads by the edit and swept"
+reason = "the 64 link disable flops are new sinks of the ungated group 3 leaves; the drivers of the five leaves that have room beside them are resized so that the old sinks keep their slew; the 142 removed cells are the gates and hold buffers of the old cones of the changed registers, left without loads by the edit and swept"
 
 # GOALS
 [[goal]]
