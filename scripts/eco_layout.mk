@@ -249,7 +249,7 @@ link-disable-check-views: link-disable-views
 # layout, in a folder of their own. Release 1.1 has its own protocol file,
 # since its chain ends moved the scan_in and scan_out windows by a few ps.
 LINK_SIM_VARS = SCAN_NETLIST=$(LINK_FINAL_V) CHAINS=$(LINK_CHAINS) SIM_SCAN=$(LINK_LAYOUT_DIR)/scan-sim \
-                TIMING_DB=$(LINK_REPAIR_DB) TIMING_SPEF_IN=$(LINK_FINAL_SPEF) SCAN_PROTOCOL=doc/scan_protocol_1.1.json
+                TIMING_DB=$(LINK_WIRES_DB) TIMING_SPEF_IN=$(LINK_FINAL_SPEF) SCAN_PROTOCOL=doc/scan_protocol_1.1.json
 
 .PHONY: link-disable-scan-sim-matrix link-disable-scan-protocol-check
 
