@@ -43,35 +43,35 @@ mcp_top_eco-func,bench_shift_end_ns,2676
 mcp_top_eco-func,bench_shift_start_ns,1076
 mcp_top_eco-func,bench_workload_end_ns,6408.38
 mcp_top_eco-func,bench_workload_start_ns,4337
-mcp_top_eco-func,cell_area_um2,5411.67
+mcp_top_eco-func,cell_area_um2,5413.6
 mcp_top_eco-func,core_area_um2,14903.3
 mcp_top_eco-func,die_area_um2,15437.5
 mcp_top_eco-func,excepted_endpoints,30162
 mcp_top_eco-func,exceptions,24
-mcp_top_eco-func,hold_slack_ns,0.007864
+mcp_top_eco-func,hold_slack_ns,0.007146
 mcp_top_eco-func,max_delays_ns,0.69
 mcp_top_eco-func,period_ns,0.69
-mcp_top_eco-func,power_mw,171.437
-mcp_top_eco-func,setup_slack_ns,0.020829
-mcp_top_eco-func,synth_cells,30511
+mcp_top_eco-func,power_mw,171.439
+mcp_top_eco-func,setup_slack_ns,0.020173
+mcp_top_eco-func,synth_cells,30661
 mcp_top_eco-func,timed_endpoints,49398
-mcp_top_eco-func,wire_length_um,310731
+mcp_top_eco-func,wire_length_um,308919
 mcp_top_eco-shift,bench_cycles_per_cell,2
 mcp_top_eco-shift,bench_first_copy_cycles,9
 mcp_top_eco-shift,bench_shift_end_ns,2676
 mcp_top_eco-shift,bench_shift_start_ns,1076
 mcp_top_eco-shift,bench_workload_end_ns,6408.38
 mcp_top_eco-shift,bench_workload_start_ns,4337
-mcp_top_eco-shift,cell_area_um2,5411.67
+mcp_top_eco-shift,cell_area_um2,5413.6
 mcp_top_eco-shift,core_area_um2,14903.3
 mcp_top_eco-shift,die_area_um2,15437.5
 mcp_top_eco-shift,excepted_endpoints,30162
 mcp_top_eco-shift,exceptions,24
-mcp_top_eco-shift,hold_slack_ns,0.007864
+mcp_top_eco-shift,hold_slack_ns,0.007146
 mcp_top_eco-shift,max_delays_ns,0.69
 mcp_top_eco-shift,period_ns,0.69
-mcp_top_eco-shift,power_mw,14.2703
-mcp_top_eco-shift,setup_slack_ns,0.020829
-mcp_top_eco-shift,synth_cells,30511
+mcp_top_eco-shift,power_mw,14.2962
+mcp_top_eco-shift,setup_slack_ns,0.020173
+mcp_top_eco-shift,synth_cells,30661
 mcp_top_eco-shift,timed_endpoints,49398
-mcp_top_eco-shift,wire_length_um,310731
+mcp_top_eco-shift,wire_length_um,308919
