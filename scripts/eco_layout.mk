@@ -9,7 +9,9 @@ $(if $(DESIGN),,$(error scripts/eco_layout.mk must be included after the setting
 
 LINK_LAYOUT_DIR  := $(BUILD)/link_disable
 LINK_ECO_NETLIST ?= $(LINK_LAYOUT_DIR)/synth/$(DESIGN).synth.v
-LINK_THREADS     ?= 6
+# The stages repeat exactly at a given thread count; the release 1.1 layout
+# of record is built at 8.
+LINK_THREADS     ?= 8
 LINK_HOOKS_FILE  := tools/eco_hooks.tcl
 
 LINK_PLACE_DIR   := $(LINK_LAYOUT_DIR)/place
