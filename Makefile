@@ -536,19 +536,22 @@ include scripts/eco_layout.mk
 # budgets otherwise than the sign-off timer (runs/worst_paths.rst).
 PATHS_RUN    ?= $(BUILD)/signoff/$(DESIGN)-func
 PATHS_OUT    ?= runs/worst_paths.txt
+# The layout to time; release 1.1 gives its final DEF here. Setting FINAL_DEF
+# instead would hand the release 1.1 stages a wrong release layout.
+PATHS_DEF    ?= $(FINAL_DEF)
 PATHS_SPLITS := func:SS func:FF shift:FF capture:SS capture:FF
 
-worst-paths: $(FINAL_DEF)
+worst-paths: $(PATHS_DEF)
 	@mkdir -p $(BUILD)/paths
 	@for split in $(PATHS_SPLITS); do \
 	  mode=$${split%:*}; corner=$${split#*:}; \
 	  rm -f $(BUILD)/paths/$$mode-$$corner.txt; \
 	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
-	    PATHS_DEF=$(FINAL_DEF) PATHS_REPORT=$(BUILD)/paths/$$mode-$$corner.txt \
+	    PATHS_DEF=$(PATHS_DEF) PATHS_REPORT=$(BUILD)/paths/$$mode-$$corner.txt \
 	    $(OPENROAD_CMD) scripts/worst_paths.tcl > $(BUILD)/paths/$$mode-$$corner.log 2>&1; \
 	  echo $$? > $(BUILD)/paths/$$mode-$$corner.status; \
 	done
-	@{ echo "Worst paths of $(FINAL_DEF) with the parasitics of $(notdir $(PATHS_RUN)), timed as sign-off" \
+	@{ echo "Worst paths of $(PATHS_DEF) with the parasitics of $(notdir $(PATHS_RUN)), timed as sign-off" \
 	    "times, made by make worst-paths (scripts/worst_paths.tcl)"; \
 	  for split in $(PATHS_SPLITS); do cat $(BUILD)/paths/$${split/:/-}.txt; done; } > $(PATHS_OUT)
 	@cat $(PATHS_OUT)
