@@ -515,6 +515,13 @@ multiplexer behind ``ack_rdata`` (about 160 to 175 gates at twelve readable
 words) and the APB side's decode cones (20 to 40 gates) are copied too,
 although most of their function is unchanged.
 
+After the first ECO run (2,077 nets rerouted against the goal below), the
+RTL patch keeps the release's read multiplexer and core-side decode whole,
+as nets of their own with the ``keep`` attribute, and ORs the new words and
+offsets on behind them. The function is the same; the copied cones then
+stop at those nets, which the release layout already holds, and the
+read-back costs one gate a bit.
+
 ECO stage
 ~~~~~~~~~
 
@@ -530,10 +537,16 @@ from the release 1.0 final database and:
   no more than the leaf's driver can carry, resizing that driver in place
   where the sinks need it
 - stitches them into that group's four chains, 16 to each
+- starts a new gate whose only load is a rewired pin of an old cell beside
+  that cell, and buffers and sizes the new nets on the placement estimate
+  with every old cell and net held, before global routing
 - routes the changed nets incrementally, and repairs setup and hold with
   buffers and with sizes of new cells only (old data cells are not
   resized), aiming at the release margins of 25 ps setup and 6 ps hold
   slack beyond the constraints' uncertainties (25 ps and 8 ps)
+- gives each net whose pins did not change, but whose wires the router
+  moved, its release wiring back wherever the router's rule check stays
+  clean, and times the result
 - runs the clock check again on the routed and extracted ECO
 
 Release 1.0 has chains of 394 to 414 flops and groups of 1,578 to 1,655.

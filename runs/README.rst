@@ -202,7 +202,7 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 9,966
-   * - :doc:`eco_link_disable`, release 1.1 on the release 1.0 layout
+   * - :doc:`eco_link_disable`, first release 1.1 layout
      - change repair
      - 22.0
      - 0
@@ -210,6 +210,14 @@ SS and FF, except where it says func only.
      - 0
      - 0
      - 10,019
+   * - :doc:`eco_link_disable`, release 1.1 layout of the third attempt
+     - release wiring of the neighbours
+     - 23.8
+     - 0
+     - 6.7 (FF)
+     -
+     - 0
+     - 10,021
 
 The first clean pass is the build of the scripts and constraints before the
 SRAM clock join of :doc:`sram_clock_join`.
@@ -271,11 +279,14 @@ caught. At a release only the testbench counts, and the two test-mode
 mutants that survive it are the one row of ``signoff/pending``.
 
 Release 1.1 is the change of :doc:`eco_link_disable` on the release 1.0
-layout. Its whole sign-off runs ``r11-func`` and ``r11-shift`` (recorded)
-passed 29 checks each and failed only the goal on nets rerouted (2,077
-against at most 1,500), which ``signoff/pending`` lists. The whole runs
+layout. The whole sign-off runs ``r11-func`` and ``r11-shift`` of its first
+layout passed 29 checks each and failed only the goal on nets rerouted
+(2,077 against at most 1,500). The third attempt on that goal rebuilt the
+layout; its whole runs ``r12-func`` and ``r12-shift`` (recorded) give SIGNOFF
+PASS with 30 checks each and 1,278 nets rerouted. The whole runs
 ``r10-func`` and ``r10-shift`` repeated release 1.0's sign-off on the same
 layout and gave SIGNOFF PASS with the figures of ``signoff-func8`` and
 ``signoff-shift8``. ``release10-*`` and ``release11-*`` are the release runs
-of both configurations (``signoff.rst``).
+of both configurations on the first release 1.1 layout, and ``release12-*``
+those of release 1.1 on its new layout (``signoff.rst``).
 

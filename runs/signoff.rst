@@ -480,6 +480,35 @@ Whole runs of ``signoff/mcp_top_eco.toml`` on the release 1.1 layout with
 Capture setup at SS is +45.0 ps and IR 2.20% / 1.99% in func and 0.19% /
 0.17% in shift. The goal row now stands in ``signoff/pending``.
 
+r12-func and r12-shift (commit 7168c03, new release 1.1 layout, recorded)
+-------------------------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top_eco.toml`` with ``--record`` on the release
+1.1 layout of ``make link-disable`` at 8 threads (DEF 93ba155bd230), the
+layout of the third attempt on nets rerouted (``eco_link_disable.rst``):
+
+::
+
+  PASS  frozen       7 of 7 items passed, 116 s
+          note: placement: frozen.except allows 142 changes
+          note: clock_tree: frozen.except allows 69 changes
+  PASS  equiv        6 of 6 items passed, 156 s
+  PASS  coverage     3 of 3 items passed, 461 s
+          note: lines: 99.8% by the design's own bench alone, which is what binds at a release
+          note: branches: 99.5% by the design's own bench alone, which is what binds at a release
+  PASS  rtl          6 of 6 items passed, 644 s
+  PASS  mutants      2 of 2 items passed, 1074 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 95.0% by the design's own bench alone, which is what binds at a release
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... power_mw=171.44 period_ns=0.69 setup_slack_ns=0.020173 hold_slack_ns=0.007146 ...
+  SIGNOFF PASS mcp_top_eco-func: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS mcp_top_eco-shift: 30 passed; not applicable: antenna, levels, faults, record
+
+The goals' figures: cells moved 0, added 523, removed 142, resized 5, nets
+rerouted 1,278. Capture setup at SS is +76.3 ps, and IR 2.20% / 1.99% in
+func and 0.19% / 0.17% in shift.
+
 release10 and release11 runs (commit b384e2a, --release)
 --------------------------------------------------------
 
