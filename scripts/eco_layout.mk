@@ -171,8 +171,28 @@ $(LINK_WIRES_DB): $(LINK_WIRES_DIR)/inputs.sha256
 	done
 	$(link_stage_env) WIRES_STEP=final FLOW_DB_IN=$(@D)/restored.odb \
 	  $(LAYOUT_CMD) flow/link_disable_wires.tcl > $(@D)/wires.log 2>&1 || (tail -20 $(@D)/wires.log; false)
-	@grep -aE 'violations' $(@D)/wires.log | tail -1
+	@test -f $(@D)/drc.rpt || { echo "no rule check report of the final layout"; exit 1; }
+	@echo "rule check of the restored layout: Number of violations = $$(grep -c '^violation type' $(@D)/drc.rpt)." \
+	  | tee -a $(@D)/summary.rpt
 	@cat $(@D)/summary.rpt
+
+# The round step must hold a restored net that a violation names, and fail
+# on a report cut off after a violation's type and on a violation that names
+# no restored net, which holding cannot mend.
+WIRES_BAD := $(LINK_LAYOUT_DIR)/wires-bad
+
+.PHONY: link-disable-wires-bad
+link-disable-wires-bad:
+	@rm -rf $(WIRES_BAD); mkdir -p $(WIRES_BAD)
+	@python3 flow/restore_wires.py hold --report tests/cases/wires_drc_good.rpt \
+	  --restored tests/cases/wires_restored.txt --held $(WIRES_BAD)/held.txt
+	@grep -qx net1343 $(WIRES_BAD)/held.txt || { echo "the named restored net was not held"; exit 1; }
+	@for case in cut other; do \
+	  if python3 flow/restore_wires.py hold --report tests/cases/wires_drc_$$case.rpt \
+	      --restored tests/cases/wires_restored.txt --held $(WIRES_BAD)/held_$$case.txt; then \
+	    echo "the round step passed the $$case report"; exit 1; fi; \
+	done
+	@echo "wiring stage round step: held the named net, failed on both broken reports"
 
 # FINAL VIEWS
 $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_WIRES_DB)
@@ -226,7 +246,7 @@ link-disable-equiv: $(LINK_FINAL_V) $(LINK_ECO_LIST)
 # their own, and its abstract and timing models are committed in views/1.1,
 # apart from those of release 1.0.
 LINK_VIEWS_DIR  := $(LINK_LAYOUT_DIR)/views
-LINK_VIEWS_VARS  = VIEWS_DB=$(LINK_REPAIR_DB) VIEWS_SPEF_IN=$(LINK_FINAL_SPEF) VIEWS_NETLIST=$(LINK_FINAL_V) \
+LINK_VIEWS_VARS  = VIEWS_DB=$(LINK_WIRES_DB) VIEWS_SPEF_IN=$(LINK_FINAL_SPEF) VIEWS_NETLIST=$(LINK_FINAL_V) \
                    VIEWS_DEF_IN=$(LINK_FINAL_DEF) VIEWS_GDS_IN=$(LINK_FINAL_GDS) VIEWS_CHAINS_IN=$(LINK_CHAINS) \
                    VIEWS_DIR=$(LINK_VIEWS_DIR) VIEWS_COMMITTED=views/1.1
 
