@@ -214,3 +214,57 @@ HOME, ``CI_JOBS=8``, with no other run on the machine: 51 passed, 0 failed in
 sign-off 445 s, release 1.1 ECO stage 450 s, release 1.1 function sign-off
 494 s). It rebuilt the same final DEFs (1f100eb8433e and e3320c284631).
 
+CI of the new release 1.1 layout, commit c77dfe0
+------------------------------------------------
+
+``.ci/run`` on a clean clone of c77dfe0 (the release 1.1 layout of the third
+attempt on nets rerouted, with its wiring stage and the stage's broken
+reports), empty HOME, ``CI_JOBS=8``, beside the clean-clone ``make signoff``
+below at ``SIGNOFF_JOBS=6``: 52 passed, 0 failed in 18 minutes (``make
+test``: 14 passed). It rebuilt the release 1.0 final DEF (sha256
+1f100eb8433e) and the release 1.1 final DEF (sha256 93ba155bd230). Step
+times, in the order of the log:
+
+.. code-block:: text
+
+   PASS  packages                                         2 s
+   PASS  release 1.1 sources                              0 s
+   PASS  flow to final                                  113 s
+   PASS  make test                                      108 s
+   PASS  sign-off function                              370 s
+   PASS  release 1.1 testbench                          213 s
+   PASS  release 1.1 sign-off function                  422 s
+   PASS  early sign-off                                 201 s
+   PASS  sign-off layout                                126 s
+   PASS  sign-off equivalence                            48 s
+   PASS  floorplan check                                  3 s
+   PASS  scan check                                       1 s
+   PASS  clock check                                      4 s
+   PASS  clock check on a broken tree                     5 s
+   PASS  cell check                                       0 s
+   PASS  cell check on a broken case                      0 s
+   PASS  scan check on a broken case                      1 s
+   PASS  shift simulation, unit delays                  101 s
+   PASS  shift simulation, broken cases                 351 s
+   PASS  timing-check reader on a broken case             0 s
+   PASS  scan protocol against the layout                 7 s
+   PASS  scan protocol check on a broken case             0 s
+   PASS  views                                          110 s
+   PASS  abstract check                                   1 s
+   PASS  abstract check on a broken case                  3 s
+   PASS  hand-off constraints check                      60 s
+   PASS  hand-off constraints check on a broken case      5 s
+   PASS  equivalence with the RTL                         3 s
+   PASS  equivalence on broken netlists                  17 s
+   PASS  release 1.1 ECO stage                          387 s
+   PASS  release 1.1 checks                               5 s
+   PASS  release 1.1 equivalence with the RTL             4 s
+   PASS  release 1.1 shift simulation, unit delays       91 s
+   PASS  release 1.1 scan protocol                        7 s
+   PASS  release 1.1 wiring stage on broken reports       0 s
+   PASS  release 1.1 sign-off layout                    156 s
+   PASS  report check                                     0 s
+   PASS  report check on a broken case                    0 s
+   PASS  release 1.1 report check                         0 s
+   52 passed, 0 failed in 18 minutes
+
