@@ -119,8 +119,10 @@ Release 1.1 adds software link disable: ``LINK_DISABLE_LO`` (0x040) and
 ``LINK_DISABLE_HI`` (0x044) remove links from the candidates, as the plan's
 section "Change after release 1.0: link disable" and :doc:`interface`
 specify. It is a functional ECO on the routed database of release 1.0, built
-by ``make link-disable`` at commit 34b2e4b from the RTL patch of ca3159e,
-which ``eco/rtl.patch`` holds. The testbench and reference model changes are
+by ``make link-disable`` at commit 5359195 (8 threads, final DEF sha256
+93ba155bd230) from the RTL patch of 76df60e, which ``eco/rtl.patch``
+holds. The first release 1.1 layout (34b2e4b, RTL patch of ca3159e)
+rerouted 2,077 nets against the goal of 1,500 and is replaced. The testbench and reference model changes are
 ``eco/bench.patch``. Release 1.0 stays as it was, and ``make gds`` still
 rebuilds its final DEF exactly.
 
@@ -156,9 +158,9 @@ Contents
 Figures
 ~~~~~~~
 
-From the whole sign-off runs ``r11-func`` and ``r11-shift`` of the release
-1.1 layout (29 checks passed each, goals failed) and the project's own checks
-on it (``runs/eco_link_disable.rst``):
+From the whole sign-off runs ``r12-func`` and ``r12-shift`` of the release
+1.1 layout (SIGNOFF PASS, 30 checks passed each) and the project's own
+checks on it (``runs/eco_link_disable.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -167,19 +169,19 @@ on it (``runs/eco_link_disable.rst``):
      - Release 1.1
      - Release 1.0
    * - Setup, worst, SS
-     - +20.8 ps func, +610.6 ps shift, +45.0 ps capture
+     - +20.2 ps func, +609.2 ps shift, +76.3 ps capture
      - +20.8, +608.6, +87.0 ps
    * - Hold, worst, FF
-     - +7.9 ps in every mode
+     - +7.1 ps in every mode
      - +7.9 ps
    * - Core insertion and skew, func, SS, 5% OCV
-     - 293.2 ps and 57.7 ps
+     - 293.8 ps and 58.3 ps
      - 287.8 and 53.2 ps
    * - Skew in shift group 0 and group 3, SS, 5% OCV
-     - 54.2 ps and 37.5 ps
+     - 53.3 ps and 37.8 ps
      - 51.3 and 28.4 ps
    * - Stagger gap, least, FF, 5% OCV
-     - 225.3 ps
+     - 225.6 ps
      - 225.6 ps
    * - Static IR drop, func and shift (VDD / VSS)
      - 2.20% / 1.99% and 0.19% / 0.17%
@@ -188,10 +190,10 @@ on it (``runs/eco_link_disable.rst``):
      - 171.4 mW func, 14.3 mW shift
      - 171.2 and 14.0 mW
    * - Cells after the last stage
-     - 37,018 (568 added, 220 removed, 5 resized, 0 moved)
+     - 37,051 (523 added, 142 removed, 5 resized, 0 moved)
      - 36,670
    * - Nets rerouted against release 1.0
-     - 2,077 (goal at most 1,500)
+     - 1,278 (goal at most 1,500)
      -
    * - Chains and groups
      - 399 to 414 and 1,599 to 1,655 flops
@@ -201,36 +203,45 @@ on it (``runs/eco_link_disable.rst``):
      - 10 of 10
    * - Views against the layout
      - abstract 1,044 items, models 7 of 7 (1.9 ps), SDC 9 of 9
-     - the same counts
+     - abstract 1,044 items, models 7 of 7, SDC 9 of 9
 
 Release runs
 ~~~~~~~~~~~~
 
 ``signoff run signoff/mcp_top_eco.toml -D workload=func --release`` and
-the same for the shift workload, on the release 1.1 layout at commit
-b384e2a (runs ``release11-func`` and ``release11-shift``), recorded as they
-stand. Every check but the goals passed, ``record`` against the figures of
-``r11-func`` and ``r11-shift`` and ``rebuilt`` against ``views/1.1``
-included. At a release the listed goal row fails the run:
+the same for the shift workload, on the release 1.1 layout of 5359195 from
+the working tree at commit dc99cbd (runs ``release12-func`` and
+``release12-shift``):
 
 ::
 
-  FAIL  goals        5 of 6 items passed, 0 s
-          fail nets_rerouted: 2077 (at most 1500) [open: ...]
-  SIGNOFF FAIL mcp_top_eco-func (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
-  SIGNOFF FAIL mcp_top_eco-shift (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+  PASS  rebuilt      8 of 8 items passed, 31 s
+  PASS  frozen       7 of 7 items passed, 114 s
+          note: placement: frozen.except allows 142 changes
+          note: clock_tree: frozen.except allows 69 changes
+  PASS  mutants      2 of 2 items passed, 1667 s
+          note: survivor 9 (all): .../mcp_clocking.sv:47: u_clocking.g_group[2].shift_enable stuck at 0
+          note: survivor 102 (control): .../mcp_clock_mux.sv:23: ... in the logic of u_clocking.g_group[1].u_clock_mux.select_shift
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mcp_top_eco-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_eco-shift: 31 passed; not applicable: antenna, levels, faults
 
-The release runs of release 1.0 on the same commit and the current
-configuration (``release10-func``, ``release10-shift``) give SIGNOFF PASS
-with 30 checks passed each.
+``record`` compares the figures of ``r12-func`` and ``r12-shift``, and
+``rebuilt`` the views of ``views/1.1``. The two mutants that survive the
+testbench at a release are the row ``signoff_mutant_survivors`` of
+``signoff/pending`` (release 1.0 has the same two). The release runs of
+release 1.0 on the current configuration (``release10-func``,
+``release10-shift``, commit b384e2a) give SIGNOFF PASS with 30 checks passed
+each; those of the first release 1.1 layout (``release11-*``) failed on
+its goal on nets rerouted (2,077).
 
 Open items
 ~~~~~~~~~~
 
-Release 1.1 is not signed off. Its goal on nets rerouted is missed (2,077
-against at most 1,500, row ``mcp_top_eco:goals:nets_rerouted`` of
-``signoff/pending``), so its whole runs end SIGNOFF OPEN on that row and
-its release runs fail on it. The router's incremental detailed route reroutes
-about 1,100 neighbours of the 936 nets that the change touches. The
-test-mode mutant row of release 1.0 applies to release 1.1 as well.
-``make signoff`` on a clean clone was not run for release 1.1.
+Release 1.1 is signed off: SIGNOFF PASS in its whole runs and its release
+runs for both workloads. Two rows of ``signoff/pending`` are our own and
+bind neither sign-off run: the test-mode mutant row of release 1.0 applies
+to release 1.1 as well, and the clock check of the placed layout, before
+routing, reads a core skew of 61.5 ps against 60 ps on the global route's
+estimate (58.3 ps routed, ``eco_placed_clock_check``). ``make signoff`` on a clean clone of release 1.1 has no record yet.

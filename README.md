@@ -18,10 +18,13 @@ out of the candidates) as a functional ECO on the routed database of release
 1.0 (see the plan, "Change after release 1.0: link disable"). Its RTL, model
 and testbench changes are the patches in `eco/`, which make applies to a copy
 of the frozen sources, and its layout is built by `make link-disable` at
-commit 34b2e4b from the RTL patch of ca3159e. Ports, pins, outline, SRAMs and
-clocks are those of release 1.0, and its frozen table holds every old cell in
-place (0 moved; 568 cells added, 220 removed, 5 clock buffers resized on the
-leaves that took the new flops, `runs/eco_link_disable.rst`).
+commit 5359195 (8 threads) from the RTL patch of 76df60e, final DEF sha256
+93ba155bd230. Ports, pins, outline, SRAMs and clocks are those of release
+1.0, and its frozen table holds every old cell in place (0 moved; 523 cells
+added, 142 removed, 5 clock buffers resized on the leaves that took the new
+flops; 1,278 nets rerouted, `runs/eco_link_disable.rst`). The first release
+1.1 layout (commit 34b2e4b, DEF e3320c284631) rerouted 2,077 nets against
+the goal of at most 1,500 and is replaced.
 
 Release 1.0 is the layout that `make gds` builds at commit 20bf746 from the
 RTL of e609715, in the frozen die of 135.810 x 113.670 um (15,437.5 um2). It
@@ -32,31 +35,33 @@ SIGNOFF PASS with 30 checks passed each and the figures of `signoff-func8` and
 `signoff-shift8`, and its release runs on the current configuration are in
 `doc/release.rst`.
 
-Release 1.1 is not signed off. Its whole sign-off runs (`r11-func`,
-`r11-shift`, recorded) pass 29 checks each and fail one goal of its own
-configuration: the router rerouted 2,077 nets against the goal of at most
-1,500 that the plan set before the first ECO run. That row stands in
-`signoff/pending` (`mcp_top_eco:goals:nets_rerouted`), so its release runs
-cannot pass either (`doc/release.rst`). Every check of our own passes on the routed
-release 1.1 layout. `signoff/pending` also holds one row of our own: two
-mutants in test-mode clocking survive the testbench, which is all that the
-sign-off mutant check counts at a release (29 of 30 and 19 of 20); the bench
-wrapper, which sign-off runs as a second bench outside a release, catches
-both (30 of 30 and 20 of 20). `.ci/run` on a clean clone of f126422 with an
-empty HOME passed 51 of 51 in 22 minutes at 8 jobs and rebuilt the final
-DEFs of both releases (release 1.1: sha256 e3320c284631,
+Release 1.1 gives SIGNOFF PASS in its whole sign-off runs (`r12-func`,
+`r12-shift`, recorded, 30 checks passed each, the goals of its own
+configuration met) and in its release runs (`release12-func`, `release12-shift`, 31 checks passed each, `doc/release.rst`). Every check
+of our own passes on the routed release 1.1 layout; the clock check on the
+placed layout, before routing, reads a core skew of 61.5 ps against 60 ps
+and stands in `signoff/pending` (`eco_placed_clock_check`). `signoff/pending`
+also holds one row of our own for both releases: two mutants in test-mode
+clocking survive the testbench, which is all that the sign-off mutant check
+counts at a release (29 of 30 and 19 of 20); the bench wrapper, which
+sign-off runs as a second bench outside a release, catches both (30 of 30
+and 20 of 20). `make signoff` on a clean clone of 5359195 was started and has no record yet. `.ci/run` on a clean clone of c77dfe0 with an empty HOME passed 52 of 52
+in 18 minutes at 8 jobs and rebuilt the final DEFs of both releases
+(release 1.0: 1f100eb8433e, release 1.1: 93ba155bd230,
 `runs/clean_clone.rst`).
 
 ## Targets and results
 
-Figures of the release 1.1 layout (`make link-disable` at 34b2e4b). Runs:
-`r11-func` and `r11-shift` are the whole sign-off runs of the functional and
-the shift workload (`signoff run signoff/mcp_top_eco.toml -D
-workload=func|shift --record` on the working tree at commit 6a84d7f);
-`checks` is the project's own checks on that layout (`make
-link-disable-checks link-disable-scan-sim-matrix
-link-disable-scan-protocol-check link-disable-check-views
-link-disable-equiv`, at commits 34b2e4b to 90cf014). Release 1.0's figure
+Figures of the release 1.1 layout (`make link-disable` at 5359195, DEF
+93ba155bd230). Runs: `r12-func` and `r12-shift` are the whole sign-off runs
+of the functional and the shift workload (`signoff run
+signoff/mcp_top_eco.toml -D workload=func|shift --record` on the working
+tree at commit 7168c03, the same layout); `checks` is the project's own
+checks on that layout (`make link-disable-checks link-disable-equiv
+link-disable-scan-protocol-check` at 7168c03 to 5842456, `make
+link-disable-checks-placed`, and `make link-disable-scan-sim-matrix
+link-disable-check-views` at 3d5a973); `make signoff` on a clean clone of
+5359195 runs them all again (`runs/clean_clone.rst`). Release 1.0's figure
 follows where it differs. Excerpts of the sign-off reports are in
 `runs/signoff.rst`, the worst paths in `runs/worst_paths_1.1.txt` (release
 1.0: `runs/worst_paths.txt`), the picture of the change in
@@ -66,30 +71,30 @@ decided something in `runs/`.
 
 | Target | Limit | Release 1.1 | Run | Release 1.0 |
 |---|---|---|---|---|
-| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | r11-func (bench) | 2.000 |
-| Header to first copy, no contention | at most 12 cycles | 9 | r11-func (bench) | 9 |
-| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +20.8 ps (SS) | r11-func (slack) | +20.8 ps |
-| Setup, shift and capture, SS | at least 0 | +610.6 ps shift, +45.0 ps capture | r11-func (slack) | +608.6 ps, +87.0 ps |
-| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +7.9 ps (FF, every mode) | r11-func (slack) | +7.9 ps |
-| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 293.2 ps | checks (clocks) | 287.8 ps |
-| Core skew, func, SS, 5% OCV | at most 60 ps | 57.7 ps (21.0 ps without derate) | checks (clocks) | 53.2 ps |
-| Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | 54.2 ps in group 0, groups 1 to 3 at most 37.5 ps | checks (clocks) | 51.3 ps, 32.7 ps |
-| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 225.3 ps (FF) | checks (clocks) | 225.6 ps |
-| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.20% VDD, 1.99% VSS at 171.4 mW | r11-func (ir) | 2.20%, 1.99% |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.3 mW | r11-shift (ir) | 0.19%, 0.17% |
+| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | r12-func (bench) | 2.000 |
+| Header to first copy, no contention | at most 12 cycles | 9 | r12-func (bench) | 9 |
+| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +20.2 ps (SS) | r12-func (slack) | +20.8 ps |
+| Setup, shift and capture, SS | at least 0 | +609.2 ps shift, +76.3 ps capture | r12-func (slack) | +608.6 ps, +87.0 ps |
+| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +7.1 ps (FF, every mode) | r12-func (slack) | +7.9 ps |
+| Core insertion delay, func, SS, 5% OCV (mux and gate included) | at most 380 ps | 293.8 ps | checks (clocks) | 287.8 ps |
+| Core skew, func, SS, 5% OCV | at most 60 ps | 58.3 ps (21.9 ps without derate); 61.5 ps on the placed layout (pending) | checks (clocks) | 53.2 ps |
+| Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | 53.3 ps in group 0, groups 1 to 3 at most 37.8 ps | checks (clocks) | 51.3 ps, 32.7 ps |
+| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 225.6 ps (FF) | checks (clocks) | 225.6 ps |
+| Static IR drop, functional workload (3% at 1.25 times its power) | at most 2.4% at its power | 2.20% VDD, 1.99% VSS at 171.4 mW | r12-func (ir) | 2.20%, 1.99% |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.3 mW | r12-shift (ir) | 0.19%, 0.17% |
 | Hold buffers | under 7% of cell area | 4.36% | checks (cells) | 4.43% |
-| SLVT cells | at most 28% | 8.52% | checks (cells) | 8.47% |
+| SLVT cells | at most 28% | 8.64% | checks (cells) | 8.47% |
 | Chains balanced | within 5% | 399 to 414 flops (3.6%) | checks (scan) | 394 to 414 |
 | Stagger groups balanced | within 5% | 1,599 to 1,655 flops | checks (scan) | 1,578 to 1,655 |
 | Shift simulation by the test protocol, SS and FF, five start states each | passes | 10 of 10: 16 chains, capture as with unit delays, 0 SRAM clock edges, 0 timing-check violations from the `scan_mode` rise on | checks (scan-sim-matrix) | 10 of 10 |
-| Router DRC, DRC deck, LVS | none | 0, pass, pass | r11-func | same |
-| Frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass, 0 cells moved | r11-func (frozen) | not applicable |
-| Goals of the ECO | cells moved 0, added at most 800, nets rerouted at most 1,500 | 0, 568, **2,077 (missed)** | r11-func (goals) | not applicable |
-| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | r11-func (equiv, rtl) | passes |
+| Router DRC, DRC deck, LVS | none | 0, pass, pass | r12-func | same |
+| Frozen layout against release 1.0 | ports, pins, pin order, outline, placement, clock tree | pass, 0 cells moved | r12-func (frozen) | not applicable |
+| Goals of the ECO | cells moved 0, added at most 800, nets rerouted at most 1,500 | 0, 523, 1,278 | r12-func (goals) | not applicable |
+| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | r12-func (equiv, rtl) | passes |
 | Equivalence checker, final netlist against the RTL, scan held off | proved | proved | checks (link-disable-equiv) | proved (make equiv) |
-| Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r11-func (coverage) | 99.8%, 99.4% |
-| Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | r11-func (mutants) | 29 of 30, 19 of 20 |
-| Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r11-func (mutants) | 30 of 30, 20 of 20 (mut2) |
+| Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r12-func (coverage) | 99.8%, 99.4% |
+| Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | r12-func (mutants) | 29 of 30, 19 of 20 |
+| Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r12-func (mutants) | 30 of 30, 20 of 20 (mut2) |
 | Timing models against the layout's own timing | within 2 ps or 2% | 7 of 7 (largest difference 1.9 ps) | checks (views) | 7 of 7 |
 | Abstract against the final DEF | size and every pin | pass, 1,044 items | checks (views) | pass |
 | Hand-off SDC against the project's constraints | every endpoint's slack equal to 0.001 ps, plain SDC | 9 of 9 mode and corner pairs equal | checks (views) | 9 of 9 |
@@ -97,7 +102,7 @@ decided something in `runs/`.
 Skew is read over every pair of sinks with the constraints' 5% OCV, the late
 arrival of one less the early arrival of the other, with the common path
 credited back where the two paths part (`runs/stagger_ocv.rst`,
-`runs/clock_trim.rst`). Capture setup fell from +87.0 to +45.0 ps because
+`runs/clock_trim.rst`). Capture setup fell from +87.0 to +76.3 ps because
 group 3's scan enable now also reaches the 64 new flops at the west edge of
 its region.
 
@@ -106,7 +111,7 @@ the planned size now: the synthesized netlist of release 1.0 holds 30,672
 cells in the synthesis report, which counts the 16 SRAMs, and 30,656 kit
 cells in the sign-off figure `synth_cells` (6,484 flops) at 8 lanes, the top
 of the allowed range. Release 1.0 has 36,670 standard cells after its ECO
-stage and release 1.1 37,018 (taps and fill not counted). Nothing was padded
+stage and release 1.1 37,051 (taps and fill not counted). Nothing was padded
 or cut. The sign-off power takes each SRAM as its Liberty view states it
 plus the specification's 1.5 mW in func (0.2 mW in shift), which overstates
 the SRAMs, so the functional IR figure is pessimistic. Every figure that
@@ -122,16 +127,19 @@ worst-path report times as sign-off does and lists register and SRAM paths;
 the bench wrapper counts in the sign-off mutant check outside a release; CI
 runs its checks side by side and leaves the annotated shift simulations and
 the timing model check to `make signoff`; release 1.1 is built, checked and
-run through sign-off.
+signed off in its whole runs, with its goal on nets rerouted met (1,278
+against 1,500) by a third attempt: the RTL patch keeps the release's
+read-back and decode as nets of their own, new gates start beside the old
+pins that they drive, the new nets are buffered before routing, and a
+wiring stage gives 283 neighbours their release wiring back
+(`runs/eco_link_disable.rst`).
 
 Open items and known weaknesses:
 
-- Release 1.1 goal on nets rerouted (row `mcp_top_eco:goals:nets_rerouted`):
-  2,077 against 1,500. The change touches 936 nets, and the incremental
-  detailed route reroutes about 1,100 of their neighbours.
-  `runs/eco_link_disable.rst` records the attempts.
-- Release 1.1 release runs fail while that row stands (`doc/release.rst`).
-- `make signoff` on a clean clone was not run for release 1.1.
+- `make signoff` on a clean clone of release 1.1 has no record yet.
+- The release 1.1 RTL patch relies on synthesis keeping the two nets marked
+  `keep`; a synthesis that drops the attribute rebuilds the read-back and
+  decode, and the edit then copies the larger cones of the first layout.
 - Mutants (row `signoff_mutant_survivors`): at a release only the testbench
   counts, and two mutants in test-mode clocking survive it, the group 2
   shift enable register stuck at 0 and group 1's mux without its shift
@@ -144,14 +152,16 @@ Open items and known weaknesses:
   core's take) is checked only by the wrapper in `make bench` on the patched
   RTL; the sign-off bench checks the rule at the ports. After the whole runs
   the model was narrowed so that half-cell 1 may not take the old mask where
-  half-cell 0 took the new one (design review row 26); the design and bench
-  checks passed again on it (`r11-bench`), the rest of the runs were not
-  repeated.
+  half-cell 0 took the new one (design review row 26); the whole runs
+  `r12-func` and `r12-shift` ran with it.
+- The release 1.1 wiring stage judges a restored neighbour by the router's
+  rule check alone; connectivity of the restored nets is judged by sign-off's
+  routing, LVS and DRC checks on the final layout, which pass.
 - The clock check on the placed release 1.1 layout, before routing (row
   `eco_placed_clock_check` of `signoff/pending`), failed on the core skew at
-  SS: 60.0 ps with OCV against the limit of 60 ps, on the
-  release extraction with the global route's estimate for the changed nets.
-  The routed layout reads 57.7 ps and passes. The release 1.1 flops sit in
+  SS: 61.5 ps with OCV against the limit of 60 ps, on the
+  release extraction with the global route's estimate for the 746 changed
+  nets. The routed layout reads 58.3 ps and passes. The release 1.1 flops sit in
   group 3, 35 to 100 um from the registers that they read and feed, because
   only group 3 keeps the groups within 5%.
 - The annotated shift runs count timing-check violations while the simulator
