@@ -574,7 +574,12 @@ layout-picture: flow/layout_picture.py
 	@tail -1 $(FINAL_DIR)/layout_picture.log
 
 # README PICTURE
-# A small copy of the picture by unit for the README. Both pictures are
-# committed, so they are made only on request.
-readme-picture: $(LAYOUT_PICTURE)
-	convert $(LAYOUT_PICTURE) -filter Lanczos -resize 900x -colors 96 PNG8:doc/layout.png
+# A small copy of a picture by unit for the README, by default that of the
+# current release, release 1.1, with the change's cells marked (make
+# link-disable-picture). Both pictures are committed, so they are made only
+# on request.
+README_PICTURE_FROM ?= runs/eco_link_disable.png
+
+readme-picture:
+	@test -f $(README_PICTURE_FROM) || { echo "$(README_PICTURE_FROM) is missing"; exit 1; }
+	convert $(README_PICTURE_FROM) -filter Lanczos -resize 900x -colors 96 PNG8:doc/layout.png

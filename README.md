@@ -8,7 +8,7 @@ hardened flat in ASAP7 at 690 ps (SS, 0.63 V, 100 C) with 16 two-port SRAMs,
 full scan in 16 chains over four staggered shift-clock groups, and three modes
 (func, shift, capture).
 
-![Final layout by unit](doc/layout.png)
+![Release 1.1 layout by unit, the change's cells in black](doc/layout.png)
 
 ## Releases
 
