@@ -244,4 +244,6 @@ runs for both workloads. Two rows of ``signoff/pending`` are our own and
 bind neither sign-off run: the test-mode mutant row of release 1.0 applies
 to release 1.1 as well, and the clock check of the placed layout, before
 routing, reads a core skew of 61.5 ps against 60 ps on the global route's
-estimate (58.3 ps routed, ``eco_placed_clock_check``). ``make signoff`` on a clean clone of release 1.1 has no record yet.
+estimate (58.3 ps routed, ``eco_placed_clock_check``). ``make signoff`` on a clean clone of 5359195 rebuilt the final DEFs of both
+releases exactly and passed for both workloads of both releases, with only
+these two rows open (``runs/clean_clone.rst``).

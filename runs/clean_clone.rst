@@ -268,3 +268,58 @@ times, in the order of the log:
    PASS  release 1.1 report check                         0 s
    52 passed, 0 failed in 18 minutes
 
+make signoff, commit 5359195 (releases 1.0 and 1.1)
+---------------------------------------------------
+
+``make signoff SIGNOFF_JOBS=6`` on a fresh clone of 5359195 with an empty
+HOME, beside the release runs of release 1.1 and the CI run above, took 2
+hours 49 minutes (peak memory of one process 6.5 GB) and ended with exit
+status 0. It rebuilt the release 1.0 final DEF (sha256 1f100eb8433e) and
+the release 1.1 final DEF (sha256 93ba155bd230), built the views of both,
+and ran the whole sign-off runs of both workloads of both releases and every
+check of our own:
+
+.. code-block:: text
+
+   == signoff-func
+   SIGNOFF PASS mcp_top-func: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   == signoff-shift
+   SIGNOFF PASS mcp_top-shift: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   == check-clocks
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   == check-cells == check-scan == scan-sim
+   PASS unit delays random1: scan shift: 16 chains passed, 87 s
+   == scan-sim-annotated
+   annotated runs: 10 of 10 passed, 804 s
+   == scan-sim-broken-annotated
+   PASS annotated shift simulation at SS fails with +old_sram_gating from the one start: 64 SRAM clock edges, PASS timing checks, 105 s
+   == scan-protocol-check
+   PASS scan protocol windows
+   == check-views-lef == check-views-liberty
+   timing model checks: 0 of 7 failed
+   == check-views-sdc
+   18 passed, 0 failed
+   == signoff-eco-func
+   SIGNOFF PASS mcp_top_eco-func: 30 passed; not applicable: lock, antenna, levels, faults
+   == signoff-eco-shift
+   SIGNOFF PASS mcp_top_eco-shift: 30 passed; not applicable: lock, antenna, levels, faults
+   == link-disable-checks
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   Scan check: passed
+   == link-disable-scan-sim == link-disable-scan-sim-matrix
+   annotated runs: 10 of 10 passed, 843 s
+   == link-disable-scan-protocol-check
+   PASS scan protocol windows
+   == link-disable-check-views
+   timing model checks: 0 of 7 failed
+   == link-disable-equiv
+   equivalence of build/link_disable/final/mcp_top.final.v with the RTL, 2 s: EQUIVALENT (exit 0)
+   SIGNOFF PASS or OPEN for both workloads of both releases, open in signoff/pending: signoff_mutant_survivors eco_placed_clock_check
+
+The lock check is not applicable in a clone outside the project's folder,
+since the locked files are not there to compare. The two open rows are our
+own and bind no sign-off run: the test-mode mutants that survive the
+testbench alone, and the clock check of the placed release 1.1 layout
+before routing. The release 1.1 figures equal those of ``r12-func`` and
+``r12-shift`` and of the project's checks in the README.
+

@@ -45,7 +45,7 @@ also holds one row of our own for both releases: two mutants in test-mode
 clocking survive the testbench, which is all that the sign-off mutant check
 counts at a release (29 of 30 and 19 of 20); the bench wrapper, which
 sign-off runs as a second bench outside a release, catches both (30 of 30
-and 20 of 20). `make signoff` on a clean clone of 5359195 was started and has no record yet. `.ci/run` on a clean clone of c77dfe0 with an empty HOME passed 52 of 52
+and 20 of 20). `make signoff` on a clean clone of 5359195 rebuilt both final DEFs exactly and passed for both workloads of both releases, with only the two own rows open (2 hours 49 minutes, `runs/clean_clone.rst`). `.ci/run` on a clean clone of c77dfe0 with an empty HOME passed 52 of 52
 in 18 minutes at 8 jobs and rebuilt the final DEFs of both releases
 (release 1.0: 1f100eb8433e, release 1.1: 93ba155bd230,
 `runs/clean_clone.rst`).
@@ -127,7 +127,8 @@ worst-path report times as sign-off does and lists register and SRAM paths;
 the bench wrapper counts in the sign-off mutant check outside a release; CI
 runs its checks side by side and leaves the annotated shift simulations and
 the timing model check to `make signoff`; release 1.1 is built, checked and
-signed off in its whole runs, with its goal on nets rerouted met (1,278
+signed off in its whole runs and its release runs, and `make signoff` on a
+clean clone passes for both releases, with its goal on nets rerouted met (1,278
 against 1,500) by a third attempt: the RTL patch keeps the release's
 read-back and decode as nets of their own, new gates start beside the old
 pins that they drive, the new nets are buffered before routing, and a
@@ -136,7 +137,6 @@ wiring stage gives 283 neighbours their release wiring back
 
 Open items and known weaknesses:
 
-- `make signoff` on a clean clone of release 1.1 has no record yet.
 - The release 1.1 RTL patch relies on synthesis keeping the two nets marked
   `keep`; a synthesis that drops the attribute rebuilds the read-back and
   decode, and the edit then copies the larger cones of the first layout.
