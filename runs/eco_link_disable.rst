@@ -300,6 +300,36 @@ were read off it, and each got its own fix in this layout:
   0.1 ps.
 - 936 nets were changed at placement; now 746.
 
+Partial sign-off runs (``--only frozen,goals``, some with ``routing``,
+``equiv`` and ``rtl``) judged each layout of this attempt on its way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Frozen
+     - Nets rerouted
+     - Note
+   * - kept read-back, placement repair, old cells not yet locked around it
+     - fail: 6 old cells moved by one site, and the except list still named
+       the first layout's removed cells
+     - 1,596
+     - equiv and rtl passed
+   * - old cells locked before the placement repair, except list renewed
+     - pass
+     - 1,560
+     - goal still missed: the route stage changed 432 neighbours and one
+       repair round of nine cells 295 more
+   * - with the wiring stage
+     - pass
+     - 1,278
+     - routing passed; the layout of record
+
+A trial that gave the routed repair ``-skip_layers`` (no rerouting of late
+long nets on faster layers) changed no wire and was taken back: the
+neighbours come from the router's clean-up of line ends and pin access, not
+from layer moves.
+
 Two things failed on the way and were mended before the layout above:
 
 - With only the read-back gates behind the release's multiplexer, the
