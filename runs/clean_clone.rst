@@ -323,3 +323,12 @@ testbench alone, and the clock check of the placed release 1.1 layout
 before routing. The release 1.1 figures equal those of ``r12-func`` and
 ``r12-shift`` and of the project's checks in the README.
 
+CI of the landing content, commit 678e1cf
+-----------------------------------------
+
+``.ci/run`` on a clean clone of 678e1cf, empty HOME, ``CI_JOBS=8``, with no
+other run on the machine: 52 passed, 0 failed in 17 minutes (``make test``:
+14 passed). It rebuilt the release 1.0 final DEF (sha256 1f100eb8433e) and
+the release 1.1 final DEF (sha256 93ba155bd230). The commits after it touch
+only records.
+

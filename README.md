@@ -45,8 +45,8 @@ also holds one row of our own for both releases: two mutants in test-mode
 clocking survive the testbench, which is all that the sign-off mutant check
 counts at a release (29 of 30 and 19 of 20); the bench wrapper, which
 sign-off runs as a second bench outside a release, catches both (30 of 30
-and 20 of 20). `make signoff` on a clean clone of 5359195 rebuilt both final DEFs exactly and passed for both workloads of both releases, with only the two own rows open (2 hours 49 minutes, `runs/clean_clone.rst`). `.ci/run` on a clean clone of c77dfe0 with an empty HOME passed 52 of 52
-in 18 minutes at 8 jobs and rebuilt the final DEFs of both releases
+and 20 of 20). `make signoff` on a clean clone of 5359195 rebuilt both final DEFs exactly and passed for both workloads of both releases, with only the two own rows open (2 hours 49 minutes, `runs/clean_clone.rst`). `.ci/run` on a clean clone of 678e1cf with an empty HOME passed 52 of 52
+in 17 minutes at 8 jobs and rebuilt the final DEFs of both releases
 (release 1.0: 1f100eb8433e, release 1.1: 93ba155bd230,
 `runs/clean_clone.rst`).
 
