@@ -18,7 +18,10 @@ RTL_LIST  := rtl/files.f
 RTL_WORDS := $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 RTL_FILES := $(foreach word,$(filter-out -% +%,$(RTL_WORDS)),$(firstword $(wildcard $(word) rtl/$(word)) $(word)))
 
-FLOW_LIB  := flow/config.tcl flow/setup.tcl $(LAYOUT_HOOKS_FILE)
+# A later release's own flow settings, read after flow/config.tcl
+FLOW_SETTINGS ?=
+export FLOW_SETTINGS
+FLOW_LIB  := flow/config.tcl flow/setup.tcl $(LAYOUT_HOOKS_FILE) $(FLOW_SETTINGS)
 
 SYNTH_DIR := $(BUILD)/synth
 FLOOR_DIR := $(BUILD)/floorplan
@@ -525,6 +528,7 @@ include scripts/handoff.mk
 include scripts/views.mk
 include scripts/eco.mk
 include scripts/eco_layout.mk
+include scripts/release2.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the

@@ -40,6 +40,15 @@ proc trim_is_buffer {master} {
   return [string match BUF* [$master getName]]
 }
 
+proc trim_drives_macro {gate} {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc trim_input {inst} {
   set name [expr {[trim_is_gate [$inst getMaster]] ? "CLK" : "A"}]
   return [$inst findITerm $name]
@@ -215,6 +224,10 @@ proc trim_early {inst} {
   }
   if {[llength [dict get $::trim_sinks $name]] == 0 || [dict exists $::trim_refused $name]
       || [$inst isDoNotTouch]} {
+    return
+  }
+  if {$::sram_join_per_macro && [trim_is_gate [$inst getMaster]] && [trim_drives_macro $inst]} {
+    # The gates of one macro share their join net and keep their cell.
     return
   }
   if {[dict exists $::trim_latches $name]} {

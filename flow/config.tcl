@@ -152,6 +152,9 @@ set clock_wire_layer   M5
 set clock_max_skew     30
 set apb_delay_buffer   BUFx4f_ASAP7_75t_L
 set sram_gate_cell     ICGx8DC_ASAP7_75t_L
+# With a gate for each clock pin, the gates of one macro share one join net
+# and the trim leaves them as they are (release 2.0's settings set it).
+set sram_join_per_macro 0
 
 # CLOCK TRIM
 # After the trees, the SRAM join and the APB tree, the sinks of every tree
@@ -185,3 +188,9 @@ set slvt_share         28.0
 # ROUTING
 set global_route_iterations 100
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# RELEASE SETTINGS
+# A later release's own settings override the values above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

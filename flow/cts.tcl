@@ -113,6 +113,33 @@ foreach entry $sram_gates {
   $gate swapMaster $gate_master
 }
 
+# With a gate for each clock pin, both gates of a macro start on the net of
+# the first one and move as a pair.
+proc gate_macro {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set macro_gates [dict create]
+if {$sram_join_per_macro} {
+  foreach entry $sram_gates {
+    set gate [lindex $entry 0]
+    dict lappend macro_gates [[gate_macro $gate] getName] $gate
+  }
+  dict for {macro gates} $macro_gates {
+    set first [lindex $gates 0]
+    foreach gate [lrange $gates 1 end] {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [[$first findITerm CLK] getNet]
+    }
+  }
+  puts "Clock tree: [dict size $macro_gates] SRAMs with [llength $sram_gates] clock gates join by macro"
+}
+
 # SRAM JOIN BY ARRIVAL
 # The gate adds its own delay, so at the leaf the SRAM clock lands some
 # 60 ps after the registers. Each gate is moved up the branches of its
@@ -153,6 +180,60 @@ proc register_window {} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# Per macro, one net serves both gates: each candidate is scored on the
+# later of the two SRAM clocks, from the mean place of the pair.
+proc macro_join_moves {target} {
+  set moves {}
+  dict for {macro gates} $::macro_gates {
+    set sum_x 0
+    set sum_y 0
+    set gate_delay -Inf
+    foreach gate $gates {
+      lassign [$gate getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set delay [expr {[sram_arrival $gate] - [pin_arrival [$gate findITerm CLK]]}]
+      set gate_delay [expr {max($gate_delay, $delay)}]
+    }
+    set gate_x [expr {$sum_x / [llength $gates]}]
+    set gate_y [expr {$sum_y / [llength $gates]}]
+    set best Inf
+    set candidates {}
+    foreach gate $gates {
+      lappend candidates {*}[dict get $::nearest_leaves [$gate getName]]
+    }
+    foreach leaf_input [lsort -unique $candidates] {
+      set load $leaf_input
+      while {1} {
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance <= $::join_reach} {
+          set error [expr {[pin_arrival $load] + $gate_delay - $target}]
+          if {$error > 0} {
+            set error [expr {$::late_weight * $error}]
+          }
+          set score [expr {abs($error) + $::wire_penalty * [to_um $distance]}]
+          if {$score < $best} {
+            set best $score
+            set chosen [$load getNet]
+          }
+        }
+        set driver [[$load getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set load [[$driver getInst] findITerm A]
+      }
+    }
+    if {$best < Inf} {
+      foreach gate $gates {
+        lappend moves $gate $chosen $gate_delay
+      }
+    }
+  }
+  return $moves
+}
+
 set join_reach [to_dbu 60]
 # The clock trim can pad an early SRAM clock but can't make a late one
 # earlier, and routing left SRAM clocks up to 15 ps later than this stage
@@ -167,7 +248,12 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts [format "Clock tree: pass %d, registers %.1f to %.1f ps, SRAM target %.1f ps" $pass \
     $window_first $window_last $target]
   set moves {}
-  foreach entry $sram_gates {
+  set gate_entries $sram_gates
+  if {$sram_join_per_macro} {
+    set moves [macro_join_moves $target]
+    set gate_entries {}
+  }
+  foreach entry $gate_entries {
     set gate [lindex $entry 0]
     lassign [$gate getLocation] gate_x gate_y
     set gate_delay [expr {[sram_arrival $gate] - [pin_arrival [$gate findITerm CLK]]}]
