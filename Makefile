@@ -20,7 +20,8 @@ RTL_FILES := $(foreach word,$(filter-out -% +%,$(RTL_WORDS)),$(firstword $(wildc
 
 # A later release's own flow settings, read after flow/config.tcl
 FLOW_SETTINGS ?=
-export FLOW_SETTINGS
+FLOW_PIN_DEF  ?=
+export FLOW_SETTINGS FLOW_PIN_DEF
 FLOW_LIB  := flow/config.tcl flow/setup.tcl $(LAYOUT_HOOKS_FILE) $(FLOW_SETTINGS)
 
 SYNTH_DIR := $(BUILD)/synth
@@ -112,7 +113,7 @@ cell-counts: $(NETLIST)
 # FLOORPLAN, POWER GRID AND BUMPS
 floorplan: $(FLOOR_DB)
 
-$(FLOOR_DIR)/inputs.sha256: $(NETLIST) $(FUNC_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl FORCE
+$(FLOOR_DIR)/inputs.sha256: $(NETLIST) $(FUNC_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl $(FLOW_PIN_DEF) FORCE
 	$(content_stamp)
 
 $(FLOOR_DB): $(FLOOR_DIR)/inputs.sha256

@@ -40,13 +40,66 @@ proc trim_is_buffer {master} {
   return [string match BUF* [$master getName]]
 }
 
+# The macro that a gate clocks, or an empty string.
 proc trim_drives_macro {gate} {
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$load getInst] getMaster] isBlock]} {
-      return 1
+      return [[$load getInst] getName]
     }
   }
-  return 0
+  return ""
+}
+
+proc trim_pad_macro {gate} {
+  set macro [trim_drives_macro $gate]
+  if {[dict exists $::trim_padded_macros $macro]} {
+    return
+  }
+  set pins {}
+  foreach load [[[$gate findITerm CLK] getNet] getITerms] {
+    set other [$load getInst]
+    if {[$load getIoType] eq "INPUT" && [trim_is_gate [$other getMaster]] && [trim_drives_macro $other] eq $macro} {
+      lappend pins [get_pins [$other getName]/CLK]
+    }
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -load_pins $pins -buffer_cell [lindex $::clock_trim_pad_cells 0] \
+    -location [list [to_um $x] [to_um $y]] -buffer_name sram_join_pad -net_name sram_join_pad
+  dict set ::trim_padded_macros $macro 1
+  dict incr ::trim_changes padded
+}
+
+# A late pad ahead of a macro's gates takes a faster cell, and the fastest
+# comes out again, its gates going back on the net above it.
+proc trim_speed_macro_pad {pad} {
+  set cells $::clock_trim_pad_cells
+  set at [lsearch -exact $cells [[$pad getMaster] getName]]
+  if {$at >= 0 && $at < [llength $cells] - 1} {
+    $pad swapMaster [trim_master [lindex $cells [expr {$at + 1}]]]
+    dict incr ::trim_changes sped
+    return
+  }
+  set upstream [[$pad findITerm A] getNet]
+  set between [[$pad findITerm Y] getNet]
+  set gates {}
+  foreach load [$between getITerms] {
+    if {[$load getInst] ne $pad} {
+      lappend gates $load
+      dict set ::trim_refused [[$load getInst] getName] 1
+    }
+  }
+  foreach load $gates {
+    $load disconnect
+  }
+  [$pad findITerm A] disconnect
+  [$pad findITerm Y] disconnect
+  foreach load $gates {
+    $load connect $upstream
+  }
+  dict set ::trim_destroyed $pad 1
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $between
+  dict incr ::trim_changes removed
 }
 
 proc trim_input {inst} {
@@ -177,6 +230,10 @@ proc trim_late {inst} {
     }
     return
   }
+  if {[string match sram_join_pad* [$inst getName]]} {
+    trim_speed_macro_pad $inst
+    return
+  }
   if {[string match clock_trim* [$inst getName]]} {
     set cells $::clock_trim_pad_cells
     set at [lsearch -exact $cells [[$inst getMaster] getName]]
@@ -226,12 +283,18 @@ proc trim_early {inst} {
       || [$inst isDoNotTouch]} {
     return
   }
-  if {$::sram_join_per_macro && [trim_is_gate [$inst getMaster]] && [trim_drives_macro $inst]} {
-    # The gates of one macro share their join net and keep their cell.
+  if {$::sram_join_per_macro && [trim_is_gate [$inst getMaster]] && [trim_drives_macro $inst] ne ""} {
+    # The gates of one macro keep their cell and share their join net, so an
+    # early pair gets one pad ahead of both gates.
+    if {!$::trim_vt_only && $::trim_ceiling - $last >= $::clock_trim_pad_room
+        && ![dict exists $::trim_refused $name]} {
+      trim_pad_macro $inst
+    }
     return
   }
   if {[dict exists $::trim_latches $name]} {
-    if {[trim_pad_of $inst] eq "NULL" && $::trim_ceiling - $last >= $::clock_trim_pad_room} {
+    if {($::clock_trim_latch_pads > 1 || [trim_pad_of $inst] eq "NULL")
+        && $::trim_ceiling - $last >= $::clock_trim_pad_room} {
       trim_add_pad $inst
       dict incr ::trim_changes padded
     }
@@ -282,6 +345,7 @@ proc clock_trim {group_roots other_roots {vt_only 0}} {
       set ::trim_floor [expr {$::trim_ceiling - $::clock_trim_window}]
     }
     set ::trim_changes [dict create slvt 0 padded 0 smaller 0 sped 0 removed 0]
+    set ::trim_padded_macros [dict create]
     foreach root [concat $group_roots $other_roots] {
       foreach child [dict get $::trim_children [$root getName]] {
         trim_late $child

@@ -171,6 +171,8 @@ set clock_trim_over          1.0
 set clock_trim_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_small_cells   {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_trim_latch_cells   {DLL* DHL*}
+# A latch leaf takes one pad at most (a later release may allow more)
+set clock_trim_latch_pads    1
 set clock_trim_gate_sizes    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # TIMING REPAIR
@@ -188,6 +190,13 @@ set slvt_share         28.0
 # ROUTING
 set global_route_iterations 100
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Cells that the port register trace of the stagger grouping passes like
+# buffers (a later release names its reset gates on the handshake outputs)
+set stagger_port_gates {}
+
+# A later release takes its signal pins from this DEF instead of placing them
+set pin_places_def ""
 
 # RELEASE SETTINGS
 # A later release's own settings override the values above.

@@ -191,8 +191,13 @@ foreach {pattern edge} $pin_sides {
   set begin [expr {$edge eq "bottom" ? $corner_span : 0}]
   set_io_pin_constraint -pin_names $names -region $edge:$begin-[dict get $edge_length $edge]
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+if {$pin_places_def eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+} else {
+  source [file join [file dirname [info script]] pins_from_def.tcl]
+  pins_from_def $pin_places_def
+}
 
 # CLOCKING CORNER
 # The clocking unit gets a fence in the south port strip at the southwest

@@ -3,3 +3,18 @@
 # stand side by side on one join net, chosen by release 1.0's rule for the
 # later of the two SRAM clocks, and keep release 1.0's gate cell.
 set sram_join_per_macro 1
+
+# The signal pins keep release 1.0's places, from its final DEF.
+set pin_places_def $::env(FLOW_PIN_DEF)
+
+# The reset gates on hdr_ready, cp_valid and apb_pready pass the register
+# behind them in shift, so that register must keep the stagger group of its
+# port like one behind buffers alone. Release 1.0's placement kept them there
+# by chance; release 2.0's put u_split.cp_valid[3] in group 2, 355 ps short
+# of hold against group 3 in shift.
+set stagger_port_gates {*_gate.u_and}
+
+# The tree builder gave the lockup latches leaves of one or two sinks, which
+# still arrive 20 ps before the register window after one pad. Latch leaves
+# take pads like the others while 18 ps of room remain.
+set clock_trim_latch_pads 3

@@ -66,7 +66,15 @@ proc clock_sinks {net} {
 # no such rule, since a register of an earlier group captures before the
 # port's clock edge, and one of a later group after it, within the period.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach pattern $::stagger_port_gates {
+    if {[string match $pattern [plain_name $inst]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc reaches_port {net depth} {

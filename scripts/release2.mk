@@ -9,7 +9,9 @@ $(if $(DESIGN),,$(error scripts/release2.mk must be included after the settings 
 R2_DIR        := $(BUILD)/release2
 R2_RTL_LIST   := rtl2/files.f
 R2_SETTINGS   := flow/release2.tcl
-R2_VARS        = BUILD=$(R2_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R2_SETTINGS)
+# The signal pins are placed as in release 1.0's final DEF.
+R2_PIN_DEF    := $(FINAL_DEF)
+R2_VARS        = BUILD=$(R2_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R2_SETTINGS) FLOW_PIN_DEF=$(R2_PIN_DEF)
 
 R2_FINAL_DIR  := $(R2_DIR)/final
 R2_FINAL_DEF  := $(R2_FINAL_DIR)/$(DESIGN).final.def
@@ -25,9 +27,32 @@ R2_ECO_SPEF   := $(R2_DIR)/eco/$(DESIGN).eco.spef
 # FLOW
 # Each target runs the stages of the Makefile up to its own in the release
 # 2.0 build folder.
-release2:
+release2: $(R2_PIN_DEF)
 	@$(MAKE) --no-print-directory gds $(R2_VARS)
 	@echo "release 2.0 layout: $(R2_FINAL_DEF), $(R2_FINAL_V), $(R2_FINAL_GDS), chain description $(R2_CHAINS)"
 
-release2-synth release2-place release2-cts release2-grt: release2-%:
+release2-synth release2-place release2-cts release2-grt: release2-%: $(R2_PIN_DEF)
 	@$(MAKE) --no-print-directory $* $(R2_VARS)
+
+# CHECKS
+# The project's clock and scan checks on the placed layout with its clock
+# tree, before routing, and the clock, cell and scan checks on the final one.
+.PHONY: release2-checks-placed release2-checks
+
+release2-checks-placed:
+	@test -f $(R2_DIR)/cts/$(DESIGN).cts.def || { echo "$(R2_DIR)/cts/$(DESIGN).cts.def is missing, run make release2 first"; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory check-clocks $(R2_VARS) CLOCK_DEF=$(R2_DIR)/cts/$(DESIGN).cts.def CLOCK_SPEF= \
+	  BUDGET_DIR=$(R2_DIR)/checks/placed || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-scan $(R2_VARS) SCAN_NETLIST=$(R2_DIR)/place/$(DESIGN).place.v \
+	  CHECK_DIR=$(R2_DIR)/checks/placed || failed="$$failed check-scan"; \
+	if [ -n "$$failed" ]; then echo "placed layout of release 2.0 failed:$$failed"; exit 1; fi
+
+release2-checks:
+	@test -f $(R2_FINAL_DEF) || { echo "$(R2_FINAL_DEF) is missing, run make release2 first"; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory check-clocks $(R2_VARS) BUDGET_DIR=$(R2_DIR)/checks/final || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory check-cells $(R2_VARS) BUDGET_DIR=$(R2_DIR)/checks/final || failed="$$failed check-cells"; \
+	$(MAKE) --no-print-directory check-scan $(R2_VARS) SCAN_NETLIST=$(R2_FINAL_V) CHECK_DIR=$(R2_DIR)/checks/final \
+	  || failed="$$failed check-scan"; \
+	if [ -n "$$failed" ]; then echo "final layout of release 2.0 failed:$$failed"; exit 1; fi
