@@ -13,7 +13,7 @@ R2_SIM_CELLS    = $(call link_eco_copy,tb/asap7_cells_sim.sv)
 R2_SIM_VARS     = SIM_BENCH="$(call link_eco_copy,$(SIM_BENCH))" SIM_PROBES=$(R2_WRAPPER) \
                   BENCH_RUNS="$(strip $(LINK_ECO_RUNS))"
 
-.PHONY: release2-bench release2-bench-wrapper-bad
+.PHONY: release2-bench release2-bench-wrapper-bad release2-collision release2-collision-bad
 
 # TESTBENCH
 release2-bench: $(LINK_ECO_LIST)
@@ -48,3 +48,70 @@ release2-bench-wrapper-bad: $(LINK_ECO_LIST) $(foreach gate,$(R2_BAD_GATES),$(R2
 	  fi; \
 	done; \
 	exit $$failed
+
+# SAME-ROW COLLISIONS
+# Every run of the bench reads and writes one row at the same edge, so all
+# of them run on a macro model that returns the new row. Every run must
+# pass, and the model must have counted collisions.
+R2_COLLISION_DIR  := $(R2_DIR)/collision
+R2_COLLISION_RUNS ?= $(strip $(LINK_ECO_RUNS))
+R2_NEW_ROW        := tb2/fakeregfile_128x64_new_row.sv
+
+# $(call collision_runs,DIR,MODEL,OPTIMIZATION) builds the bench with MODEL
+# and prints a line for each run. DIR/result holds the number of runs that
+# passed, the number that the bench itself failed and the collisions of all
+# runs.
+define collision_runs
+	@mkdir -p $(1)/logs
+	@$(MAKE) --no-print-directory bench-build SIM_DIR=$(1) SIM_OPT=$(3) $(R2_SIM_VARS) SIM_RTL="$(R2_SIM_RTL)" \
+	  SIM_MODELS="$(2) $(R2_SIM_CELLS)"
+	@passed=0; failed=0; total=0; for run in $(R2_COLLISION_RUNS); do \
+	  log=$(1)/logs/$$run.log; began=$$SECONDS; \
+	  $(1)/obj/mcp_tb +test=$$run +seed=$(BENCH_SEED) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	  count=$$(awk '/^new row model: / {sum += $$4} END {print sum + 0}' $$log); \
+	  usage=$$(awk '/^new row model: .*u_usage/ {sum += $$4} END {print sum + 0}' $$log); \
+	  total=$$((total + count)); \
+	  counted="$$count collisions ($$usage in usage SRAMs)"; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	    verdict="BENCH PASS"; passed=$$((passed + 1)); \
+	  else \
+	    verdict=$$(grep -m1 'BENCH FAIL\|%Error' $$log | cut -c1-100); \
+	    case "$$verdict" in "BENCH FAIL"*) failed=$$((failed + 1));; "") verdict="no verdict";; esac; \
+	    grep -q '^new row model: ' $$log || counted="collisions not counted, the run stopped"; \
+	  fi; \
+	  echo "$$run: $$verdict, $$counted, $$((SECONDS - began)) s"; \
+	done; \
+	echo $$passed $$failed $$total > $(1)/result
+endef
+
+release2-collision: $(LINK_ECO_LIST)
+	$(call collision_runs,$(R2_COLLISION_DIR),$(R2_NEW_ROW),$(SIM_OPT))
+	@read passed failed total < $(R2_COLLISION_DIR)/result; runs=$(words $(R2_COLLISION_RUNS)); \
+	if [ $$passed = $$runs ] && [ $$total -gt 0 ]; then \
+	  echo "PASS new row on collision: $$passed of $$runs runs passed with $$total collisions"; \
+	else \
+	  echo "FAIL new row on collision: $$passed of $$runs runs passed with $$total collisions"; exit 1; \
+	fi
+
+# The model copy inverts the row that it returns on a collision. The usage
+# path replays the write of the same edge over the read data, so a design
+# copy without that replay would still pass on the new row, which already
+# holds the write. A wrong row shows that the runs use what a collision
+# returns: a reachability row goes to the picker whole, and a usage row keeps
+# every bit that the replayed writes leave alone. The bench itself must fail
+# every run.
+R2_COLLISION_BAD := $(R2_DIR)/collision_bad
+
+$(R2_COLLISION_BAD)/fakeregfile_128x64.sv: $(R2_NEW_ROW)
+	@mkdir -p $(@D)
+	sed -e 's/rdata_out <= written;/rdata_out <= ~written;/' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 2 || { echo "$@ is not broken in exactly two lines"; rm -f $@; exit 1; }
+
+release2-collision-bad: $(LINK_ECO_LIST) $(R2_COLLISION_BAD)/fakeregfile_128x64.sv
+	$(call collision_runs,$(R2_COLLISION_BAD),$(R2_COLLISION_BAD)/fakeregfile_128x64.sv,-O0)
+	@read passed failed total < $(R2_COLLISION_BAD)/result; runs=$(words $(R2_COLLISION_RUNS)); \
+	if [ $$failed = $$runs ]; then \
+	  echo "PASS inverted row on collision: the bench failed $$failed of $$runs runs"; \
+	else \
+	  echo "FAIL inverted row on collision: the bench failed $$failed of $$runs runs, $$passed passed"; exit 1; \
+	fi
