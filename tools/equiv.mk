@@ -13,12 +13,13 @@ EQUIV_JOB       ?= tools/equiv.yaml
 EQUIV_REMOVED   ?= scan_out
 EQUIV_THREADS   ?= 4
 EQUIV_WALL_S    ?= 600
+EQUIV_EXPECT    ?= 0
 
 # Slow corner of every threshold voltage, and the SRAM, as the flow reads them
 EQUIV_LIBS = $(shell echo 'source flow/config.tcl; puts [concat [corner_libs $$layout_vts $$corner_tag] $$macro_lib]' \
                | tclsh)
 
-.PHONY: equiv equiv-broken equiv-reference
+.PHONY: equiv equiv-broken equiv-reference equiv-rtl
 
 # INPUTS
 # eqcheck refuses inputs in its working folder and paths through the build
@@ -38,23 +39,26 @@ equiv-reference:
 	tclsh scripts/plain_scan_flops.tcl $(EQUIV_DIR)/ports_removed.v $(EQUIV_DIR)/in/netlist.v
 
 # JOB
-# $(call equiv_run,NAME,CANDIDATE) writes NAME.yaml and runs it, and leaves
-# the exit status, seconds and verdict in shell variables.
+# $(call equiv_run,NAME,CANDIDATE[,GOLDEN,JOB]) writes NAME.yaml and runs
+# it, and leaves the exit status, seconds and verdict in shell variables.
 define equiv_run
 libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
-sed -e "s|@CANDIDATE@|$(2)|" -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$${libs%, }|" \
+sed -e "s|@CANDIDATE@|$(2)|" -e "s|@GOLDEN@|$(3)|" -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$${libs%, }|" \
   -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@NAME@|$(1)|" \
-  $(EQUIV_JOB) > $(EQUIV_DIR)/$(1).yaml; \
+  $(or $(4),$(EQUIV_JOB)) > $(EQUIV_DIR)/$(1).yaml; \
 began=$$SECONDS; \
 (cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_CMD) --config $(1).yaml > $(1).out 2>&1); status=$$?; \
 seconds=$$((SECONDS - began)); \
 verdict=$$(sed -n 's/^.*Verdict: //p' $(EQUIV_DIR)/$(1).out | tail -1)
 endef
 
+# EQUIV_EXPECT=1 turns a job into a broken case: it passes only where a
+# difference is found.
 equiv: equiv-reference
 	@$(call equiv_run,netlist,netlist.v); \
 	echo "equivalence of $(EQUIV_NETLIST) with the RTL, $$seconds s: $${verdict:-no verdict, exit $$status}"; \
-	if [ $$status -ne 0 ]; then echo "FAIL equivalence: not proved, exit $$status, see $(EQUIV_DIR)/netlist.log"; exit 1; fi
+	if [ $$status -ne $(EQUIV_EXPECT) ]; then \
+	  echo "FAIL equivalence: exit $$status, expected $(EQUIV_EXPECT), see $(EQUIV_DIR)/netlist.log"; exit 1; fi
 
 # BROKEN CASES
 # Each must be found to differ (exit 1), and no answer fails. The gate case
@@ -77,5 +81,62 @@ equiv-broken:
 	  $(call equiv_run,broken_$$case,broken_$$case.v); \
 	  echo "equivalence of the broken $$case netlist with the RTL, $$seconds s: $${verdict:-no verdict, exit $$status}"; \
 	  if [ $$status -ne 1 ]; then echo "FAIL equivalence broken $$case: exit $$status, expected 1"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# RTL AGAINST RTL
+# Two releases of the source are compared both ways round, each once as the
+# golden and once as the candidate. eqcheck reads word-level cells only in
+# the golden, so the candidate is the generic gates that gatesyn dumps at its
+# first bit stage (tools/equiv_gates.tcl). EQUIV_OLD_EDIT filters both texts
+# of the earlier release before the jobs. The SRAMs are compared at all of
+# their pins.
+EQUIV_GATES_CMD  = gatesyn tools/equiv_gates.tcl
+EQUIV_RTL_JOB   ?= tools/equiv_rtl.yaml
+EQUIV_OLD_FILES ?=
+EQUIV_NEW_FILES ?=
+EQUIV_OLD_NAME  ?= the earlier RTL
+EQUIV_NEW_NAME  ?= the new RTL
+EQUIV_OLD_EDIT  ?= cat
+
+# $(call equiv_texts,SIDE,FILES) writes the reference and the generic gates
+# of one release.
+define equiv_texts
+	$(REFERENCE_CMD) --top $(DESIGN) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings $(EQUIV_DIR)/$(1)_reference.findings --threads $(EQUIV_THREADS) \
+	  -o $(EQUIV_DIR)/$(1)_reference.v $(2) \
+	  > $(EQUIV_DIR)/$(1)_reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/$(1)_reference.log; false)
+	EQUIV_GATES_SOURCES="$(2)" EQUIV_GATES_OUT=$(EQUIV_DIR)/$(1).gates.v EQUIV_THREADS=$(EQUIV_THREADS) \
+	  LANES=$(LANES) $(EQUIV_GATES_CMD) > $(EQUIV_DIR)/$(1)_gates.log 2>&1 \
+	  || (tail -20 $(EQUIV_DIR)/$(1)_gates.log; false)
+endef
+
+equiv-rtl:
+	@test -n "$(EQUIV_OLD_FILES)" -a -n "$(EQUIV_NEW_FILES)" || { echo "equivalence: no RTL files given"; exit 1; }
+	@for file in $(EQUIV_OLD_FILES) $(EQUIV_NEW_FILES); do \
+	  test -f $$file || { echo "equivalence: no input $$file"; exit 1; }; done
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_texts,old,$(EQUIV_OLD_FILES))
+	$(call equiv_texts,new,$(EQUIV_NEW_FILES))
+	$(EQUIV_OLD_EDIT) < $(EQUIV_DIR)/old_reference.v > $(EQUIV_DIR)/in/old_reference.v
+	$(EQUIV_OLD_EDIT) < $(EQUIV_DIR)/old.gates.v > $(EQUIV_DIR)/in/old.gates.v
+	cp $(EQUIV_DIR)/new_reference.v $(EQUIV_DIR)/new.gates.v $(EQUIV_DIR)/in/
+	cmp -s $(EQUIV_DIR)/old_reference.v.boxes $(EQUIV_DIR)/new_reference.v.boxes \
+	  || { echo "equivalence: the two releases have different black boxes"; exit 1; }
+	cp $(EQUIV_DIR)/old_reference.v.boxes $(EQUIV_DIR)/in/boxes
+	@failed=0; \
+	for job in new_against_old old_against_new; do \
+	  case $$job in \
+	    new_against_old) golden=old_reference.v; candidate=new.gates.v; \
+	      text="$(EQUIV_NEW_NAME) against the golden $(EQUIV_OLD_NAME)";; \
+	    old_against_new) golden=new_reference.v; candidate=old.gates.v; \
+	      text="$(EQUIV_OLD_NAME) against the golden $(EQUIV_NEW_NAME)";; \
+	  esac; \
+	  $(call equiv_run,$$job,$$candidate,$$golden,$(EQUIV_RTL_JOB)); \
+	  echo "equivalence of $$text, $$seconds s: $${verdict:-no verdict, exit $$status}"; \
+	  if [ $$status -ne $(EQUIV_EXPECT) ]; then \
+	    echo "FAIL equivalence $$job: exit $$status, expected $(EQUIV_EXPECT), see $(EQUIV_DIR)/$$job.log"; failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
