@@ -529,6 +529,7 @@ include scripts/views.mk
 include scripts/eco.mk
 include scripts/eco_layout.mk
 include scripts/release2.mk
+include scripts/release2_equiv.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the
