@@ -148,3 +148,102 @@ synthesized netlist (proved) and that netlist against the final one (no
 answer on the layouts of 96952ea and f97fa09), and then retired both for
 the sign-off command's checks. The second job was not rerun, but its final
 netlist held the same scan flops.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1, with one change at the SRAMs.
+Each macro gets a read gate on ``rclk`` and a write gate on ``wclk``, where
+release 1.1 clocks both pins from one gate enabled by a read or a write. We
+prove it in two steps:
+
+- ``make release2-rtl-equiv`` compares the release 2.0 RTL with the release
+  1.1 RTL (the copy that ``make eco-src`` writes).
+- ``make release2-equiv`` compares the final netlist of release 2.0
+  (``R2_FINAL_V``) with its own RTL, in the job of release 1.0.
+
+The checker takes the RTL reference only as the golden design, so each RTL
+job takes the other release as the generic gates of the first bit stage of
+synthesis. The job runs both ways round, and each release is golden once.
+
+The 32 clock pins of the SRAMs differ between the releases by design. In a
+first job with the clock pins as written, they were the only points that
+differed. We therefore rebuild the clock pins of release 1.1, in both of
+its texts, with ``scripts/split_macro_clocks.tcl``. Each clock pin is cut
+from the shared gate and driven by a copy of that gate, enabled by the
+macro's own ``ren_in`` or ``wen_in`` and named as the release 2.0 gate.
+Every output and all 146 input pins of each SRAM are then compared, so the
+proof shows that each SRAM gets a read clock edge on every read and on no
+other cycle, and a write clock edge likewise. Since ``ren_in`` and ``wen_in``
+are compared as well, a wrong enable can't hide behind a matching gate.
+
+Both jobs hold ``scan_mode`` and ``scan_en`` at 0, as the netlist job does.
+The runs below are on the release 2.0 flow with final DEF
+``a6ee65d98e22`` (netlist ``f0f827558325``), at 4 threads with a 600 s
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Compared
+     - Result
+     - Time
+   * - release 2.0 gates against the release 1.1 reference
+     - 655 outputs, 2,336 SRAM pins
+     - proved
+     - 1.3 s
+   * - release 1.1 gates against the release 2.0 reference
+     - 655 outputs, 2,336 SRAM pins
+     - proved
+     - 1.6 s
+   * - final netlist against the release 2.0 RTL
+     - 639 outputs (no ``scan_out``), 2,336 SRAM pins
+     - proved
+     - 2.2 s
+
+The synthesized and placed netlists of the same flow run were also proved
+(2 s each, ``make release2-equiv R2_FINAL_V=...``). ``make release2-rtl-equiv``
+takes 8 s and ``make release2-equiv`` 4 s with the references and copies.
+
+Broken cases
+~~~~~~~~~~~~
+
+``make release2-rtl-equiv-bad`` (70 s) and ``make release2-equiv-bad``
+(23 s) change a copy in the build folder and pass only if every job finds a
+difference (exit 1). A copy that comes out unchanged fails, and so does no
+answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Result
+   * - RTL ``write_or_read``
+     - the write gate of ``mcp_sram_2p`` enabled by a read or a write
+     - both jobs differ at the 16 ``wclk`` pins
+   * - RTL ``read_off``
+     - the read gate of ``mcp_sram_2p`` tied off
+     - both jobs differ at the 16 ``rclk`` pins
+   * - netlist ``write_on_read_enable``
+     - ``ENA`` of the write gate of lane 0's reach SRAM on the enable net of
+       its read gate
+     - differs at the input of that gate
+   * - netlist ``write_tied_on``
+     - the same ``ENA`` tied to 1
+     - differs at the input of that gate
+
+With a 1 s budget (``EQUIV_WALL_S=1``) the RTL broken jobs ended with no
+answer (exit 2), and ``make release2-rtl-equiv-bad`` failed as it must.
+
+Not checked
+~~~~~~~~~~~
+
+- The generic gates of each release and the rewrite of the release 1.1
+  clock pins are not proved against their source. The old gates stay in the
+  rewritten text and drive nothing.
+- As in release 1.0, glitches on clocks and resets, the crossings between
+  the clocks, and the shift and capture modes.
+- The first job with the clock pins as written, and the one with the new
+  gates under other names (37 s), were run by hand in the build folder.
