@@ -142,7 +142,9 @@ Contents
    * - Layout (ECO stage on the release 1.0 database)
      - ``make link-disable`` into ``build/link_disable/``
      - sign-off ``frozen`` against release 1.0, ``equiv``, ``rtl``,
-       ``goals``; ``make link-disable-checks``, ``make link-disable-equiv``
+       ``goals``; ``make link-disable-checks``, ``make link-disable-equiv``,
+       ``make link-disable-frozen-check`` (the except list of ``[frozen]``
+       against the placement stage's ``cells.txt``)
    * - LEF abstract and Liberty timing models
      - ``views/1.1/`` (``make link-disable-views``)
      - ``make link-disable-check-views``, sign-off ``rebuilt``

@@ -194,6 +194,51 @@ link-disable-wires-bad:
 	done
 	@echo "wiring stage round step: held the named net, failed on both broken reports"
 
+# FROZEN EXCEPTIONS
+# The except list of the sign-off's [frozen] table is written from the
+# placement stage's cells.txt. The file is read but not named as a
+# prerequisite, so that these targets never rebuild the placement.
+LINK_CELLS   := $(LINK_PLACE_DIR)/cells.txt
+LINK_SIGNOFF := signoff/$(DESIGN)_eco.toml
+FROZEN_BAD   := $(LINK_LAYOUT_DIR)/frozen-bad
+
+.PHONY: link-disable-frozen-except link-disable-frozen-check link-disable-frozen-check-bad
+
+link-disable-frozen-except:
+	@python3 scripts/frozen_except.py --cells $(LINK_CELLS) --toml $(LINK_SIGNOFF)
+
+link-disable-frozen-check:
+	@python3 scripts/frozen_except.py --cells $(LINK_CELLS) --toml $(LINK_SIGNOFF) --check
+
+# The check must fail on a list that lost the first removed cell and gained
+# a made-up one, on a cells.txt changed the other way, and on a missing
+# cells.txt, and it must name both cells where it can.
+link-disable-frozen-check-bad:
+	@test -f $(LINK_CELLS) || { echo "$(LINK_CELLS) is missing"; exit 1; }
+	@rm -rf $(FROZEN_BAD); mkdir -p $(FROZEN_BAD)
+	@name=$$(awk '$$1 == "removed" { print $$2; exit }' $(LINK_CELLS)); \
+	test -n "$$name" || { echo "$(LINK_CELLS) lists no removed cell"; exit 1; }; \
+	sed 's/"'$$name'",/"frozen_bad_cell",/' $(LINK_SIGNOFF) > $(FROZEN_BAD)/list.toml; \
+	awk -v name=$$name '!($$1 == "removed" && $$2 == name)' $(LINK_CELLS) > $(FROZEN_BAD)/cells.txt; \
+	echo "removed frozen_bad_cell BUFx2_ASAP7_75t_R" >> $(FROZEN_BAD)/cells.txt; \
+	for case in list cells none; do \
+	  cells=$(LINK_CELLS); toml=$(LINK_SIGNOFF); \
+	  case $$case in \
+	    list) toml=$(FROZEN_BAD)/list.toml; missing=$$name; extra=frozen_bad_cell ;; \
+	    cells) cells=$(FROZEN_BAD)/cells.txt; missing=frozen_bad_cell; extra=$$name ;; \
+	    none) cells=$(FROZEN_BAD)/none.txt ;; \
+	  esac; \
+	  if python3 scripts/frozen_except.py --cells $$cells --toml $$toml --check > $(FROZEN_BAD)/$$case.log 2>&1; then \
+	    echo "the check passed the broken $$case case"; exit 1; fi; \
+	  grep -m3 '^FAIL' $(FROZEN_BAD)/$$case.log; \
+	  if [ $$case != none ]; then \
+	    grep -qx "FAIL frozen except: missing $$missing" $(FROZEN_BAD)/$$case.log && \
+	    grep -qx "FAIL frozen except: extra $$extra" $(FROZEN_BAD)/$$case.log || \
+	    { echo "the $$case case did not name $$missing and $$extra"; exit 1; }; \
+	  fi; \
+	done
+	@echo "frozen except check: failed on the broken list, the broken cells.txt and a missing cells.txt"
+
 # FINAL VIEWS
 $(LINK_FINAL_DEF) $(LINK_FINAL_V) $(LINK_FINAL_SPEF) &: $(LINK_WIRES_DB)
 	@mkdir -p $(LINK_FINAL_DIR)
