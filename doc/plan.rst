@@ -601,3 +601,162 @@ Equivalence compares the ECO netlist with the synthesized patched RTL and
 with the patched RTL itself. Every target of release 1.0 is measured again on
 the ECO layout, in all three modes, with the shift simulation through every
 chain.
+
+Release 2.0: power recovery on the SRAM clocks
+----------------------------------------------
+
+Release 1.1 draws 171.4 mW in the functional workload at TT (run
+``r12-func``), and 150.9 mW of it is the SRAMs: 124.8 mW of Liberty internal
+power, almost all of it on their clock pins, 2.1 mW of leakage and data pin
+power, and the 24.0 mW that the specification adds (1.5 mW an SRAM). Each
+macro has a read clock pin and a write clock pin, each taking 1.345 pJ on a
+rising and on a falling edge, which is 3.9 mW a pin at 1.45 GHz. One clock
+gate per macro, enabled by read OR write, drives both pins, so all 32 pins
+toggle in every cycle of the workload. In the workload window the eight
+reachability SRAMs are read every cycle and never written, and the eight
+usage SRAMs are read and written every cycle. Gating each write clock on
+its own write enable saves 8 x 3.9 = 31 mW.
+
+Release 2.0 is a whole new layout with the function, ports, pins, pin
+order, outline, SRAMs, clocks and registers of release 1.1. Release 1.0 and
+1.1 stay as they are and keep rebuilding their final DEFs exactly.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+The RTL of release 2.0 is a source tree of its own (``rtl2/``), with the
+link disable registers of release 1.1 folded into ``mcp_cfg``, ``mcp_regs``,
+``mcp_link_in`` and ``mcp_top`` as ordinary RTL. The read-back and the
+core-side decode are written whole again, without the kept nets that the
+release 1.1 patch needed for its ECO. The sign-off testbench is release
+1.1's, as it stands, so the workload that sets the power is the same.
+
+SRAM clocking
+~~~~~~~~~~~~~
+
+``mcp_sram_2p`` has two clock gates side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Drives
+   * - ``u_read_gate``
+     - ``read_enable & ~scan_mode``
+     - ``rclk``
+   * - ``u_write_gate``
+     - ``write_enable & ~scan_mode``
+     - ``wclk``
+
+Both clocks stop in shift and capture from any register state, as before.
+The macro's ``ren_in`` and ``wen_in`` are the same two enables. The two
+pins of one macro can now arrive a few ps apart, and the design must not
+depend on their order: a read and a write of one row at the same edge may
+return the old or the new row. The usage path already reapplies every
+matching write of the last three cycles over the read data, oldest first,
+so either answer gives the same row. A reachability read during a software
+write may take the old or the new row, whole, as the interface allows. An
+own testbench run with a macro model that returns the new row shows this.
+
+Clock tree
+~~~~~~~~~~
+
+The clock stage keeps release 1.0's rule with one join net per macro. Both
+gates of a macro are taken off the tree while it is built, moved beside the
+macro's clock pins outside the halo, and joined to one ungated leaf net
+chosen for the later of the two SRAM clocks: the net whose arrival plus gate
+delay comes closest to a target in the lower third of the register window,
+lateness weighted ten times, because routing leaves SRAM clocks up to 15 ps
+later than the clock stage estimates. Each gate is ``ICGx8DC``, the cell of
+release 1.0, and is never sized down for its smaller load, so the read path
+out of the SRAM keeps its margin. Where the trim finds the pair early, one
+pad buffer goes ahead of both gates, so they stay on one net. The 32 extra
+gate loads sit where 16 sat before.
+
+The 64 link disable flops are placed, grouped and stitched by the ordinary
+flow. The floorplan, SRAM places and power grid come from the same scripts
+as release 1.0, and the signal pins are copied from release 1.0's final DEF.
+Where release 2.0 needs a shared flow script to act differently, the change
+takes effect only under its settings (``flow/release2.tcl``):
+
+- the SRAM gates join and are trimmed per macro (``flow/cts.tcl``,
+  ``flow/clock_trim.tcl``)
+- the signal pins are read from release 1.0's final DEF
+  (``flow/floorplan.tcl``, ``flow/pins_from_def.tcl``)
+- the port register trace of the stagger grouping passes the reset gates
+  on ``hdr_ready``, ``cp_valid`` and ``apb_pready`` (``flow/stagger.tcl``),
+  since the first layout put ``u_split.cp_valid[3]`` in group 2 and missed
+  shift hold by 355 ps against group 3's port clock
+- latch leaves may take more than one pad, a late SLVT leaf takes a larger
+  buffer, and the trim runs up to ten passes (``flow/clock_trim.tcl``)
+
+The clock check runs on the placed layout with its tree, before routing,
+and on the routed layout, at every corner and mode.
+
+Equivalence
+~~~~~~~~~~~
+
+The final netlist is proved equal to the release 2.0 RTL as for the other
+releases. The release 2.0 RTL is proved equal to the release 1.1 RTL with
+the SRAMs as black boxes, on every output and every macro input. The 32
+clock pins differ by design, since release 1.1 clocks the read pin during
+writes and init sweeps and the write pin during reads. In the release 1.1
+side of that proof each clock pin is therefore driven by a copy of its gate
+enabled by the macro's own ``ren_in`` or ``wen_in``, so that the same proof
+shows each release 2.0 gate's enable equal to its macro's read or write
+enable. Each job must fail on a copy with one gate's enable cut.
+
+Power budget
+~~~~~~~~~~~~
+
+By class, functional workload at TT, from the sign-off power of ``r12-func``
+(release 1.1) and the expected saving:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1 (mW)
+     - Release 2.0, expected (mW)
+   * - SRAM clock pins
+     - 124.8
+     - 93.6
+   * - SRAM leakage and data pins
+     - 2.1
+     - 2.1
+   * - SRAMs, added by the specification
+     - 24.0
+     - 24.0
+   * - Clock tree
+     - 5.7
+     - 6.0
+   * - Registers
+     - 9.2
+     - 9.2
+   * - Other logic
+     - 5.6
+     - 5.6
+   * - Total
+     - 171.4
+     - 140.5
+
+The 16 more gates add about 0.3 mW to the clock tree. The goal is at most
+145 mW in the functional workload, and the shift power may rise no more than
+2% above release 1.1's 14.3 mW, since both clocks stop in shift already.
+Static IR drop falls with the power: the drop of release 1.1 (2.20% VDD,
+1.99% VSS) peaks at the reachability SRAMs of the south row, which lose a
+quarter of their power, so we expect about 1.8% and 1.6%. The measured
+figures are in the run record of the power recovery.
+
+Budgets and risks
+~~~~~~~~~~~~~~~~~
+
+Every target and margin of release 1.1 is kept: setup at least +20 ps at SS
+and hold at least +5 ps at FF in every mode, core skew and skew within each
+stagger group at most 60 ps on the placed and the routed layout, stagger gap
+at least 200 ps, insertion at most 380 ps, hold buffers under 7% and SLVT at
+most 28%. The skew and hold targets see two sinks per macro where there was
+one net. Release 2.0 has its own sign-off configuration with the same
+locked limits, a frozen table against release 1.0's final DEF that keeps
+ports, pins, pin order and outline, and its power goals.

@@ -181,6 +181,19 @@ proc trim_smaller {master} {
   return [trim_master [lindex $cells [expr {$at + 1}]]]
 }
 
+# Next larger clock buffer of the same threshold voltage, for a late SLVT leaf.
+proc trim_larger {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(\w+)$} [$master getName] -> base flavor]} {
+    return NULL
+  }
+  set sizes [lmap cell $::clock_buffers {regsub {_ASAP7_75t_\w+$} $cell {}}]
+  set at [lsearch -exact $sizes $base]
+  if {$at <= 0} {
+    return NULL
+  }
+  return [trim_master [lindex $sizes [expr {$at - 1}]]_ASAP7_75t_$flavor]
+}
+
 # The trim buffer just ahead of a leaf driver, if there is one.
 proc trim_pad_of {driver} {
   set net [[trim_input $driver] getNet]
@@ -253,6 +266,15 @@ proc trim_late {inst} {
     $inst swapMaster $twin
     dict incr ::trim_changes slvt
     return
+  }
+  if {$::clock_trim_upsize && !$::trim_vt_only && [trim_is_buffer [$inst getMaster]]
+      && [llength [dict get $::trim_sinks [$inst getName]]] && ![$inst isDoNotTouch]} {
+    set larger [trim_larger [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      dict incr ::trim_changes sped
+      return
+    }
   }
   foreach child [dict get $::trim_children [$inst getName]] {
     trim_late $child

@@ -173,6 +173,8 @@ set clock_trim_small_cells   {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_trim_latch_cells   {DLL* DHL*}
 # A latch leaf takes one pad at most (a later release may allow more)
 set clock_trim_latch_pads    1
+# A late SLVT leaf is left as it is (a later release may give it a larger cell)
+set clock_trim_upsize        0
 set clock_trim_gate_sizes    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # TIMING REPAIR

@@ -18,3 +18,11 @@ set stagger_port_gates {*_gate.u_and}
 # still arrive 20 ps before the register window after one pad. Latch leaves
 # take pads like the others while 18 ps of room remain.
 set clock_trim_latch_pads 3
+
+# Two SLVT leaves of six-fold drive with 14 and 22 sinks ended the window 8
+# ps late after the trim's last pass. A late SLVT leaf takes the next larger
+# buffer at the clock tree stage.
+set clock_trim_upsize 1
+
+# The trim still sped late leaves in its sixth pass.
+set clock_trim_passes 10

@@ -56,3 +56,39 @@ release2-checks:
 	$(MAKE) --no-print-directory check-scan $(R2_VARS) SCAN_NETLIST=$(R2_FINAL_V) CHECK_DIR=$(R2_DIR)/checks/final \
 	  || failed="$$failed check-scan"; \
 	if [ -n "$$failed" ]; then echo "final layout of release 2.0 failed:$$failed"; exit 1; fi
+
+# SHIFT SIMULATION AND SCAN PROTOCOL
+# The unit-delay run through every chain of the final netlist, the matrix of
+# annotated runs and the protocol windows of release 2.0's own protocol file.
+R2_SIM_VARS = $(R2_VARS) SCAN_NETLIST=$(R2_FINAL_V) SCAN_PROTOCOL=doc/scan_protocol_2.0.json
+
+.PHONY: release2-scan-sim release2-scan-sim-matrix release2-scan-protocol-check
+
+release2-scan-sim release2-scan-sim-matrix release2-scan-protocol-check: release2-%:
+	@$(MAKE) --no-print-directory $* $(R2_SIM_VARS)
+
+# HAND-OFF VIEWS
+# Written from the release 2.0 layout, with the abstract and timing models
+# committed in views/2.0.
+.PHONY: release2-views release2-views-update release2-check-views
+
+release2-views release2-views-update: release2-%:
+	@$(MAKE) --no-print-directory $* $(R2_VARS) VIEWS_COMMITTED=views/2.0
+
+release2-check-views: release2-views
+	@failed=""; \
+	for check in check-views-lef check-views-liberty check-views-sdc; do \
+	  $(MAKE) --no-print-directory $$check $(R2_VARS) VIEWS_COMMITTED=views/2.0 || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views of release 2.0 failed:$$failed"; exit 1; fi
+
+# SIGN-OFF RUNS
+# Whole runs of both workloads on the release 2.0 configuration.
+.PHONY: signoff-r2-func signoff-r2-shift
+
+signoff-r2-func signoff-r2-shift: signoff-r2-%:
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF_CMD) run signoff/$(DESIGN)_r2.toml -D workload=$* -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(DESIGN)_r2-$* > $(BUILD)/signoff/$(DESIGN)_r2-$*.log 2>&1; \
+	  tail -25 $(BUILD)/signoff/$(DESIGN)_r2-$*.log; \
+	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_r2-$*.log
