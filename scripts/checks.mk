@@ -120,41 +120,59 @@ check-cells-bad:
 	done
 
 # SIGN-OFF
-# The layout and the views, which sign-off compares with the committed ones,
-# are built first. Every step then runs even when one before it
-# fails, and the design is signed off only when both workloads give SIGNOFF
-# PASS and every check of our own passes. The scan check and the shift
-# simulation take the final netlist. The annotated shift simulations, their
-# broken case and the timing model check run here and not in CI, since they
-# take the most time.
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_STEPS := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim scan-sim-annotated \
-                 scan-sim-broken-annotated scan-protocol-check check-views-lef check-views-liberty check-views-sdc
+# make signoff builds and signs off the current release, release 2.0, and
+# the earlier ones on request (SIGNOFF_RELEASES="1.0 1.1 2.0"). The layout
+# and the views, which sign-off compares with the committed ones, are built
+# first. Every step then runs even when one before it fails, and a release is
+# signed off only when both workloads give SIGNOFF PASS and every check of
+# our own passes or fails only on rows of the pending list. The annotated
+# shift simulations, their broken case and the timing model check run here
+# and not in CI, since they take the most time.
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_RELEASES ?= 2.0
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
+# Release 1.0: the scan check and the shift simulation take the final netlist.
+SIGNOFF_BUILD_1.0 := $(FINAL_GDS) $(FINAL_DEF) $(FINAL_V) views
+SIGNOFF_STEPS_1.0 := signoff-func signoff-shift check-clocks check-cells check-scan scan-sim scan-sim-annotated \
+                     scan-sim-broken-annotated scan-protocol-check check-views-lef check-views-liberty \
+                     check-views-sdc
+SIGNOFF_VARS_1.0  := SCAN_NETLIST=$(FINAL_V)
+
 # Release 1.1 is the ECO stage on the release 1.0 database, with its own
-# views, sign-off configuration and checks.
-ECO_SIGNOFF_STEPS := signoff-eco-func signoff-eco-shift link-disable-checks link-disable-scan-sim \
+# views, sign-off configuration and checks. Its steps also compare the final
+# DEFs of both earlier releases with their checksums.
+SIGNOFF_BUILD_1.1 := $(FINAL_DEF) $(FINAL_V) eco-src link-disable link-disable-views
+SIGNOFF_STEPS_1.1 := signoff-eco-func signoff-eco-shift link-disable-checks link-disable-scan-sim \
                      link-disable-scan-sim-matrix link-disable-scan-protocol-check link-disable-check-views \
-                     link-disable-equiv
+                     link-disable-equiv link-disable-frozen-check release-defs-check
+
+# Release 2.0 is a whole layout of its own, whose bench is release 1.1's.
+SIGNOFF_BUILD_2.0 := eco-src release2 release2-views
+SIGNOFF_STEPS_2.0 := signoff-r2-func signoff-r2-shift release2-checks-placed release2-checks release2-scan-sim \
+                     release2-scan-sim-matrix release2-scan-protocol-check release2-check-views release2-equiv \
+                     release2-rtl-equiv
 
 signoff:
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $(FINAL_GDS) $(FINAL_DEF) $(FINAL_V) views
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) eco-src link-disable link-disable-views
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step SCAN_NETLIST=$(FINAL_V) \
-	    || failed="$$failed $$step"; \
-	done; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step || failed="$$failed $$step"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  case $$release in \
+	    1.0) build="$(SIGNOFF_BUILD_1.0)"; steps="$(SIGNOFF_STEPS_1.0)"; vars="$(SIGNOFF_VARS_1.0)";; \
+	    1.1) build="$(SIGNOFF_BUILD_1.1)"; steps="$(SIGNOFF_STEPS_1.1)"; vars="";; \
+	    2.0) build="$(SIGNOFF_BUILD_2.0)"; steps="$(SIGNOFF_STEPS_2.0)"; vars="";; \
+	    *) echo "no release $$release"; exit 1;; \
+	  esac; \
+	  echo "==== release $$release"; \
+	  $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$build || { failed="$$failed $$release:build"; continue; }; \
+	  for step in $$steps; do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step $$vars || failed="$$failed $$release:$$step"; \
+	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "NOT SIGNED OFF, failed:$$failed"; exit 1; fi; \
 	open=$$(awk '!/^#/ && NF { printf " %s", $$1 }' $(PENDING) 2>/dev/null); \
-	if [ -n "$$open" ]; then echo "SIGNOFF PASS or OPEN for both workloads of both releases, open in $(PENDING):$$open"; \
+	if [ -n "$$open" ]; then echo "SIGNOFF PASS or OPEN for both workloads of release $(SIGNOFF_RELEASES), open in $(PENDING):$$open"; \
 	else echo "SIGNED OFF"; fi
 
 # A whole sign-off run takes much memory, so the two workloads run one after
@@ -175,3 +193,22 @@ signoff-eco-func signoff-eco-shift: signoff-eco-%:
 	  --out $(BUILD)/signoff/$(DESIGN)_eco-$* > $(BUILD)/signoff/$(DESIGN)_eco-$*.log 2>&1; \
 	  tail -25 $(BUILD)/signoff/$(DESIGN)_eco-$*.log; \
 	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_eco-$*.log
+
+# FROZEN RELEASES
+# Release 1.0 and 1.1 must rebuild their final DEFs exactly from their
+# sources, whatever later releases change in the shared scripts.
+RELEASE_DEFS := tests/release_defs.sha256
+
+.PHONY: release-defs-check release-defs-check-bad
+
+release-defs-check:
+	@sha256sum --check --strict $(RELEASE_DEFS)
+
+# The check must fail on a list whose release 1.0 checksum is one digit off.
+release-defs-check-bad:
+	@mkdir -p $(BUILD)/release-defs
+	@sed '1s/^./0/;1s/^00/1/' $(RELEASE_DEFS) > $(BUILD)/release-defs/bad.sha256
+	@if cmp -s $(RELEASE_DEFS) $(BUILD)/release-defs/bad.sha256; then echo "the broken list equals the real one"; exit 1; fi
+	@if sha256sum --check --strict $(BUILD)/release-defs/bad.sha256 > $(BUILD)/release-defs/bad.log 2>&1; then \
+	  echo "release DEF check passed a wrong checksum"; exit 1; fi
+	@grep FAILED $(BUILD)/release-defs/bad.log

@@ -60,12 +60,12 @@ release2-checks:
 # SHIFT SIMULATION AND SCAN PROTOCOL
 # The unit-delay run through every chain of the final netlist, the matrix of
 # annotated runs and the protocol windows of release 2.0's own protocol file.
-R2_SIM_VARS = $(R2_VARS) SCAN_NETLIST=$(R2_FINAL_V) SCAN_PROTOCOL=doc/scan_protocol_2.0.json
+R2_SCAN_VARS = $(R2_VARS) SCAN_NETLIST=$(R2_FINAL_V) SCAN_PROTOCOL=doc/scan_protocol_2.0.json
 
 .PHONY: release2-scan-sim release2-scan-sim-matrix release2-scan-protocol-check
 
 release2-scan-sim release2-scan-sim-matrix release2-scan-protocol-check: release2-%:
-	@$(MAKE) --no-print-directory $* $(R2_SIM_VARS)
+	@$(MAKE) --no-print-directory $* $(R2_SCAN_VARS)
 
 # HAND-OFF VIEWS
 # Written from the release 2.0 layout, with the abstract and timing models
