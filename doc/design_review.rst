@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work started,
 and again later by working further cases through it. The link disable
 change of release 1.1 (rows 16 to 27) was reviewed on the plan with its
 change section, and rows 20 to 27 come from a review of the fixed plan by a
-reviewer who had only the requirements and the plan. Each row gives the
+reviewer who had only the requirements and the plan. Release 2.0 (rows 28 to
+37) was reviewed the same way on its plan section by a fresh reviewer who had
+only the requirements and the plan; rows 28 and 29 are the two findings of
+the review of the change's first plan, in our terms. Each row gives the
 failing case that was shown, its severity, the fix now in the plan (or why
 there is none) and the test or run that covers it.
 
@@ -252,3 +255,98 @@ there is none) and the test or run that covers it.
        holds its old or its whole new value.
      - testbench reset runs with a disable write in flight and a read-back
        after the reset
+   * - 28
+     - Equivalence with release 1.1 fails on the read clock pins as well as
+       the write clock pins: after ``rst_n`` rises the init unit writes every
+       row of every SRAM and reads none, so release 1.1 pulses ``rclk`` where
+       release 2.0 does not, and on read-only cycles it pulses ``wclk``.
+     - serious
+     - All 32 clock pins differ by design. In the release 1.1 side of the
+       proof each clock pin is driven by a copy of its gate enabled by the
+       macro's own ``ren_in`` or ``wen_in``, so the proof over every output
+       and macro input shows each release 2.0 gate's enable equal to its
+       macro's enable.
+     - ``make release2-rtl-equiv`` and its broken cases
+       (``release2-rtl-equiv-bad``: write gate on read OR write, read gate
+       cut)
+   * - 29
+     - A join of each clock pin to its own arrival target hangs the SRAM clock
+       on a gated net or aims it late, where routing adds up to 15 ps and the
+       SRAM read path loses its margin.
+     - serious
+     - Release 1.0's rule stays: one ungated join net per macro, lower third
+       of the register window, lateness weighted ten times, both gates side
+       by side on it as ``ICGx8DC``, an early pair padded as a pair.
+     - clock check on the placed and the routed release 2.0 layout; worst
+       SRAM paths in the worst-path report
+   * - 30
+     - Release 2.0 edits flow scripts that release 1.0 and 1.1 are built
+       with. A setting that leaks into their build changes their final DEFs
+       and the database that the release 1.1 ECO starts from.
+     - serious
+     - Every change acts only under release 2.0's settings, and the final
+       DEFs of both older releases are compared with their recorded
+       checksums.
+     - ``make release-defs-check`` in CI and in ``make signoff``, with its
+       broken case
+   * - 31
+     - A software reachability write meeting a read of the same row at one
+       edge could return a row that is neither old nor new if the macro
+       mixed bits, and the group would then be dropped.
+     - moderate
+     - No RTL change, since the function must stay release 1.1's. The same
+       collision exists in release 1.1 with one clock on both pins; the plan
+       relies on the macro returning one whole row, old or new, and a
+       bitwise mix lies outside the macro model. Listed as a weakness.
+     - sign-off bench (old row) and ``make release2-collision`` (new row);
+       the mixed case is not covered
+   * - 32
+     - If the two new gates took a group scan enable on their test enable,
+       both SRAM clocks would run in shift (about 21.5 mW) and the first
+       ``scan_clk`` edge would reach the macros.
+     - moderate
+     - Both gates have their test enable tied low in ``mcp_sram_2p`` and are
+       enabled by their port's enable AND NOT ``scan_mode``.
+     - annotated shift simulation matrix (no edge on either SRAM clock pin);
+       the bench wrapper's test-mode check; shift power goal
+   * - 33
+     - The verification list of release 2.0 named only clocks, equivalence
+       and power, and left out the shift simulation through the new chains,
+       the four-state reset check, crossings, timing in every mode and IR on
+       release 2.0's own activity.
+     - moderate
+     - The plan lists every check that runs on release 2.0.
+     - ``make signoff`` for release 2.0 and the CI lanes of release 2.0
+   * - 34
+     - Latch leaves may take more than one pad, with no bound, while sign-off
+       holds the lockup latches near the arrival of the port registers.
+     - moderate
+     - A latch leaf is padded only while it lies at least 18 ps below the end
+       of the trim window, so pads end inside the window.
+     - sign-off clock check (port skew) and clock check on the routed layout
+   * - 35
+     - Mutants of the new gate enables (an enable reduced to NOT
+       ``scan_mode``) leave every port result correct and survive the
+       testbench.
+     - minor
+     - The release 2.0 bench wrapper checks that each SRAM clock pin rises
+       exactly at the edges where its own enable is high.
+     - ``make release2-bench`` and ``release2-bench-wrapper-bad``; sign-off
+       mutants with the wrapper
+   * - 36
+     - The IR estimate took a quarter off the reachability SRAMs, where the
+       plan's own figures give 9.4 to 5.5 mW (41%), and the usage SRAMs keep
+       their load beside a second gate.
+     - minor
+     - Estimates restated per SRAM kind and marked as estimates; the measured
+       drop comes from sign-off on release 2.0's own activity.
+     - sign-off IR of both workloads on release 2.0
+   * - 37
+     - Release 2.0 reads its pin places from release 1.0's final DEF, which
+       is built, not committed, so a clean build of release 2.0 routes
+       release 1.0 first; the plan did not name the current release.
+     - minor
+     - Release 1.0 rebuilds exactly and CI builds it anyway, so its DEF stays
+       the source of the pins; the frozen table compares them. Release 2.0 is
+       named the current release, which ``make signoff`` builds by default.
+     - frozen check of the release 2.0 configuration; CI run time

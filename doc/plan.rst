@@ -691,8 +691,19 @@ takes effect only under its settings (``flow/release2.tcl``):
 - latch leaves may take more than one pad, a late SLVT leaf takes a larger
   buffer, and the trim runs up to ten passes (``flow/clock_trim.tcl``)
 
-The clock check runs on the placed layout with its tree, before routing,
-and on the routed layout, at every corner and mode.
+A latch leaf takes a further pad only while it lies at least 18 ps below
+the end of the trim window, so its pads end inside the window. Both gates
+have their test enable tied low.
+
+Release 2.0 is the current release: ``make signoff`` builds and signs it
+off, and the earlier releases on request. On its layout we run both whole
+sign-off workloads on its own activity (function, coverage, mutants,
+crossings, timing in every mode and corner, power and IR), the clock check
+on the placed layout with its tree and on the routed layout at every corner
+and mode, the cell and scan checks, the shift simulation through every chain
+with unit delays and the annotated matrix at SS and FF, the scan protocol
+windows, the four-state reset check, the views, and both equivalence jobs.
+The final DEFs of release 1.0 and 1.1 are compared with their checksums.
 
 Equivalence
 ~~~~~~~~~~~
@@ -744,10 +755,14 @@ By class, functional workload at TT, from the sign-off power of ``r12-func``
 The 16 more gates add about 0.3 mW to the clock tree. The goal is at most
 145 mW in the functional workload, and the shift power may rise no more than
 2% above release 1.1's 14.3 mW, since both clocks stop in shift already.
-Static IR drop falls with the power: the drop of release 1.1 (2.20% VDD,
-1.99% VSS) peaks at the reachability SRAMs of the south row, which lose a
-quarter of their power, so we expect about 1.8% and 1.6%. The measured
-figures are in the run record of the power recovery.
+Sign-off takes each SRAM's Liberty power plus the specification's 1.5 mW,
+so a reachability SRAM falls from about 9.4 to 5.5 mW (41%) and a usage
+SRAM stays at 9.4 mW. The drop of release 1.1 (2.20% VDD, 1.99% VSS) peaks
+at reachability SRAMs of the south row, so we expect about 1.8% and 1.6%,
+with the usage SRAMs and their two gates as the next peak. These figures are
+estimates, and every figure that touches the SRAMs rests on their
+typical-only views. The measured ones are in the run record of the power
+recovery.
 
 Budgets and risks
 ~~~~~~~~~~~~~~~~~

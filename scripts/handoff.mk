@@ -110,3 +110,21 @@ power-handoff: $(POWER_LOGS)
 	  --rst $(HANDOFF_DOC)/power.rst
 	python3 scripts/ir_map.py --run $(FUNC_RUN) --workload func --out $(HANDOFF_DOC)
 	python3 scripts/ir_map.py --run $(SHIFT_RUN) --workload shift --out $(HANDOFF_DOC)
+
+# POWER BY CLASS
+# The sign-off power of two or more runs split into SRAM, clock tree,
+# register and other logic power. The classes must add up to the sign-off
+# total within 0.5%.
+POWER_CLASS_RUNS ?= r12-func:build/lead/r12-func:func r12-shift:build/lead/r12-shift:shift
+POWER_CLASS_RST  ?=
+
+.PHONY: power-classes power-classes-bad
+
+power-classes:
+	python3 scripts/power_classes.py $(foreach run,$(POWER_CLASS_RUNS),--run $(word 1,$(subst :, ,$(run))) \
+	  $(word 2,$(subst :, ,$(run))) signoff/workload-$(word 3,$(subst :, ,$(run))).toml) $(if $(POWER_CLASS_RST),--rst $(POWER_CLASS_RST))
+
+# The split must fail on a run whose other logic is 10 mW too high.
+power-classes-bad:
+	@if python3 scripts/power_classes.py --run bad tests/cases/power_run_bad signoff/workload-func.toml; then \
+	  echo "the power split passed a run that does not add up"; exit 1; fi

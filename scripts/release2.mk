@@ -92,3 +92,10 @@ signoff-r2-func signoff-r2-shift: signoff-r2-%:
 	  --out $(BUILD)/signoff/$(DESIGN)_r2-$* > $(BUILD)/signoff/$(DESIGN)_r2-$*.log 2>&1; \
 	  tail -25 $(BUILD)/signoff/$(DESIGN)_r2-$*.log; \
 	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_r2-$*.log
+
+# FOUR-STATE RESET CHECK
+# Control outputs of the release 2.0 RTL must be known once reset has acted.
+.PHONY: release2-xcheck
+
+release2-xcheck:
+	@$(MAKE) --no-print-directory xcheck SIM_RTL="$$(cat $(R2_RTL_LIST) | xargs)" SIM_DIR=$(R2_DIR)/tb-xcheck
