@@ -582,10 +582,9 @@ layout-picture: flow/layout_picture.py
 
 # README PICTURE
 # A small copy of a picture by unit for the README, by default that of the
-# current release, release 1.1, with the change's cells marked (make
-# link-disable-picture). Both pictures are committed, so they are made only
-# on request.
-README_PICTURE_FROM ?= runs/eco_link_disable.png
+# current release, release 2.0 (make release2-picture). Both pictures are
+# committed, so they are made only on request.
+README_PICTURE_FROM ?= runs/release2.png
 
 readme-picture:
 	@test -f $(README_PICTURE_FROM) || { echo "$(README_PICTURE_FROM) is missing"; exit 1; }

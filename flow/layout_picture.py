@@ -402,7 +402,8 @@ def legend_text(lines):
 
 
 legend_text(["%s final layout, %.3f x %.3f um" % (design, die[2] - die[0], die[3] - die[1]),
-             "made by make %s" % ("link-disable-picture" if start_def else "layout-picture"),
+             "made by make %s" % globals().get("target",
+                                               "link-disable-picture" if start_def else "layout-picture"),
              "power grid not drawn", ""])
 legend_text(["Standard cells by unit"])
 counts = Counter(unit_of.values())

@@ -99,3 +99,17 @@ signoff-r2-func signoff-r2-shift: signoff-r2-%:
 
 release2-xcheck:
 	@$(MAKE) --no-print-directory xcheck SIM_RTL="$$(cat $(R2_RTL_LIST) | xargs)" SIM_DIR=$(R2_DIR)/tb-xcheck
+
+# PICTURE
+# The release 2.0 layout by unit, for its run record. It is committed, so it
+# is made only on request.
+R2_PICTURE := runs/release2.png
+
+.PHONY: release2-picture
+
+release2-picture: flow/layout_picture.py
+	@test -f $(R2_FINAL_DEF) || { echo "$(R2_FINAL_DEF) is missing, run make release2 first"; exit 1; }
+	$(KLAYOUT_CMD) -rd def_file=$(R2_FINAL_DEF) -rd png_file=$(R2_PICTURE) -rd design=$(DESIGN) -rd target=release2-picture \
+	  -rd lefs="$(CELL_LEFS)" -rd image_width=2400 \
+	  -r flow/layout_picture.py > $(R2_FINAL_DIR)/picture.log 2>&1 || (tail -20 $(R2_FINAL_DIR)/picture.log; false)
+	@tail -1 $(R2_FINAL_DIR)/picture.log
