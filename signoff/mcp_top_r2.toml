@@ -114,10 +114,10 @@ reason = "held from the acknowledge toggle until the next one, and taken by the 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in", "u_regs.*"]
-to = ["scan_lockup_chain*", "scan_out"]
+from = ["scan_in"]
+to = ["scan_lockup_chain*"]
 modes = ["func"]
-reason = "scan chain paths: from the scan inputs, and from APB registers where a chain runs from the APB side into a lockup latch or a scan output; the scan-in pins are not sampled while scan_en is held low, and in shift one group clock drives both ends"
+reason = "scan chain paths from the scan inputs into the lockup latches of chains that start in a later group than their scan input; the scan-in pins are not sampled while scan_en is held low"
 
 # TIMING
 [[timing.offset]]
