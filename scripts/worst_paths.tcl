@@ -54,24 +54,18 @@ proc worst {label count args} {
   }
 }
 
-# The worse of the paths into an SRAM input pin and out of an SRAM output.
+# The worst path into an SRAM input pin and the worst out of an SRAM output.
 # Each line is written before the next search, which frees the paths of the
 # one before.
 proc sram_worst {srams} {
-  set worst_line ""
   foreach {label side} {"setup to SRAM" -to "setup from SRAM" -from} {
     set path [lindex [find_timing_paths -path_delay max $side $srams -sort_by_slack] 0]
     if {$path eq ""} {
       puts $::report "FAIL $label: no path found"
       return
     }
-    set slack [get_property $path slack]
-    if {$worst_line eq "" || $slack < $worst_slack} {
-      set worst_slack $slack
-      set worst_line [path_line $label $path]
-    }
+    puts $::report [path_line $label $path]
   }
-  puts $::report $worst_line
 }
 
 if {$corner eq "SS"} {
