@@ -226,6 +226,22 @@ repaired paths. ``make link-disable-check-views`` holds the
 release 1.1 views to its own layout as the checks below do for release
 1.0. The scan protocol of release 1.1 is ``doc/scan_protocol_1.1.json``.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the current release. It has release 1.1's function,
+registers, outline, pins, pin order, SRAMs and clocks, so a chip can take it
+in place of release 1.x, and its sign-off configuration compares its ports,
+pins, pin order and outline with release 1.0's final DEF. Each SRAM's read
+and write clock now has a gate of its own, which takes the functional power
+from 171.4 to about 141 mW (:doc:`power`). The layout is new, so its clock
+arrivals, port timing and views are its own: ``make release2-views`` builds
+them into ``build/release2/views/``, the abstract and timing models are
+committed in ``views/2.0/``, and ``make release2-check-views`` holds them to
+the layout. The scan protocol of release 2.0 is
+``doc/scan_protocol_2.0.json``; its scan port windows moved by up to 38 ps
+from release 1.1's.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -335,7 +351,11 @@ Known limits
   overstate the SRAMs (:doc:`power`).
 - ``scan_clk`` must be held low in functional mode, and ``clk`` and
   ``apb_clk`` low while ``scan_mode`` is 1.
-- ``signoff/pending`` holds one row on the final layout of commit 20bf746,
-  two test-mode mutants that the testbench alone does not catch. The bench
-  wrapper catches both, but it counts in the sign-off mutant check only
-  outside a release. The known weaknesses are listed in the README.
+- ``signoff/pending`` holds a row for the test-mode mutants that the
+  testbench alone does not catch (two in releases 1.0 and 1.1, three in
+  release 2.0). The bench wrapper catches them, but it counts in the
+  sign-off mutant check only outside a release. Release 2.0's core skew in
+  func and its group 0 skew in shift read 62.2 ps at SS with 5% OCV against
+  the project's 60 ps (rows ``func_core_skew``, ``shift_skew_group_0``);
+  the clock latencies that the timing models give already include them. The
+  known weaknesses are listed in the README.

@@ -249,3 +249,68 @@ routing, reads a core skew of 61.5 ps against 60 ps on the global route's
 estimate (58.3 ps routed, ``eco_placed_clock_check``). ``make signoff`` on a clean clone of 5359195 rebuilt the final DEFs of both
 releases exactly and passed for both workloads of both releases, with only
 these two rows open (``runs/clean_clone.rst``).
+
+Release 2.0
+-----------
+
+Release 2.0 is the current release. It has release 1.1's function, ports,
+pins, pin order, outline, SRAMs and clocks, and gives each SRAM's read and
+write clock a gate of its own, enabled by that port's enable and held off by
+``scan_mode`` (plan, section "Release 2.0: power recovery on the SRAM
+clocks"). The reachability SRAMs, which the functional workload never
+writes, no longer take write clock edges, and the functional power falls
+from 171.4 to 141.0 mW. The RTL is its own source tree, ``rtl2/``, with the
+link disable registers folded in. The layout is built by ``make release2``
+at commit e6bd9a7 (8 threads, final DEF sha256 5457bba1999d) by the whole
+flow in release 1.0's floorplan, with the signal pins copied from release
+1.0's final DEF. Release 1.0 and 1.1 keep rebuilding their final DEFs
+exactly, which ``make release-defs-check`` compares with their checksums in
+CI.
+
+The shared flow scripts that release 2.0 changed act only under its
+settings (``flow/release2.tcl``): ``flow/config.tcl`` (the defaults of the
+new settings and the reading of a release's settings), ``flow/cts.tcl``
+(both gates of a macro on one join net), ``flow/clock_trim.tcl`` (pair
+pads, latch pads, larger late leaves, passes), ``flow/floorplan.tcl`` with
+the new ``flow/pins_from_def.tcl`` (pins from release 1.0's DEF) and
+``flow/stagger.tcl`` (the port register trace passes the reset gates). The
+``Makefile`` passes the settings and the pin DEF to the layout stages, and
+``flow/layout_picture.py`` takes the name of the target that draws it.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Check
+   * - RTL
+     - ``rtl2/``, ``rtl2/design.json``
+     - sign-off ``design``, ``bench``, ``coverage``, ``mutants``,
+       ``gatesim``; ``make release2-bench`` (the locked release 1.1 bench
+       under the release 2.0 wrapper ``tb2/mcp_clock_tb.sv``), ``make
+       release2-collision`` (new row on a collision), ``make
+       release2-xcheck``, ``make release2-rtl-equiv`` (against release 1.1)
+   * - Layout
+     - ``make release2`` into ``build/release2/``, settings
+       ``flow/release2.tcl``
+     - sign-off ``frozen`` against release 1.0 (ports, pins, pin order,
+       outline), ``goals`` (power), ``equiv``, ``rtl``; ``make
+       release2-checks-placed release2-checks release2-equiv``
+   * - LEF abstract and Liberty timing models
+     - ``views/2.0/`` (``make release2-views``)
+     - ``make release2-check-views``, sign-off ``rebuilt``
+   * - SDC of each mode and corner, netlist, SPEF, GDS, DEF, chain
+       description
+     - ``build/release2/views/`` (not committed)
+     - ``make release2-check-views``
+   * - Scan protocol
+     - ``doc/scan_protocol_2.0.json``
+     - ``make release2-scan-protocol-check``, ``make
+       release2-scan-sim-matrix``
+   * - Sign-off configuration
+     - ``signoff/mcp_top_r2.toml``, goals in ``signoff/release2-func.toml``
+       and ``signoff/release2-shift.toml``
+     - ``make signoff`` (release 2.0 by default)
