@@ -607,7 +607,7 @@ Release 2.0: power recovery on the SRAM clocks
 
 Release 1.1 draws 171.4 mW in the functional workload at TT (run
 ``r12-func``), and 150.9 mW of it is the SRAMs: 124.8 mW of Liberty internal
-power, almost all of it on their clock pins, 2.1 mW of leakage and data pin
+power, almost all of it on their clock pins, 2.2 mW of leakage and data pin
 power, and the 24.0 mW that the specification adds (1.5 mW an SRAM). Each
 macro has a read clock pin and a write clock pin, each taking 1.345 pJ on a
 rising and on a falling edge, which is 3.9 mW a pin at 1.45 GHz. One clock
@@ -722,7 +722,9 @@ Power budget
 ~~~~~~~~~~~~
 
 By class, functional workload at TT, from the sign-off power of ``r12-func``
-(release 1.1) and the expected saving:
+(release 1.1), the expected saving, and the sign-off power of ``r21-func``
+(release 2.0, ``make power-classes``). The SRAM clock pins are the macros'
+Liberty internal power, almost all of which is on those pins.
 
 .. list-table::
    :header-rows: 1
@@ -730,29 +732,38 @@ By class, functional workload at TT, from the sign-off power of ``r12-func``
    * - Class
      - Release 1.1 (mW)
      - Release 2.0, expected (mW)
+     - Release 2.0, measured (mW)
    * - SRAM clock pins
      - 124.8
      - 93.6
+     - 93.5
    * - SRAM leakage and data pins
-     - 2.1
-     - 2.1
+     - 2.2
+     - 2.2
+     - 2.2
    * - SRAMs, added by the specification
+     - 24.0
      - 24.0
      - 24.0
    * - Clock tree
      - 5.7
      - 6.0
+     - 6.0
    * - Registers
      - 9.2
      - 9.2
+     - 9.3
    * - Other logic
      - 5.6
      - 5.6
+     - 6.0
    * - Total
      - 171.4
-     - 140.5
+     - 140.6
+     - 141.0
 
-The 16 more gates add about 0.3 mW to the clock tree. The goal is at most
+At SS, TT and FF the project's corner power script gives the figures of
+:doc:`power`, section "Release 2.0". The 16 more gates add about 0.3 mW to the clock tree. The goal is at most
 145 mW in the functional workload, and the shift power may rise no more than
 2% above release 1.1's 14.3 mW, since both clocks stop in shift already.
 Sign-off takes each SRAM's Liberty power plus the specification's 1.5 mW,

@@ -290,3 +290,16 @@ layout and gave SIGNOFF PASS with the figures of ``signoff-func8`` and
 of both configurations on the first release 1.1 layout, and ``release12-*``
 those of release 1.1 on its new layout (``signoff.rst``).
 
+
+Release 2.0 is the whole layout of :doc:`power_recovery`. Its flow runs at
+e6bd9a7 and before are compared there by the project's clock check; the
+quick sign-off runs ``r20-quick`` to ``r20-quick3`` (``--only`` slack,
+electrical, placement, frozen, power) found the pins moved by the pin placer
+(``frozen``), then showed 141.0 mW in the functional workload on the layout
+of record. The whole run ``r20-func`` failed only ``crossings``, on an entry
+that named chains from the APB side which release 2.0 no longer has; with
+the entry fixed, ``r21-func`` and ``r20-shift`` (recorded) give SIGNOFF PASS
+with 30 checks each. ``r13-func``, ``r13-shift``, ``r14-func`` and
+``r14-shift`` (recorded) repeat the whole runs of release 1.0 and 1.1 on the
+final tree, and ``release20-*`` are the release runs of release 2.0
+(``signoff.rst``).

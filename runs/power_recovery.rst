@@ -46,7 +46,7 @@ power:
      - Release 2.0, VDD / VSS
    * - Functional
      - 2.20% / 1.99% at 171.4 mW
-     - IR_FUNC
+     - 1.83% / 1.82% at 141.0 mW
    * - Shift
      - 0.19% / 0.17% at 14.3 mW
      - 0.19% / 0.17% at 14.5 mW
