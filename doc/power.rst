@@ -109,3 +109,36 @@ The targets build nothing. The IR maps are drawn by ``scripts/ir_map.py``,
 which fails when its worst drop differs from the sign-off report's by more
 than 0.05 mV. ``make handoff-bad`` runs each table generator on a broken
 input from ``tests/cases/`` and passes only if every one fails.
+
+Release 2.0
+-----------
+
+Release 2.0 clocks each SRAM's read pin only on reads and its write pin only
+on writes. In the functional workload the reachability SRAMs are read every
+cycle and never written, so each of them takes about 4.0 mW of Liberty power
+where it took 7.9 mW, and the usage SRAMs, read and written every cycle,
+stay at 7.9 mW. The shift workload stops both clocks as before. The power
+of the release 2.0 layout, from its whole sign-off runs ``r21-func`` and
+``r20-shift`` (commit e6bd9a7 layout) and our timing session at each corner:
+
+.. include:: handoff/2.0/power.rst
+
+The functional drop now peaks at the usage SRAMs, which keep their power and
+have two gates beside their pins (lane 5 for VDD and lane 7 for VSS, both in
+the south row):
+
+.. include:: handoff/2.0/ir_func.rst
+
+Shift workload:
+
+.. include:: handoff/2.0/ir_shift.rst
+
+The tables and maps of release 2.0 are made by
+
+.. code-block:: sh
+
+   make power-handoff HANDOFF_DOC=doc/handoff/2.0 HANDOFF_DIR=build/release2/handoff \
+     FUNC_RUN=build/lead/r21-func SHIFT_RUN=build/lead/r20-shift
+
+and the split of the functional power by class against release 1.1 is in
+the run record of the power recovery (``runs/power_recovery.rst``).
