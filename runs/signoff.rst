@@ -530,3 +530,45 @@ for review row 26 while these runs were going; the runs that built the
 bench after that read the narrowed one, and ``r11-bench`` (design and bench
 only) passed on it alone.
 
+
+r20-func, r21-func and r20-shift (release 2.0, recorded)
+--------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top_r2.toml`` on the release 2.0 layout of
+e6bd9a7 (DEF 5457bba1999d). ``r20-func`` (working tree at 2dc0b91) passed 29
+checks and failed ``crossings`` on the functional entry of the scan paths,
+which still named chains from the APB side into a lockup latch or
+``scan_out``; release 2.0's chains have none, so the entry matched nothing:
+
+::
+
+  FAIL  crossings    12 of 13 items passed, 224 s
+          fail other/scan_in: u_regs.*, scan_out: matches no crossing that an earlier entry has not taken
+  SIGNOFF FAIL mcp_top_r2-func (not signed off): 29 passed; failed: crossings; not applicable: antenna, levels, faults, record
+
+With the entry naming ``scan_in`` into the lockup latches alone (08e9000),
+``r21-func`` (working tree at 6c90103) and ``r20-shift`` (08e9000):
+
+::
+
+  PASS  frozen       4 of 4 items passed, 106 s
+  PASS  crossings    13 of 13 items passed, 714 s
+  PASS  slack        48 of 48 items passed, 793 s
+  PASS  power        4 of 4 items passed, 955 s
+  PASS  coverage     3 of 3 items passed, 1147 s
+          note: lines: 99.8% by the design's own bench alone, which is what binds at a release
+          note: branches: 99.5% by the design's own bench alone, which is what binds at a release
+  PASS  ir           2 of 2 items passed, 1396 s
+  PASS  mutants      2 of 2 items passed, 1963 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=141 setup_slack_ns=0.036789 hold_slack_ns=0.006632 ...
+  SIGNOFF PASS mcp_top_r2-func: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS mcp_top_r2-shift: 30 passed; not applicable: antenna, levels, faults, record
+
+The goals: power 141.0 mW in func (at most 145) and 14.495 mW in shift (at
+most 14.58), cells per header 2, first copy 9 cycles. The frozen table
+against release 1.0 finds 0 changes of ports, pins, pin order and outline.
+IR is 1.83% / 1.82% in func and 0.19% / 0.17% in shift. With the bench
+wrapper every mutant is caught (30 of 30, 20 of 20).
