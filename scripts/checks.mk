@@ -152,6 +152,7 @@ SIGNOFF_STEPS_1.1 := signoff-eco-func signoff-eco-shift link-disable-checks link
 SIGNOFF_BUILD_2.0 := eco-src release2 release2-views
 SIGNOFF_STEPS_2.0 := signoff-r2-func signoff-r2-shift release2-checks-placed release2-checks release2-scan-sim \
                      release2-scan-sim-matrix release2-scan-protocol-check release2-check-views release2-equiv \
+                     release2-sram-gates-check \
                      release2-rtl-equiv
 
 signoff:

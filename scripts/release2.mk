@@ -113,3 +113,24 @@ release2-picture: flow/layout_picture.py
 	  -rd lefs="$(CELL_LEFS)" -rd image_width=2400 \
 	  -r flow/layout_picture.py > $(R2_FINAL_DIR)/picture.log 2>&1 || (tail -20 $(R2_FINAL_DIR)/picture.log; false)
 	@tail -1 $(R2_FINAL_DIR)/picture.log
+
+# SRAM GATES
+# Each SRAM's read and write gate must be an ICGx8DC, side by side, on one
+# clock net, on the placed layout with its tree and on the final one.
+.PHONY: release2-sram-gates-check release2-sram-gates-check-bad
+
+release2-sram-gates-check:
+	@python3 scripts/check_sram_gates.py $(R2_DIR)/cts/$(DESIGN).cts.def
+	@python3 scripts/check_sram_gates.py $(R2_FINAL_DEF)
+
+# The check must fail on release 1.0's layout, with one gate for both pins,
+# and on a copy of release 2.0's with one write gate made an ICGx2.
+release2-sram-gates-check-bad:
+	@mkdir -p $(R2_DIR)/checks/bad
+	@sed '0,/u_write_gate.u_icg ICGx8DC_ASAP7_75t_[A-Z]*/s//u_write_gate.u_icg ICGx2_ASAP7_75t_L/' \
+	  $(R2_FINAL_DEF) > $(R2_DIR)/checks/bad/slow_gate.def
+	@for def in $(FINAL_DEF) $(R2_DIR)/checks/bad/slow_gate.def; do \
+	  if python3 scripts/check_sram_gates.py $$def > $(R2_DIR)/checks/bad/gates.log 2>&1; then \
+	    echo "SRAM gate check passed $$def"; exit 1; fi; \
+	  echo "PASS SRAM gate check fails on $$def: $$(grep -m1 '^FAIL' $(R2_DIR)/checks/bad/gates.log | cut -c1-120)"; \
+	done
