@@ -277,8 +277,9 @@ there is none) and the test or run that covers it.
      - Release 1.0's rule stays: one ungated join net per macro, lower third
        of the register window, lateness weighted ten times, both gates side
        by side on it as ``ICGx8DC``, an early pair padded as a pair.
-     - clock check on the placed and the routed release 2.0 layout; worst
-       SRAM paths in the worst-path report
+     - clock check and SRAM gate check (``make release2-sram-gates-check``)
+       on the placed and the routed release 2.0 layout; worst SRAM paths in
+       the worst-path report
    * - 30
      - Release 2.0 edits flow scripts that release 1.0 and 1.1 are built
        with. A setting that leaks into their build changes their final DEFs

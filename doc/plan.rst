@@ -700,7 +700,8 @@ off, and the earlier releases on request. On its layout we run both whole
 sign-off workloads on its own activity (function, coverage, mutants,
 crossings, timing in every mode and corner, power and IR), the clock check
 on the placed layout with its tree and on the routed layout at every corner
-and mode, the cell and scan checks, the shift simulation through every chain
+and mode, a check that each macro's two gates are ``ICGx8DC`` side by side
+on one net on both layouts, the cell and scan checks, the shift simulation through every chain
 with unit delays and the annotated matrix at SS and FF, the scan protocol
 windows, the four-state reset check, the views, and both equivalence jobs.
 The final DEFs of release 1.0 and 1.1 are compared with their checksums.
