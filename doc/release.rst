@@ -314,3 +314,53 @@ Contents
      - ``signoff/mcp_top_r2.toml``, goals in ``signoff/release2-func.toml``
        and ``signoff/release2-shift.toml``
      - ``make signoff`` (release 2.0 by default)
+
+Figures
+~~~~~~~
+
+From the whole sign-off runs ``r21-func`` and ``r20-shift`` of the release
+2.0 layout (SIGNOFF PASS, 30 checks passed each) and the project's own
+checks on it (``runs/power_recovery.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 1.1
+   * - Power, TT
+     - 141.0 mW func (goal 145), 14.5 mW shift (goal 14.58)
+     - 171.4 and 14.3 mW
+   * - Setup, worst, SS
+     - +36.8 ps func, +572.4 ps shift, +63.7 ps capture
+     - +20.2, +609.2, +76.3 ps
+   * - Hold, worst, FF
+     - +6.6 ps func, +7.8 ps shift and capture
+     - +7.1 ps
+   * - SRAM read path, SS
+     - +59.4 ps
+     - +32.2 ps
+   * - Core insertion and skew, func, SS, 5% OCV
+     - 298.8 ps and 62.2 ps (65.3 ps placed), over 60 ps
+     - 293.8 and 58.3 ps
+   * - Skew in shift group 0 and groups 1 to 3, SS, 5% OCV
+     - 62.2 ps (63.1 ps placed), over 60 ps, and at most 40.5 ps
+     - 53.3 and 37.8 ps
+   * - Stagger gap, least, FF, 5% OCV
+     - 218.8 ps
+     - 225.6 ps
+   * - Static IR drop, func and shift (VDD / VSS)
+     - 1.83% / 1.82% and 0.19% / 0.17%
+     - 2.20% / 1.99% and 0.19% / 0.17%
+   * - Cells after the last stage, hold buffers, SLVT
+     - 37,872, 4.43%, 19.25%
+     - 37,051, 4.36%, 8.64%
+   * - Chains and groups
+     - 408 to 409 and 1,617 to 1,683 flops
+     - 399 to 414 and 1,599 to 1,655
+   * - Annotated shift runs, SS and FF, five start states
+     - 10 of 10 pass, no edge on either SRAM clock pin
+     - 10 of 10
+   * - Mutants, testbench alone and with the wrapper
+     - 29 of 30 and 18 of 20; 30 of 30 and 20 of 20
+     - 29 of 30 and 19 of 20; 30 of 30 and 20 of 20
