@@ -332,3 +332,41 @@ other run on the machine: 52 passed, 0 failed in 17 minutes (``make test``:
 the release 1.1 final DEF (sha256 93ba155bd230). The commits after it touch
 only records.
 
+
+CI of release 2.0, commits 2dc0b91 and bdd264e
+----------------------------------------------
+
+``.ci/run`` on a clean clone of 2dc0b91, empty HOME, ``CI_JOBS=8``, beside
+whole sign-off runs: 64 passed, 0 failed in 23 minutes. It built the release
+2.0 layout (DEF sha256 5457bba1999d, the layout of record) and rebuilt the
+final DEFs of release 1.0 (1f100eb8433e) and 1.1 (93ba155bd230), which
+``make release-defs-check`` compared with their checksums. The release 2.0
+function lane did not run: CI found it by a dry run of the bench target,
+which starts the bench compile and fails without its build folder. The lane
+is now found by the reset check's target.
+
+On a clean clone of bdd264e, in the same conditions: 71 passed, 0 failed in
+25 minutes. The release 2.0 steps and their times:
+
+.. code-block:: text
+
+   PASS  release 2.0 testbench                       339 s
+   PASS  release 2.0 wrapper on broken SRAM gating    300 s
+   PASS  release 2.0 new row on collision            352 s
+   PASS  release 2.0 collision run on a broken model    141 s
+   PASS  release 2.0 four-state reset check            1 s
+   PASS  release 2.0 RTL equivalence with release 1.1     14 s
+   PASS  release 2.0 RTL equivalence on broken gating     82 s
+   PASS  release 2.0 flow                            456 s
+   PASS  release 2.0 checks                            9 s
+   PASS  release 2.0 equivalence with the RTL          6 s
+   PASS  release 2.0 equivalence on a broken netlist     26 s
+   PASS  release 2.0 shift simulation, unit delays    129 s
+   PASS  release 2.0 scan protocol                    17 s
+   PASS  release 2.0 sign-off layout                 232 s
+   PASS  release 2.0 report check                      0 s
+   PASS  release 1.0 and 1.1 final DEFs                0 s
+
+``release 2.0 checks`` passes with the clock check's two failures listed in
+``signoff/pending``. The longest lane is still the function lane of release
+1.0 and 1.1 (about 23 minutes).

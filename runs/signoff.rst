@@ -572,3 +572,20 @@ most 14.58), cells per header 2, first copy 9 cycles. The frozen table
 against release 1.0 finds 0 changes of ports, pins, pin order and outline.
 IR is 1.83% / 1.82% in func and 0.19% / 0.17% in shift. With the bench
 wrapper every mutant is caught (30 of 30, 20 of 20).
+
+r13 and r14 runs (release 1.0 and 1.1 on the final tree, recorded)
+------------------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top.toml`` (release 1.0) and
+``signoff/mcp_top_eco.toml`` (release 1.1) on the working tree at commits
+6c90103 to b9b2578, after release 2.0 changed the shared flow scripts under
+its own settings. Both layouts were rebuilt with the same final DEFs
+(1f100eb8433e, 93ba155bd230), and the recorded figures equal the earlier
+records:
+
+::
+
+  SIGNOFF PASS mcp_top-func: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS mcp_top-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS mcp_top_eco-func: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS mcp_top_eco-shift: 30 passed; not applicable: antenna, levels, faults, record
