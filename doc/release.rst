@@ -364,3 +364,39 @@ checks on it (``runs/power_recovery.rst``):
    * - Mutants, testbench alone and with the wrapper
      - 29 of 30 and 18 of 20; 30 of 30 and 20 of 20
      - 29 of 30 and 19 of 20; 30 of 30 and 20 of 20
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mcp_top_r2.toml -D workload=func --release`` and the
+same for the shift workload, on the release 2.0 layout of e6bd9a7 from the
+working tree at commits b9b2578 and e557fdd (runs ``release20-func`` and
+``release20-shift``):
+
+::
+
+  PASS  rebuilt      8 of 8 items passed, 12 s
+  PASS  frozen       4 of 4 items passed, 115 s
+  PASS  mutants      2 of 2 items passed, 2255 s
+          note: survivor 8 (all): rtl2/mcp_clocking.sv:47: u_clocking.g_group[2].shift_enable stuck at 0
+          note: survivor 101 (control): rtl2/mcp_clock_mux.sv:23: ... in the logic of u_clocking.g_group[1].u_clock_mux.select_shift
+          note: survivor 103 (control): rtl2/mcp_sram_2p.sv:26: '~test_mode' stuck at 1, in the logic of g_lane[4].u_lane.g_bank[0].u_reach.read_clock_enable
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mcp_top_r2-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_r2-shift: 31 passed; not applicable: antenna, levels, faults
+
+``record`` compares the figures of ``r21-func`` and ``r20-shift``, and
+``rebuilt`` the views of ``views/2.0``. The three mutants that survive the
+testbench at a release are in the row ``signoff_mutant_survivors``.
+
+Open items
+~~~~~~~~~~
+
+Release 2.0 is signed off: SIGNOFF PASS in its whole runs and its release
+runs for both workloads, with its power goals and its frozen table. Rows of
+our own in ``signoff/pending`` bind no sign-off run: the clock check of
+release 2.0 reads 62.2 ps core skew routed (65.3 ps placed) and 62.2 ps
+group 0 skew in shift (63.1 ps placed) against 60 ps (``func_core_skew``,
+``shift_skew_group_0``), and the test-mode mutants survive the testbench
+alone at a release (``signoff_mutant_survivors``).

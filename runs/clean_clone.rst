@@ -370,3 +370,13 @@ On a clean clone of bdd264e, in the same conditions: 71 passed, 0 failed in
 ``release 2.0 checks`` passes with the clock check's two failures listed in
 ``signoff/pending``. The longest lane is still the function lane of release
 1.0 and 1.1 (about 23 minutes).
+
+CI of the landing content, commit e557fdd
+-----------------------------------------
+
+``.ci/run`` on a clean clone of e557fdd (the last commit that touches code;
+later commits touch records only), empty HOME, ``CI_JOBS=8``, beside a
+release run of sign-off and the clean-clone ``make signoff`` below: 73
+passed, 0 failed in 21 minutes, with the SRAM gate check and its broken
+layouts in the release 2.0 lane. It rebuilt the release 2.0 DEF
+(5457bba1999d) and both older final DEFs, which matched their checksums.
