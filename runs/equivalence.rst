@@ -178,9 +178,12 @@ other cycle, and a write clock edge likewise. Since ``ren_in`` and ``wen_in``
 are compared as well, a wrong enable can't hide behind a matching gate.
 
 Both jobs hold ``scan_mode`` and ``scan_en`` at 0, as the netlist job does.
-The runs below are on the release 2.0 flow with final DEF
+The runs below are on an earlier release 2.0 flow run with final DEF
 ``a6ee65d98e22`` (netlist ``f0f827558325``), at 4 threads with a 600 s
-budget.
+budget. On the layout of record (DEF ``5457bba1999d``, netlist
+``28676afb1682``) ``make release2-equiv`` proved the final netlist equal to
+the RTL again in 2 s, and CI ran both jobs and their broken cases on it
+(``runs/clean_clone.rst``).
 
 .. list-table::
    :header-rows: 1
