@@ -48,8 +48,17 @@ builds at commit 20bf746 from the RTL of e609715 (final DEF sha256
 1f100eb8433e). Both stay frozen: release 2.0 changes shared flow scripts
 only under its own settings (`flow/release2.tcl`), and `make
 release-defs-check`, in CI and in `make signoff`, compares both final DEFs
-with their checksums. The files that release 2.0 changed are named in
-`doc/release.rst`. On the final tree both older releases give SIGNOFF PASS
+with their checksums. The shared files that release 2.0 changed are
+`flow/config.tcl` (defaults of the new settings, and reading a release's
+settings), `flow/cts.tcl` (the join per macro), `flow/clock_trim.tcl` (pads
+for a gate pair and for latch leaves, larger late leaves, passes),
+`flow/floorplan.tcl` with the new `flow/pins_from_def.tcl` (pins from a
+DEF), `flow/stagger.tcl` (the port register trace through named gates), the
+`Makefile` (the settings and the pin DEF passed to the stages, the README
+picture), `scripts/checks.mk` (`make signoff` by release, the DEF
+checksums), `scripts/handoff.mk`, `scripts/ir_map.py`,
+`scripts/worst_paths.tcl`, `flow/layout_picture.py` and `.ci/run`; each
+change to a layout script acts only under release 2.0's settings. On the final tree both older releases give SIGNOFF PASS
 again in whole runs (`r13-func` and `r13-shift` for release 1.0, 29 checks
 passed each, `r14-func` and `r14-shift` for release 1.1, 30 each, all
 recorded with their earlier figures, on the working tree at commits 6c90103
@@ -67,7 +76,9 @@ chains no longer match, `runs/signoff.rst`);
 `checks` is the project's own checks on that layout (`make
 release2-checks-placed release2-checks release2-scan-sim-matrix
 release2-scan-protocol-check release2-equiv release2-rtl-equiv` at
-e6bd9a7 to 32b3ed8); @@VIEWS_RUN@@. Release 1.1's figures are those of its
+e6bd9a7 to 32b3ed8, and `make release2-sram-gates-check` at d37aea2);
+`checks (views)` is `make release2-check-views` at 43794b8 (9 minutes).
+Release 1.1's figures are those of its
 runs `r12-func`, `r12-shift` and its checks. The worst paths are in
 `runs/worst_paths_2.0.txt`, the record of the power recovery in
 `runs/power_recovery.rst`, its picture in `runs/release2.png`, and the
@@ -86,6 +97,7 @@ recorded figures in `runs/signoff.csv`.
 | Core insertion delay, func, SS, 5% OCV | at most 380 ps | 298.8 ps | checks (clocks) | 293.8 ps |
 | Core skew, func, SS, 5% OCV | at most 60 ps | 62.2 ps routed (26.0 ps without derate), 65.3 ps placed (pending) | checks (clocks) | 58.3 ps |
 | Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | group 0 62.2 ps routed, 63.1 placed (pending); groups 1 to 3 at most 40.5 ps | checks (clocks) | 53.3 ps |
+| SRAM clock gates | both of a macro ICGx8DC, side by side, on one join net, placed and routed | 16 of 16 SRAMs | checks (SRAM gates) | not applicable |
 | Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 218.8 ps (FF) | checks (clocks) | 225.6 ps |
 | Static IR drop, functional workload | at most 2.4% at its power | 1.83% VDD, 1.82% VSS at 141.0 mW | r21-func (ir) | 2.20%, 1.99% |
 | Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.5 mW | r20-shift (ir) | 0.19%, 0.17% |
@@ -102,9 +114,9 @@ recorded figures in `runs/signoff.csv`.
 | Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r21-func (coverage) | 99.8%, 99.5% |
 | Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r21-func (mutants) | 29 of 30, 19 of 20 |
 | Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r21-func (mutants) | 30 of 30, 20 of 20 |
-| Timing models against the layout's own timing | within 2 ps or 2% | @@MODELS@@ | @@VIEWS_LABEL@@ | 7 of 7 (1.9 ps) |
-| Abstract against the final DEF | size and every pin | @@LEF@@ | @@VIEWS_LABEL@@ | pass, 1,044 items |
-| Hand-off SDC against the project's constraints | every endpoint's slack equal to 0.001 ps, plain SDC | @@SDC@@ | @@VIEWS_LABEL@@ | 9 of 9 |
+| Timing models against the layout's own timing | within 2 ps or 2% | 7 of 7 (largest difference 1.9 ps) | checks (views) | 7 of 7 (1.9 ps) |
+| Abstract against the final DEF | size and every pin | pass, 1,044 items | checks (views) | pass, 1,044 items |
+| Hand-off SDC against the project's constraints | every endpoint's slack equal to 0.001 ps, plain SDC | 9 of 9 mode and corner pairs equal | checks (views) | 9 of 9 |
 
 Skew is read over every pair of sinks with the constraints' 5% OCV, the late
 arrival of one less the early arrival of the other, with the common path
