@@ -380,3 +380,58 @@ release run of sign-off and the clean-clone ``make signoff`` below: 73
 passed, 0 failed in 21 minutes, with the SRAM gate check and its broken
 layouts in the release 2.0 lane. It rebuilt the release 2.0 DEF
 (5457bba1999d) and both older final DEFs, which matched their checksums.
+
+make signoff, commit e557fdd (release 2.0)
+------------------------------------------
+
+``make signoff SIGNOFF_JOBS=4`` on a fresh clone of e557fdd with an empty
+HOME, beside a release run of sign-off and the CI run above, took 96
+minutes and ended with exit status 0. It built release 1.0 (for the pins,
+final DEF 1f100eb8433e) and release 2.0 (final DEF 5457bba1999d, the layout
+of record), wrote the views of release 2.0, and ran its whole sign-off runs
+and every check of our own:
+
+.. code-block:: text
+
+   == signoff-r2-func
+   SIGNOFF PASS mcp_top_r2-func: 30 passed; not applicable: lock, antenna, levels, faults
+   == signoff-r2-shift
+   SIGNOFF PASS mcp_top_r2-shift: 30 passed; not applicable: lock, antenna, levels, faults
+   == release2-checks-placed
+   FAIL func core skew: 65.3 ps with 5% OCV and common path credit (26.8 ps without derate), limit 60
+   FAIL shift skew group 0: 63.1 ps with 5% OCV and common path credit (23.4 ps without derate), limit 60
+   clock check sessions: 7 passed, 2 failed only on rows of signoff/pending, 0 failed
+   Scan check: passed
+   == release2-checks
+   FAIL func core skew: 62.2 ps with 5% OCV and common path credit (26.0 ps without derate), limit 60
+   FAIL shift skew group 0: 62.2 ps with 5% OCV and common path credit (17.4 ps without derate), limit 60
+   clock check sessions: 7 passed, 2 failed only on rows of signoff/pending, 0 failed
+   PASS hold buffer area: 4.43% of cell area, limit under 7%
+   PASS SLVT share: 19.25% of cells, limit 28%
+   Scan check: passed
+   == release2-scan-sim == release2-scan-sim-matrix
+   annotated runs: 10 of 10 passed, 856 s
+   == release2-scan-protocol-check
+   PASS scan protocol windows
+   == release2-check-views
+   1044 passed, 0 failed
+   timing model checks: 0 of 7 failed
+   18 passed, 0 failed
+   == release2-equiv
+   equivalence of build/release2/final/mcp_top.final.v with the RTL, 2 s: EQUIVALENT (exit 0)
+   == release2-sram-gates-check
+   PASS SRAM gates: 16 SRAMs, each with a read and a write gate of ICGx8DC side by side (at most 5 um apart) on one clock net
+   == release2-rtl-equiv
+   equivalence of release 2.0 against the golden release 1.1 with a gate for each SRAM clock pin, 1 s: EQUIVALENT (exit 0)
+   equivalence of release 1.1 with a gate for each SRAM clock pin against the golden release 2.0, 1 s: EQUIVALENT (exit 0)
+   SIGNOFF PASS or OPEN for both workloads of release 2.0, open in signoff/pending: signoff_mutant_survivors eco_placed_clock_check func_core_skew shift_skew_group_0
+
+The lock check is not applicable in a clone outside the project's folder.
+The clock check's two failures are the rows ``func_core_skew`` and
+``shift_skew_group_0`` of ``signoff/pending``; the other rows bind neither
+run. An earlier clone of b6de7e4, made before the whole runs of release 2.0
+were recorded, failed ``record`` in its functional run (no row for
+``mcp_top_r2-func`` in ``runs/signoff.csv``, 29 other checks passed) and was
+stopped. The earlier releases were not signed off in this run
+(``SIGNOFF_RELEASES`` was left at 2.0); their whole runs on the final tree
+are ``r13-*`` and ``r14-*`` (``runs/signoff.rst``).

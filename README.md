@@ -35,7 +35,11 @@ in func (62.2 ps routed, 65.3 ps placed, at SS with 5% OCV) and the skew of
 stagger group 0 in shift (62.2 and 63.1 ps). Both stand in `signoff/pending`
 (`func_core_skew`, `shift_skew_group_0`) after three attempts
 (`runs/power_recovery.rst`); every other check of our own passes on the
-release 2.0 layout. @@CLEAN_CLONE@@
+release 2.0 layout. `make signoff` on a clean clone of e557fdd built and
+signed off release 2.0 with every check of our own in 96 minutes (exit 0,
+only rows of `signoff/pending` open), and `.ci/run` on a clean clone of the
+same commit with an empty HOME passed 73 of 73 in 21 minutes at 8 jobs
+(`runs/clean_clone.rst`). Later commits touch records only.
 
 Release 1.1 adds software link disable (two core-side registers,
 `LINK_DISABLE_LO` and `LINK_DISABLE_HI`, that take links out of the
