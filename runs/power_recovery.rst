@@ -120,6 +120,14 @@ but four, each found by reading its report, and each fixed under release
      - 62.2 ps (63.1)
      - met
 
+One more trial, on the layout with release 1.0's pins and before the reset
+gates entered the port trace, ended the trim window at the 85th percentile
+of the group arrivals instead of the 95th, so that late branches are sped
+rather than early ones padded. Its trim ended at 296.2 to 318.2 ps against
+a window of 301.5 to 317.5 ps, func setup fell to +13.6 ps at the ECO stage,
+and shift hold failed by 345.9 ps at SS, the same miss as the row with
+release 1.0's pins. It was not taken, and no clock check was run on it.
+
 Each row is the project's clock check (``make release2-checks-placed
 release2-checks``) on that flow run, at SS with 5% OCV. The core skew and the skew of group 0 in shift stay over 60 ps, with 26.0
 and 17.4 ps of it without derate: release 2.0's insertion is 299 ps at SS
