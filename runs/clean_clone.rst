@@ -435,3 +435,6 @@ were recorded, failed ``record`` in its functional run (no row for
 stopped. The earlier releases were not signed off in this run
 (``SIGNOFF_RELEASES`` was left at 2.0); their whole runs on the final tree
 are ``r13-*`` and ``r14-*`` (``runs/signoff.rst``).
+
+The same on a clean clone of ebd4fc1 (records only since e557fdd), with no
+other run on the machine: 73 passed, 0 failed in 18 minutes.
