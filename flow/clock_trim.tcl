@@ -194,6 +194,30 @@ proc trim_larger {master} {
   return [trim_master [lindex $sizes [expr {$at - 1}]]_ASAP7_75t_$flavor]
 }
 
+# Next larger clock gate of the same threshold voltage, for a late SLVT gate.
+proc trim_larger_gate {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(\w+)$} [$master getName] -> base flavor]} {
+    return NULL
+  }
+  set at [lsearch -exact $::clock_trim_gate_sizes $base]
+  if {$at < 0 || $at == [llength $::clock_trim_gate_sizes] - 1} {
+    return NULL
+  }
+  return [trim_master [lindex $::clock_trim_gate_sizes [expr {$at + 1}]]_ASAP7_75t_$flavor]
+}
+
+# Next slower threshold voltage of the same cell (SLVT, LVT, RVT), for an
+# early leaf that takes no pad and no smaller cell.
+proc trim_slower_twin {master} {
+  set name [$master getName]
+  foreach {from to} {SL L L R} {
+    if {[regsub "_ASAP7_75t_${from}\$" $name "_ASAP7_75t_$to" twin]} {
+      return [trim_master $twin]
+    }
+  }
+  return NULL
+}
+
 # The trim buffer just ahead of a leaf driver, if there is one.
 proc trim_pad_of {driver} {
   set net [[trim_input $driver] getNet]
@@ -261,6 +285,15 @@ proc trim_late {inst} {
     }
     return
   }
+  if {[dict exists $::trim_slowed $inst]} {
+    # A leaf that an earlier pass slowed now overshoots: it takes its
+    # faster cell back and is left as it is.
+    $inst swapMaster [dict get $::trim_slowed $inst]
+    dict unset ::trim_slowed $inst
+    dict set ::trim_refused [$inst getName] 1
+    dict incr ::trim_changes sped
+    return
+  }
   set twin [trim_slvt_twin [$inst getMaster]]
   if {$twin ne "NULL" && ![$inst isDoNotTouch]} {
     $inst swapMaster $twin
@@ -276,9 +309,34 @@ proc trim_late {inst} {
       return
     }
   }
+  if {$::clock_trim_upsize_gates && !$::trim_vt_only && [trim_is_gate [$inst getMaster]]
+      && [trim_drives_macro $inst] eq "" && ![$inst isDoNotTouch]} {
+    set larger [trim_larger_gate [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      dict incr ::trim_changes sped
+      return
+    }
+  }
   foreach child [dict get $::trim_children [$inst getName]] {
     trim_late $child
   }
+}
+
+# An early leaf that takes no pad and no smaller cell, or any early leaf when
+# only threshold voltages may change, takes its next slower twin.
+proc trim_slow_down {inst} {
+  if {!$::clock_trim_slow_vt || [dict exists $::trim_refused [$inst getName]]} {
+    return 0
+  }
+  set twin [trim_slower_twin [$inst getMaster]]
+  if {$twin eq "NULL"} {
+    return 0
+  }
+  dict set ::trim_slowed $inst [$inst getMaster]
+  $inst swapMaster $twin
+  dict incr ::trim_changes slower
+  return 1
 }
 
 proc trim_early {inst} {
@@ -303,6 +361,14 @@ proc trim_early {inst} {
   }
   if {[llength [dict get $::trim_sinks $name]] == 0 || [dict exists $::trim_refused $name]
       || [$inst isDoNotTouch]} {
+    return
+  }
+  if {$::trim_vt_only} {
+    # Latch leaves and the gates of a macro keep their cells.
+    if {![dict exists $::trim_latches $name]
+        && !([trim_is_gate [$inst getMaster]] && [trim_drives_macro $inst] ne "")} {
+      trim_slow_down $inst
+    }
     return
   }
   if {$::sram_join_per_macro && [trim_is_gate [$inst getMaster]] && [trim_drives_macro $inst] ne ""} {
@@ -330,6 +396,8 @@ proc trim_early {inst} {
     if {$smaller ne "NULL"} {
       $inst swapMaster $smaller
       dict incr ::trim_changes smaller
+    } else {
+      trim_slow_down $inst
     }
   }
 }
@@ -340,6 +408,7 @@ proc clock_trim {group_roots other_roots {vt_only 0}} {
   set ::trim_vt_only $vt_only
   set ::trim_refused [dict create]
   set ::trim_destroyed [dict create]
+  set ::trim_slowed [dict create]
   for {set pass 1} {$pass <= $::clock_trim_passes} {incr pass} {
     if {!$vt_only} {
       estimate_parasitics -placement
@@ -367,11 +436,14 @@ proc clock_trim {group_roots other_roots {vt_only 0}} {
       set ::trim_floor [expr {$::trim_ceiling - $::clock_trim_window}]
     }
     set ::trim_changes [dict create slvt 0 padded 0 smaller 0 sped 0 removed 0]
+    if {$::clock_trim_slow_vt} {
+      dict set ::trim_changes slower 0
+    }
     set ::trim_padded_macros [dict create]
     foreach root [concat $group_roots $other_roots] {
       foreach child [dict get $::trim_children [$root getName]] {
         trim_late $child
-        if {!$vt_only} {
+        if {!$vt_only || $::clock_trim_slow_vt} {
           trim_early $child
         }
       }

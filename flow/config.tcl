@@ -155,6 +155,8 @@ set sram_gate_cell     ICGx8DC_ASAP7_75t_L
 # With a gate for each clock pin, the gates of one macro share one join net
 # and the trim leaves them as they are (release 2.0's settings set it).
 set sram_join_per_macro 0
+# No limit on the macros that join one net (a later release may set one)
+set sram_join_macros_per_net 0
 
 # CLOCK TRIM
 # After the trees, the SRAM join and the APB tree, the sinks of every tree
@@ -175,6 +177,12 @@ set clock_trim_latch_cells   {DLL* DHL*}
 set clock_trim_latch_pads    1
 # A late SLVT leaf is left as it is (a later release may give it a larger cell)
 set clock_trim_upsize        0
+# A late SLVT clock gate keeps its size (a later release may give it a larger one)
+set clock_trim_upsize_gates  0
+# An early leaf that takes no pad and no smaller cell keeps its threshold
+# voltage, and the trim on the routed layout leaves early leaves alone (a
+# later release may give them a slower twin)
+set clock_trim_slow_vt       0
 set clock_trim_gate_sizes    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 
 # TIMING REPAIR

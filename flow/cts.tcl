@@ -181,9 +181,12 @@ proc register_window {} {
 }
 
 # Per macro, one net serves both gates: each candidate is scored on the
-# later of the two SRAM clocks, from the mean place of the pair.
+# later of the two SRAM clocks, from the mean place of the pair. With a limit
+# on the macros of one join net, the pairs of macro and net are taken best
+# score first, and a net that holds the limit takes no further macro.
 proc macro_join_moves {target} {
-  set moves {}
+  set offers {}
+  set delays [dict create]
   dict for {macro gates} $::macro_gates {
     set sum_x 0
     set sum_y 0
@@ -195,13 +198,14 @@ proc macro_join_moves {target} {
       set delay [expr {[sram_arrival $gate] - [pin_arrival [$gate findITerm CLK]]}]
       set gate_delay [expr {max($gate_delay, $delay)}]
     }
+    dict set delays $macro $gate_delay
     set gate_x [expr {$sum_x / [llength $gates]}]
     set gate_y [expr {$sum_y / [llength $gates]}]
-    set best Inf
     set candidates {}
     foreach gate $gates {
       lappend candidates {*}[dict get $::nearest_leaves [$gate getName]]
     }
+    set scores [dict create]
     foreach leaf_input [lsort -unique $candidates] {
       set load $leaf_input
       while {1} {
@@ -213,9 +217,9 @@ proc macro_join_moves {target} {
             set error [expr {$::late_weight * $error}]
           }
           set score [expr {abs($error) + $::wire_penalty * [to_um $distance]}]
-          if {$score < $best} {
-            set best $score
-            set chosen [$load getNet]
+          set net [$load getNet]
+          if {![dict exists $scores $net] || $score < [dict get $scores $net]} {
+            dict set scores $net $score
           }
         }
         set driver [[$load getNet] getFirstOutput]
@@ -225,9 +229,29 @@ proc macro_join_moves {target} {
         set load [[$driver getInst] findITerm A]
       }
     }
-    if {$best < Inf} {
+    dict for {net score} $scores {
+      lappend offers [list $score $macro $net]
+    }
+  }
+  set chosen [dict create]
+  set taken [dict create]
+  foreach offer [lsort -real -index 0 $offers] {
+    lassign $offer score macro net
+    if {[dict exists $chosen $macro]} {
+      continue
+    }
+    if {$::sram_join_macros_per_net > 0 && [dict exists $taken $net]
+        && [dict get $taken $net] >= $::sram_join_macros_per_net} {
+      continue
+    }
+    dict set chosen $macro $net
+    dict incr taken $net
+  }
+  set moves {}
+  dict for {macro gates} $::macro_gates {
+    if {[dict exists $chosen $macro]} {
       foreach gate $gates {
-        lappend moves $gate $chosen $gate_delay
+        lappend moves $gate [dict get $chosen $macro] [dict get $delays $macro]
       }
     }
   }

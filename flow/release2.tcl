@@ -26,3 +26,23 @@ set clock_trim_upsize 1
 
 # The trim still sped late leaves in its sixth pass.
 set clock_trim_passes 10
+
+# Two gates of 5.9 fF each per macro: the join of the first whole run put
+# two and three macros on one leaf net, and the BUFx4f leaf that drove two
+# (clknet_leaf_8 of group 1) made the SRAM clocks on it 27 ps later than the
+# join's target and left the clock gate below it the latest branch of the
+# tree (298.8 ps at SS on the routed layout). A join net takes one macro,
+# so no net carries more gate load than release 1.0's busiest (two gates).
+set sram_join_macros_per_net 1
+
+# That branch was SLVT from its leaf buffer down, with the largest buffers
+# on its leaves, so no pass could speed it: a late SLVT clock gate takes the
+# next larger gate at the clock tree stage.
+set clock_trim_upsize_gates 1
+
+# The earliest leaves were clock gates of the smallest size (the fill
+# counters' ICGx1) and leaves routed earlier than placement estimated (split
+# entries, 5 to 8 ps under the window), which neither a pad nor a smaller
+# cell could move: an early leaf then takes its next slower twin (SLVT to
+# LVT to RVT), also on the routed layout, where no footprint may change.
+set clock_trim_slow_vt 1
