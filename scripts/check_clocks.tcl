@@ -60,17 +60,25 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 set_thread_count 1
 
 # LAYOUT
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
+# A stage database (.odb) holds its own technology and cells; a DEF is read
+# on the LEFs.
+if {[file extension $::env(CHECK_DEF)] ne ".odb"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $macro_lef
 }
-read_lef $macro_lef
 foreach lib [corner_libs $layout_vts $corner] {
   read_liberty $lib
 }
 # The SRAM has a typical view only, which stands in at every corner.
 read_liberty $macro_lib
-read_def $::env(CHECK_DEF)
+if {[file extension $::env(CHECK_DEF)] eq ".odb"} {
+  read_db $::env(CHECK_DEF)
+} else {
+  read_def $::env(CHECK_DEF)
+}
 
 # CONSTRAINTS
 # Clock-path slew limits are noted as the constraints set them, so that every

@@ -37,16 +37,27 @@ release2-synth release2-place release2-cts release2-grt: release2-%: $(R2_PIN_DE
 # CHECKS
 # The project's clock and scan checks on the placed layout with its clock
 # tree, before routing, and the clock, cell and scan checks on the final one.
-.PHONY: release2-checks-placed release2-checks
+# The placed layout's clock check reads the clock tree stage's database, as
+# the flow does: read from the stage's DEF on the LEFs, the same layout gave
+# 10 to 20% more wire capacitance on the long clock nets than the database
+# and the routed extraction (runs/clock_skew_2.0.rst).
+.PHONY: release2-checks-placed release2-checks release2-checks-placed-bad
+
+R2_CTS_DB := $(R2_DIR)/cts/$(DESIGN).cts.odb
 
 release2-checks-placed:
-	@test -f $(R2_DIR)/cts/$(DESIGN).cts.def || { echo "$(R2_DIR)/cts/$(DESIGN).cts.def is missing, run make release2 first"; exit 1; }
+	@test -f $(R2_CTS_DB) || { echo "$(R2_CTS_DB) is missing, run make release2 first"; exit 1; }
 	@failed=""; \
-	$(MAKE) --no-print-directory check-clocks $(R2_VARS) CLOCK_DEF=$(R2_DIR)/cts/$(DESIGN).cts.def CLOCK_SPEF= \
+	$(MAKE) --no-print-directory check-clocks $(R2_VARS) CLOCK_DEF=$(R2_CTS_DB) CLOCK_SPEF= \
 	  BUDGET_DIR=$(R2_DIR)/checks/placed || failed="$$failed check-clocks"; \
 	$(MAKE) --no-print-directory check-scan $(R2_VARS) SCAN_NETLIST=$(R2_DIR)/place/$(DESIGN).place.v \
 	  CHECK_DIR=$(R2_DIR)/checks/placed || failed="$$failed check-scan"; \
 	if [ -n "$$failed" ]; then echo "placed layout of release 2.0 failed:$$failed"; exit 1; fi
+
+# The clock check must fail on the broken tree when it reads a database.
+release2-checks-placed-bad:
+	@test -f $(R2_CTS_DB) || { echo "$(R2_CTS_DB) is missing, run make release2 first"; exit 1; }
+	@$(MAKE) --no-print-directory check-clocks-bad $(R2_VARS) CLOCK_DEF=$(R2_CTS_DB) BUDGET_DIR=$(R2_DIR)/checks/placed
 
 release2-checks:
 	@test -f $(R2_FINAL_DEF) || { echo "$(R2_FINAL_DEF) is missing, run make release2 first"; exit 1; }

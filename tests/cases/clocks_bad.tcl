@@ -1,5 +1,14 @@
 set group_mux {u_clocking.g_group\[%d\].u_clock_mux.u_mux}
 
+# A stage database keeps the flow's dont_touch marks, which would stop the
+# edits below; a DEF has none.
+foreach inst [[ord::get_db_block] getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [[ord::get_db_block] getNets] {
+  $net setDoNotTouch 0
+}
+
 # STAGGER
 # Group 2 shifts on the tap of group 1.
 set tap_one [get_nets -of_objects [get_pins [format $group_mux 1]/B1]]
