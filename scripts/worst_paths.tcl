@@ -36,8 +36,11 @@ set_propagated_clock [all_clocks]
 proc path_line {label path} {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  set launch [get_full_name [get_property $path startpoint_clock]]
-  set capture [get_full_name [get_property $path endpoint_clock]]
+  # A path that starts at a port under set_max_delay has no launch clock.
+  set launch [get_property $path startpoint_clock]
+  set launch [expr {$launch eq "NULL" || $launch eq "" ? "no clock" : [get_full_name $launch]}]
+  set capture [get_property $path endpoint_clock]
+  set capture [expr {$capture eq "NULL" || $capture eq "" ? "no clock" : [get_full_name $capture]}]
   set slack [get_property $path slack]
   return [format "%-26s %-7s %-2s %8.1f ps  %s (%s) -> %s (%s)" $label $::mode $::corner $slack \
     $start $launch $end $capture]
