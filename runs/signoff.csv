@@ -81,35 +81,35 @@ mcp_top_r2-func,bench_shift_end_ns,2676
 mcp_top_r2-func,bench_shift_start_ns,1076
 mcp_top_r2-func,bench_workload_end_ns,6408.38
 mcp_top_r2-func,bench_workload_start_ns,4337
-mcp_top_r2-func,cell_area_um2,5440.21
+mcp_top_r2-func,cell_area_um2,5411.94
 mcp_top_r2-func,core_area_um2,14903.3
 mcp_top_r2-func,die_area_um2,15437.5
 mcp_top_r2-func,excepted_endpoints,31027
 mcp_top_r2-func,exceptions,24
-mcp_top_r2-func,hold_slack_ns,0.006632
+mcp_top_r2-func,hold_slack_ns,0.007895
 mcp_top_r2-func,max_delays_ns,0.69
 mcp_top_r2-func,period_ns,0.69
-mcp_top_r2-func,power_mw,140.998
-mcp_top_r2-func,setup_slack_ns,0.036789
+mcp_top_r2-func,power_mw,140.579
+mcp_top_r2-func,setup_slack_ns,0.023363
 mcp_top_r2-func,synth_cells,30547
 mcp_top_r2-func,timed_endpoints,49423
-mcp_top_r2-func,wire_length_um,302091
+mcp_top_r2-func,wire_length_um,302024
 mcp_top_r2-shift,bench_cycles_per_cell,2
 mcp_top_r2-shift,bench_first_copy_cycles,9
 mcp_top_r2-shift,bench_shift_end_ns,2676
 mcp_top_r2-shift,bench_shift_start_ns,1076
 mcp_top_r2-shift,bench_workload_end_ns,6408.38
 mcp_top_r2-shift,bench_workload_start_ns,4337
-mcp_top_r2-shift,cell_area_um2,5440.21
+mcp_top_r2-shift,cell_area_um2,5411.94
 mcp_top_r2-shift,core_area_um2,14903.3
 mcp_top_r2-shift,die_area_um2,15437.5
 mcp_top_r2-shift,excepted_endpoints,31027
 mcp_top_r2-shift,exceptions,24
-mcp_top_r2-shift,hold_slack_ns,0.006632
+mcp_top_r2-shift,hold_slack_ns,0.007895
 mcp_top_r2-shift,max_delays_ns,0.69
 mcp_top_r2-shift,period_ns,0.69
-mcp_top_r2-shift,power_mw,14.4949
-mcp_top_r2-shift,setup_slack_ns,0.036789
+mcp_top_r2-shift,power_mw,14.2657
+mcp_top_r2-shift,setup_slack_ns,0.023363
 mcp_top_r2-shift,synth_cells,30547
 mcp_top_r2-shift,timed_endpoints,49423
-mcp_top_r2-shift,wire_length_um,302091
+mcp_top_r2-shift,wire_length_um,302024
