@@ -723,8 +723,9 @@ Power budget
 ~~~~~~~~~~~~
 
 By class, functional workload at TT, from the sign-off power of ``r12-func``
-(release 1.1), the expected saving, and the sign-off power of ``r21-func``
-(release 2.0, ``make power-classes``). The SRAM clock pins are the macros'
+(release 1.1), the expected saving, and the sign-off power of ``r22-func``
+(release 2.0, layout of f3b90bc, ``make power-classes``; the first release
+2.0 layout, e6bd9a7, read 141.0 mW in ``r21-func``). The SRAM clock pins are the macros'
 Liberty internal power, almost all of which is on those pins.
 
 .. list-table::
@@ -753,15 +754,15 @@ Liberty internal power, almost all of which is on those pins.
    * - Registers
      - 9.2
      - 9.2
-     - 9.3
+     - 9.2
    * - Other logic
      - 5.6
      - 5.6
-     - 6.0
+     - 5.7
    * - Total
      - 171.4
      - 140.6
-     - 141.0
+     - 140.6
 
 At SS, TT and FF the project's corner power script gives the figures of
 :doc:`power`, section "Release 2.0". The 16 more gates add about 0.3 mW to the clock tree. The goal is at most

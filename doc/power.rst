@@ -118,8 +118,9 @@ on writes. In the functional workload the reachability SRAMs are read every
 cycle and never written, so each of them takes about 4.0 mW of Liberty power
 where it took 7.9 mW, and the usage SRAMs, read and written every cycle,
 stay at 7.9 mW. The shift workload stops both clocks as before. The power
-of the release 2.0 layout, from its whole sign-off runs ``r21-func`` and
-``r20-shift`` (commit e6bd9a7 layout) and our timing session at each corner:
+of the release 2.0 layout, from its whole sign-off runs ``r22-func`` and
+``r22-shift`` (layout of commit f3b90bc) and our timing session at each
+corner:
 
 .. include:: handoff/2.0/power.rst
 
@@ -138,7 +139,7 @@ The tables and maps of release 2.0 are made by
 .. code-block:: sh
 
    make power-handoff HANDOFF_DOC=doc/handoff/2.0 HANDOFF_DIR=build/release2/handoff \
-     FUNC_RUN=build/lead/r21-func SHIFT_RUN=build/lead/r20-shift
+     FUNC_RUN=build/lead/r22-func SHIFT_RUN=build/lead/r22-shift
 
 and the split of the functional power by class against release 1.1 is in
 the run record of the power recovery (``runs/power_recovery.rst``).

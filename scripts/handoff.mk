@@ -115,8 +115,8 @@ power-handoff: $(POWER_LOGS)
 # The sign-off power of two or more runs split into SRAM, clock tree,
 # register and other logic power. The classes must add up to the sign-off
 # total within 0.5%.
-POWER_CLASS_RUNS ?= r12-func:build/lead/r12-func:func r21-func:build/lead/r21-func:func \
-                    r12-shift:build/lead/r12-shift:shift r20-shift:build/lead/r20-shift:shift
+POWER_CLASS_RUNS ?= r12-func:build/lead/r12-func:func r22-func:build/lead/r22-func:func \
+                    r12-shift:build/lead/r12-shift:shift r22-shift:build/lead/r22-shift:shift
 POWER_CLASS_RST  ?= runs/power_classes.rst
 
 .PHONY: power-classes power-classes-bad
