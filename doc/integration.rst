@@ -239,7 +239,7 @@ arrivals, port timing and views are its own: ``make release2-views`` builds
 them into ``build/release2/views/``, the abstract and timing models are
 committed in ``views/2.0/``, and ``make release2-check-views`` holds them to
 the layout. The scan protocol of release 2.0 is
-``doc/scan_protocol_2.0.json``; its scan port windows moved by up to 38 ps
+``doc/scan_protocol_2.0.json``; its scan port windows moved by up to 58 ps
 from release 1.1's.
 
 Constraints
@@ -355,7 +355,7 @@ Known limits
   testbench alone does not catch (two in releases 1.0 and 1.1, three in
   release 2.0). The bench wrapper catches them, but it counts in the
   sign-off mutant check only outside a release. Release 2.0's core skew in
-  func and its group 0 skew in shift read 62.2 ps at SS with 5% OCV against
-  the project's 60 ps (rows ``func_core_skew``, ``shift_skew_group_0``);
-  the clock latencies that the timing models give already include them. The
-  known weaknesses are listed in the README.
+  func and its group 0 skew in shift read 56.6 and 57.0 ps at SS with 5%
+  OCV against the project's 60 ps; the clock latencies that the timing
+  models give already include them. The known weaknesses are listed in the
+  README.

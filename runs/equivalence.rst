@@ -180,10 +180,13 @@ are compared as well, a wrong enable can't hide behind a matching gate.
 Both jobs hold ``scan_mode`` and ``scan_en`` at 0, as the netlist job does.
 The runs below are on an earlier release 2.0 flow run with final DEF
 ``a6ee65d98e22`` (netlist ``f0f827558325``), at 4 threads with a 600 s
-budget. On the layout of record (DEF ``5457bba1999d``, netlist
+budget. On the first layout of record (DEF ``5457bba1999d``, netlist
 ``28676afb1682``) ``make release2-equiv`` proved the final netlist equal to
 the RTL again in 2 s, and CI ran both jobs and their broken cases on it
-(``runs/clean_clone.rst``).
+(``runs/clean_clone.rst``). On the layout of record now (DEF
+``04f8d9acb591``, netlist ``1629176dae19``) ``make release2-equiv`` proved it
+again in 2 s, ``make release2-equiv-bad`` failed on its broken copy, and
+``make release2-rtl-equiv`` proved the RTL jobs again (3 s and 2 s).
 
 .. list-table::
    :header-rows: 1

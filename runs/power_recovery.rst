@@ -7,9 +7,14 @@ the power of its two clock pins. One clock gate per macro, enabled by read
 OR write, clocked both pins in every cycle, while the eight reachability
 SRAMs are never written in the workload window. Release 2.0 gives each macro
 a read gate and a write gate (plan, "Release 2.0: power recovery on the SRAM
-clocks") and is a whole new layout, built by ``make release2`` at commit
-e6bd9a7 (8 threads, final DEF sha256 5457bba1999d) in release 1.0's
-floorplan. A clean clone of 2dc0b91 rebuilt the same DEF in CI.
+clocks") and is a whole new layout in release 1.0's floorplan. Its first
+layout was built by ``make release2`` at commit e6bd9a7 (8 threads, final
+DEF sha256 5457bba1999d; a clean clone of 2dc0b91 rebuilt the same DEF in
+CI). The layout of record is now that of f3b90bc (DEF 04f8d9acb591), whose
+flow joins one SRAM per clock net and trims the clock further
+(:doc:`clock_skew_2.0`); its power and drop are those below, from its whole
+runs ``r22-func`` and ``r22-shift``. The rows of the first layout name
+``r21-func`` and ``r20-shift``.
 
 Power by class
 --------------
@@ -23,7 +28,8 @@ sign-off total within 0.5%):
 The reachability SRAMs lost their write clock in the functional workload:
 their clock pin power fell from 124.8 to 93.5 mW, 31.3 mW as the plan
 expected. The clock tree grew by 0.3 mW (32 gates, and the trim's pads, see
-below) and the other logic by 0.4 mW. The shift workload stops both clocks
+below) and the other logic by 0.1 mW (the first layout: 141.0 mW in all,
+registers 9.3 mW and other logic 6.0 mW). The shift workload stops both clocks
 already and stays within its goal.
 
 Power at SS, TT and FF from the project's timing session of the same layout,
@@ -46,10 +52,10 @@ power:
      - Release 2.0, VDD / VSS
    * - Functional
      - 2.20% / 1.99% at 171.4 mW
-     - 1.83% / 1.82% at 141.0 mW
+     - 1.82% / 1.81% at 140.6 mW (first layout: 1.83% / 1.82% at 141.0 mW)
    * - Shift
      - 0.19% / 0.17% at 14.3 mW
-     - 0.19% / 0.17% at 14.5 mW
+     - 0.19% / 0.17% at 14.27 mW (first layout: the same at 14.5 mW)
 
 The plan expected about 1.8% and 1.6%. The drop fell less on VSS than on VDD,
 since the usage SRAMs keep their power and now have two gates each beside
@@ -115,9 +121,14 @@ but four, each found by reading its report, and each fixed under release
      - 61.9 ps (65.2)
      - 62.1 ps (63.1)
      - met
-   * - ten trim passes (of record)
+   * - ten trim passes (first layout of record)
      - 62.2 ps (65.3)
      - 62.2 ps (63.1)
+     - met
+   * - one SRAM per join net, larger late gates, slower early leaves (of
+       record, :doc:`clock_skew_2.0`)
+     - 56.6 ps (67.1; 57.6 from the database)
+     - 57.0 ps (69.3; 56.3 from the database)
      - met
 
 One more trial, on the layout with release 1.0's pins and before the reset
@@ -129,22 +140,28 @@ and shift hold failed by 345.9 ps at SS, the same miss as the row with
 release 1.0's pins. It was not taken, and no clock check was run on it.
 
 Each row is the project's clock check (``make release2-checks-placed
-release2-checks``) on that flow run, at SS with 5% OCV. The core skew and the skew of group 0 in shift stay over 60 ps, with 26.0
-and 17.4 ps of it without derate: release 2.0's insertion is 299 ps at SS
-against release 1.0's 288, and 5% OCV counts almost all of it. Both stand
-in ``signoff/pending`` (``func_core_skew``, ``shift_skew_group_0``), which
-also bind the placed layout. Every other figure of the clock check passes:
-insertion 298.8 ps, groups 1 to 3 at most 40.5 ps, the stagger gap at least
-218.8 ps at FF.
+release2-checks``) on that flow run, at SS with 5% OCV; the placed figure
+in brackets is read from the clock tree stage's DEF, as the check read it
+until the last row. On the first layout of record the core skew and the
+skew of group 0 in shift stayed over 60 ps, with 26.0 and 17.4 ps of it
+without derate: release 2.0's insertion is 299 ps at SS against release
+1.0's 288, and 5% OCV counts almost all of it. The last row found the cause
+in the SRAM join and the trim, and passes on the routed layout and on the
+placed layout read from its database (:doc:`clock_skew_2.0`, which also
+says why the DEF reading is not the verdict). Every other figure of the
+clock check passes: insertion 299.0 ps, groups 1 to 3 at most 38.9 ps, the
+stagger gap at least 222.0 ps at FF.
 
 What did not change
 -------------------
 
-The SRAM read path, which the join rule protects, has +59.4 ps at SS
-(release 1.1: +32.2 ps, ``runs/worst_paths_2.0.txt``). Setup is +36.8 ps
-and hold +6.6 ps at FF. Hold buffers take 4.43% of the cell area and SLVT
-cells are 19.25% of the cells; chains hold 408 to 409 flops and the groups
-1,617 to 1,683.
+On the layout of record the SRAM read path, which the join rule protects,
+has +53.7 ps at SS (first layout +59.4 ps, release 1.1 +32.2 ps,
+``runs/worst_paths_2.0.txt``). Setup is +23.4 ps at SS on a path from
+``scan_in[2]`` (register to register +33.0 ps; first layout +36.8 ps) and
+hold +7.9 ps at FF. Hold buffers take 4.28% of the cell area and SLVT cells
+are 10.21% of the cells (first layout 4.43% and 19.25%); chains hold 408 to
+409 flops and the groups 1,617 to 1,683.
 
 Not run or not judged
 ---------------------
