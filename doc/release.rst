@@ -379,15 +379,15 @@ Release runs
 ~~~~~~~~~~~~
 
 ``signoff run signoff/mcp_top_r2.toml -D workload=func --release`` and the
-same for the shift workload, on the release 2.0 layout of e6bd9a7 from the
-working tree at commits b9b2578 and e557fdd (runs ``release20-func`` and
-``release20-shift``):
+same for the shift workload, on the release 2.0 layout of f3b90bc from the
+working tree at commit 7decf28 (runs ``release21-func`` and
+``release21-shift``):
 
 ::
 
-  PASS  rebuilt      8 of 8 items passed, 12 s
-  PASS  frozen       4 of 4 items passed, 115 s
-  PASS  mutants      2 of 2 items passed, 2255 s
+  PASS  rebuilt      8 of 8 items passed, 17 s
+  PASS  frozen       4 of 4 items passed, 96 s
+  PASS  mutants      2 of 2 items passed, 1199 s
           note: survivor 8 (all): rtl2/mcp_clocking.sv:47: u_clocking.g_group[2].shift_enable stuck at 0
           note: survivor 101 (control): rtl2/mcp_clock_mux.sv:23: ... in the logic of u_clocking.g_group[1].u_clock_mux.select_shift
           note: survivor 103 (control): rtl2/mcp_sram_2p.sv:26: '~test_mode' stuck at 1, in the logic of g_lane[4].u_lane.g_bank[0].u_reach.read_clock_enable
@@ -396,9 +396,11 @@ working tree at commits b9b2578 and e557fdd (runs ``release20-func`` and
   SIGNOFF PASS mcp_top_r2-func: 31 passed; not applicable: antenna, levels, faults
   SIGNOFF PASS mcp_top_r2-shift: 31 passed; not applicable: antenna, levels, faults
 
-``record`` compares the figures of ``r21-func`` and ``r20-shift``, and
+``record`` compares the figures of ``r22-func`` and ``r22-shift``, and
 ``rebuilt`` the views of ``views/2.0``. The three mutants that survive the
-testbench at a release are in the row ``signoff_mutant_survivors``.
+testbench at a release are in the row ``signoff_mutant_survivors``. The
+first release 2.0 layout (e6bd9a7) passed the same release runs
+(``release20-func``, ``release20-shift``, ``runs/signoff.rst``).
 
 Open items
 ~~~~~~~~~~

@@ -303,3 +303,11 @@ with 30 checks each. ``r13-func``, ``r13-shift``, ``r14-func`` and
 ``r14-shift`` (recorded) repeat the whole runs of release 1.0 and 1.1 on the
 final tree, and ``release20-*`` are the release runs of release 2.0
 (``signoff.rst``).
+
+The first release 2.0 layout missed the project's 60 ps on two clock skews.
+:doc:`clock_skew_2.0` found the cause in the SRAM join and the clock trim,
+and the layout of record is now that of f3b90bc. Its whole runs ``r22-func``
+and ``r22-shift`` (recorded) give SIGNOFF PASS with 30 checks each, and its
+release runs ``release21-func`` and ``release21-shift`` with 31 each
+(``signoff.rst``). A flow run with the trim repeated after the clock tree
+stage's timing repair was not taken (:doc:`clock_skew_2.0`).

@@ -589,3 +589,47 @@ records:
   SIGNOFF PASS mcp_top-shift: 29 passed; not applicable: frozen, antenna, levels, faults, record
   SIGNOFF PASS mcp_top_eco-func: 30 passed; not applicable: antenna, levels, faults, record
   SIGNOFF PASS mcp_top_eco-shift: 30 passed; not applicable: antenna, levels, faults, record
+
+r22 and release21 runs (release 2.0, layout of f3b90bc, recorded)
+-----------------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top_r2.toml`` on the new release 2.0 layout
+(``make release2`` at f3b90bc, DEF 04f8d9acb591, :doc:`clock_skew_2.0`),
+``r22-func`` and ``r22-shift`` with ``--record`` from the working tree at
+ba24ccb, side by side at 6 cores each, and the release runs
+``release21-func`` and ``release21-shift`` with ``--release`` from 7decf28:
+
+::
+
+  PASS  frozen       4 of 4 items passed, 98 s
+  PASS  crossings    13 of 13 items passed, 491 s
+  PASS  power        4 of 4 items passed, 596 s
+  PASS  slack        48 of 48 items passed, 696 s
+  PASS  ir           2 of 2 items passed, 805 s
+  PASS  mutants      2 of 2 items passed, 1208 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  clocks       39 of 39 items passed, 1888 s
+  PASS  goals        4 of 4 items passed, 0 s
+  figures: ... power_mw=140.58 ... setup_slack_ns=0.023363 hold_slack_ns=0.007895 ...
+  SIGNOFF PASS mcp_top_r2-func: 30 passed; not applicable: antenna, levels, faults, record
+  figures: ... power_mw=14.266 ...
+  SIGNOFF PASS mcp_top_r2-shift: 30 passed; not applicable: antenna, levels, faults, record
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS mcp_top_r2-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_r2-shift: 31 passed; not applicable: antenna, levels, faults
+
+The goals: power 140.6 mW in func (at most 145) and 14.27 mW in shift (at
+most 14.58). The worst setup slack, +23.4 ps at SS in func, is on the path
+from ``scan_in[2]`` that the constraints bound by ``set_max_delay`` with
+clock latency ignored; the worst hold slack is +7.9 ps at FF in every mode.
+IR is 1.82% / 1.81% in func and 0.19% / 0.17% in shift. Coverage is 99.8%
+of lines and 99.5% of branches; the bench wrapper catches every mutant (30
+of 30, 20 of 20), the testbench alone 29 of 30 and 18 of 20. The figures of
+``r21-func`` and ``r20-shift`` in ``runs/signoff.csv`` were replaced by
+these.
+
+Releases 1.0 and 1.1 were not run again on this tree: their final DEFs are
+unchanged (``make release-defs-check``, 1f100eb8433e and 93ba155bd230), and
+the sign-off inputs of both (RTL, bench, constraints, configurations) did
+not change since ``r13-*`` and ``r14-*``.
