@@ -631,5 +631,6 @@ these.
 
 Releases 1.0 and 1.1 were not run again on this tree: their final DEFs are
 unchanged (``make release-defs-check``, 1f100eb8433e and 93ba155bd230), and
-the sign-off inputs of both (RTL, bench, constraints, configurations) did
-not change since ``r13-*`` and ``r14-*``.
+the sign-off inputs of both (RTL, bench, constraints, configurations, apart from
+release 2.0's rows of the pending list) did not change since ``r13-*`` and
+``r14-*``.

@@ -18,28 +18,26 @@ and write clock a clock gate of its own, enabled by that port's enable AND
 NOT `scan_mode` (see the plan, "Release 2.0: power recovery on the SRAM
 clocks"). The eight reachability SRAMs, which the functional workload reads
 every cycle and never writes, no longer take write clock edges, and the
-functional power falls from 171.4 to 141.0 mW (goal at most 145 mW). Its
+functional power falls from 171.4 to 140.6 mW (goal at most 145 mW). Its
 RTL is a source tree of its own (`rtl2/`), with the link disable registers
 of release 1.1 folded in. Its layout is built by `make release2` at commit
-e6bd9a7 (8 threads, final DEF sha256 5457bba1999d) by the whole flow in
+f3b90bc (8 threads, final DEF sha256 04f8d9acb591) by the whole flow in
 release 1.0's floorplan, with the signal pins copied from release 1.0's
-final DEF; a clean clone of 2dc0b91 rebuilt the same DEF in CI. Its sign-off
-bench is release 1.1's, unchanged.
+final DEF. Its sign-off bench is release 1.1's, unchanged. The first release
+2.0 layout (e6bd9a7, DEF 5457bba1999d) missed the project's 60 ps on two
+clock skews; the flow now joins one SRAM per clock net, gives a late SLVT
+clock gate a larger cell and an early leaf a slower twin, also on the routed
+layout, and the new layout passes them (`runs/clock_skew_2.0.rst`).
 
-Release 2.0 gives SIGNOFF PASS in its whole sign-off runs (`r21-func`,
-`r20-shift`, recorded, 30 checks passed each, the power goals and the frozen
-table against release 1.0 met) and in its release runs (`release20-func`, `release20-shift`, `--release`,
-31 checks passed each, `doc/release.rst`).
-Two figures of our own clock check miss the project's 60 ps: the core skew
-in func (62.2 ps routed, 65.3 ps placed, at SS with 5% OCV) and the skew of
-stagger group 0 in shift (62.2 and 63.1 ps). Both stand in `signoff/pending`
-(`func_core_skew`, `shift_skew_group_0`) after three attempts
-(`runs/power_recovery.rst`); every other check of our own passes on the
-release 2.0 layout. `make signoff` on a clean clone of e557fdd built and
-signed off release 2.0 with every check of our own in 96 minutes (exit 0,
-only rows of `signoff/pending` open), and `.ci/run` on a clean clone of the
-same commit with an empty HOME passed 73 of 73 in 21 minutes at 8 jobs
-(`runs/clean_clone.rst`). Later commits touch records only.
+Release 2.0 gives SIGNOFF PASS in its whole sign-off runs (`r22-func`,
+`r22-shift`, recorded, 30 checks passed each, the power goals and the frozen
+table against release 1.0 met) and in its release runs (`release21-func`,
+`release21-shift`, `--release`, 31 checks passed each, `doc/release.rst`).
+Every check of our own passes on the release 2.0 layout, the clock check on
+the placed and on the routed layout included (core skew 57.6 and 56.6 ps,
+group 0 skew in shift 56.3 and 57.0 ps, at SS with 5% OCV, against 60 ps).
+`make signoff` and `.ci/run` on a clean clone of the new layout's tree are
+recorded in `runs/clean_clone.rst`.
 
 Release 1.1 adds software link disable (two core-side registers,
 `LINK_DISABLE_LO` and `LINK_DISABLE_HI`, that take links out of the
@@ -54,15 +52,18 @@ only under its own settings (`flow/release2.tcl`), and `make
 release-defs-check`, in CI and in `make signoff`, compares both final DEFs
 with their checksums. The shared files that release 2.0 changed are
 `flow/config.tcl` (defaults of the new settings, and reading a release's
-settings), `flow/cts.tcl` (the join per macro), `flow/clock_trim.tcl` (pads
-for a gate pair and for latch leaves, larger late leaves, passes),
+settings), `flow/cts.tcl` (the join per macro, one macro per join net),
+`flow/clock_trim.tcl` (pads for a gate pair and for latch leaves, larger
+late leaves and gates, slower twins for early leaves, passes),
 `flow/floorplan.tcl` with the new `flow/pins_from_def.tcl` (pins from a
 DEF), `flow/stagger.tcl` (the port register trace through named gates), the
 `Makefile` (the settings and the pin DEF passed to the stages, the README
 picture), `scripts/checks.mk` (`make signoff` by release, the DEF
 checksums), `scripts/handoff.mk`, `scripts/ir_map.py`,
-`scripts/worst_paths.tcl`, `flow/layout_picture.py` and `.ci/run`; each
-change to a layout script acts only under release 2.0's settings. On the final tree both older releases give SIGNOFF PASS
+`scripts/worst_paths.tcl` (register and SRAM paths, a port start without a
+clock), `scripts/check_clocks.tcl` and `tests/cases/clocks_bad.tcl` (a stage
+database as input), `flow/layout_picture.py` and `.ci/run`; each change to a
+layout script acts only under release 2.0's settings. On the final tree both older releases give SIGNOFF PASS
 again in whole runs (`r13-func` and `r13-shift` for release 1.0, 29 checks
 passed each, `r14-func` and `r14-shift` for release 1.1, 30 each, all
 recorded with their earlier figures, on the working tree at commits 6c90103
@@ -70,18 +71,17 @@ to b9b2578).
 
 ## Targets and results
 
-Figures of the release 2.0 layout (`make release2` at e6bd9a7, DEF
-5457bba1999d). Runs: `r21-func` and `r20-shift` are the whole sign-off runs
+Figures of the release 2.0 layout (`make release2` at f3b90bc, DEF
+04f8d9acb591). Runs: `r22-func` and `r22-shift` are the whole sign-off runs
 of the functional and the shift workload (`signoff run
 signoff/mcp_top_r2.toml -D workload=func|shift --record`, on the working
-tree at commits 6c90103 and 08e9000, the same layout and configuration;
-`r20-func`, at 2dc0b91, failed only on a crossing entry that release 2.0's
-chains no longer match, `runs/signoff.rst`);
-`checks` is the project's own checks on that layout (`make
-release2-checks-placed release2-checks release2-scan-sim-matrix
-release2-scan-protocol-check release2-equiv release2-rtl-equiv` at
-e6bd9a7 to 32b3ed8, and `make release2-sram-gates-check` at d37aea2);
-`checks (views)` is `make release2-check-views` at 43794b8 (9 minutes).
+tree at commit ba24ccb, `runs/signoff.rst`); `checks` is the project's own
+checks on that layout (`make release2-checks-placed release2-checks
+release2-scan-sim release2-scan-sim-matrix release2-scan-protocol-check
+release2-equiv release2-rtl-equiv release2-sram-gates-check
+release2-check-views` on the working trees of 8dd015a to ae7e1e2). The
+first release 2.0 layout's figures and runs (`r21-func`, `r20-shift`,
+`release20-*`) are in `runs/signoff.rst` and `runs/clock_skew_2.0.rst`.
 Release 1.1's figures are those of its
 runs `r12-func`, `r12-shift` and its checks. The worst paths are in
 `runs/worst_paths_2.0.txt`, the record of the power recovery in
@@ -90,34 +90,34 @@ recorded figures in `runs/signoff.csv`.
 
 | Target | Limit | Release 2.0 | Run | Release 1.1 |
 |---|---|---|---|---|
-| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | r21-func (bench) | 2.000 |
-| Header to first copy, no contention | at most 12 cycles | 9 | r21-func (bench) | 9 |
-| Functional power, TT | goal at most 145 mW | 141.0 mW | r21-func (power, goals) | 171.4 mW |
-| Shift power, TT | goal at most 14.58 mW (2% over release 1.1) | 14.5 mW | r20-shift (power, goals) | 14.3 mW |
-| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +36.8 ps (SS) | r21-func (slack) | +20.2 ps |
-| Setup, shift and capture, SS | at least 0 | +572.4 ps shift, +63.7 ps capture | r21-func (slack) | +609.2 ps, +76.3 ps |
-| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +6.6 ps (FF, func), +7.8 ps shift and capture | r21-func (slack) | +7.1 ps |
-| SRAM read path, setup, SS | at least 0 | +59.4 ps | worst paths (r20-func parasitics) | +32.2 ps |
-| Core insertion delay, func, SS, 5% OCV | at most 380 ps | 298.8 ps | checks (clocks) | 293.8 ps |
-| Core skew, func, SS, 5% OCV | at most 60 ps | 62.2 ps routed (26.0 ps without derate), 65.3 ps placed (pending) | checks (clocks) | 58.3 ps |
-| Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | group 0 62.2 ps routed, 63.1 placed (pending); groups 1 to 3 at most 40.5 ps | checks (clocks) | 53.3 ps |
+| Cells per header, sustained, every group present | at most 2 cycles | 2.000 | r22-func (bench) | 2.000 |
+| Header to first copy, no contention | at most 12 cycles | 9 | r22-func (bench) | 9 |
+| Functional power, TT | goal at most 145 mW | 140.6 mW | r22-func (power, goals) | 171.4 mW |
+| Shift power, TT | goal at most 14.58 mW (2% over release 1.1) | 14.27 mW | r22-shift (power, goals) | 14.3 mW |
+| Setup, func, worst of SS, TT, FF | at least 0 (20 ps kept) | +23.4 ps (SS, from `scan_in[2]`; register to register +33.0 ps) | r22-func (slack), worst paths | +20.2 ps |
+| Setup, shift and capture, SS | at least 0 | +551.3 ps shift, +81.5 ps capture | r22-func (slack) | +609.2 ps, +76.3 ps |
+| Hold, worst of all modes and corners | at least 0 (5 ps kept) | +7.9 ps (FF, every mode) | r22-func (slack) | +7.1 ps |
+| SRAM read path, setup, SS | at least 0 | +53.7 ps | worst paths (r22-func parasitics) | +32.2 ps |
+| Core insertion delay, func, SS, 5% OCV | at most 380 ps | 299.0 ps | checks (clocks) | 293.8 ps |
+| Core skew, func, SS, 5% OCV | at most 60 ps | 56.6 ps routed (18.3 ps without derate), 57.6 ps placed | checks (clocks) | 58.3 ps |
+| Skew within each stagger group, shift, SS, 5% OCV | at most 60 ps | group 0 57.0 ps routed, 56.3 placed; groups 1 to 3 at most 38.9 ps | checks (clocks) | 53.3 ps |
 | SRAM clock gates | both of a macro ICGx8DC, side by side, on one join net, placed and routed | 16 of 16 SRAMs | checks (SRAM gates) | not applicable |
-| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 218.8 ps (FF) | checks (clocks) | 225.6 ps |
-| Static IR drop, functional workload | at most 2.4% at its power | 1.83% VDD, 1.82% VSS at 141.0 mW | r21-func (ir) | 2.20%, 1.99% |
-| Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.5 mW | r20-shift (ir) | 0.19%, 0.17% |
-| Hold buffers | under 7% of cell area | 4.43% | checks (cells) | 4.36% |
-| SLVT cells | at most 28% | 19.25% | checks (cells) | 8.64% |
+| Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 222.0 ps (FF) | checks (clocks) | 225.6 ps |
+| Static IR drop, functional workload | at most 2.4% at its power | 1.82% VDD, 1.81% VSS at 140.6 mW | r22-func (ir) | 2.20%, 1.99% |
+| Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.17% VSS at 14.27 mW | r22-shift (ir) | 0.19%, 0.17% |
+| Hold buffers | under 7% of cell area | 4.28% | checks (cells) | 4.36% |
+| SLVT cells | at most 28% | 10.21% | checks (cells) | 8.64% |
 | Chains balanced | within 5% | 408 to 409 flops | checks (scan) | 399 to 414 |
 | Stagger groups balanced | within 5% | 1,617 to 1,683 flops (4.1%) | checks (scan) | 1,599 to 1,655 |
 | Shift simulation by the test protocol, SS and FF, five start states each | passes | 10 of 10: 16 chains, capture as with unit delays, 0 edges on either SRAM clock pin, 0 timing-check violations from the `scan_mode` rise on | checks (scan-sim-matrix) | 10 of 10 |
-| Router DRC, DRC deck, LVS | none | 0, pass, pass | r21-func | same |
-| Frozen against release 1.0 | ports, pins, pin order, outline | pass | r21-func (frozen) | pass, with placement and clock tree |
-| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | r21-func (equiv, rtl) | passes |
+| Router DRC, DRC deck, LVS | none | 0, pass, pass | r22-func | same |
+| Frozen against release 1.0 | ports, pins, pin order, outline | pass | r22-func (frozen) | pass, with placement and clock tree |
+| Equivalence of the final netlist with the synthesized one and the RTL | proved | passes | r22-func (equiv, rtl) | passes |
 | Equivalence checker, final netlist against the RTL, scan held off | proved | proved | checks (release2-equiv) | proved |
 | Equivalence checker, RTL against release 1.1's, SRAMs as black boxes | proved, each gate's enable equal to its macro's | proved both ways round | checks (release2-rtl-equiv) | not applicable |
-| Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r21-func (coverage) | 99.8%, 99.5% |
-| Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r21-func (mutants) | 29 of 30, 19 of 20 |
-| Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r21-func (mutants) | 30 of 30, 20 of 20 |
+| Lines and branches covered | at least 90% | 99.8% lines, 99.5% branches | r22-func (coverage) | 99.8%, 99.5% |
+| Mutants caught, testbench alone (binds at a release) | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r22-func (mutants) | 29 of 30, 19 of 20 |
+| Mutants caught, with the bench wrapper | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r22-func (mutants) | 30 of 30, 20 of 20 |
 | Timing models against the layout's own timing | within 2 ps or 2% | 7 of 7 (largest difference 1.9 ps) | checks (views) | 7 of 7 (1.9 ps) |
 | Abstract against the final DEF | size and every pin | pass, 1,044 items | checks (views) | pass, 1,044 items |
 | Hand-off SDC against the project's constraints | every endpoint's slack equal to 0.001 ps, plain SDC | 9 of 9 mode and corner pairs equal | checks (views) | 9 of 9 |
@@ -125,17 +125,20 @@ recorded figures in `runs/signoff.csv`.
 Skew is read over every pair of sinks with the constraints' 5% OCV, the late
 arrival of one less the early arrival of the other, with the common path
 credited back where the two paths part (`runs/stagger_ocv.rst`,
-`runs/clock_trim.rst`). Release 2.0's tree is 5 to 11 ps deeper than
-release 1.1's, and 5% OCV on it takes the core skew and group 0's skew over
-60 ps with 26.0 and 17.4 ps of skew without derate
-(`runs/power_recovery.rst`).
+`runs/clock_trim.rst`). Release 2.0's tree is 5 ps deeper than release
+1.1's, so 5% OCV leaves it little room: 2.4 ps on the routed core skew and
+3.0 ps on group 0's (`runs/clock_skew_2.0.rst`). Its placed layout is read
+from the clock tree stage's database, since the DEF reading of the same
+layout gave 10 to 20% more wire capacitance on the long clock nets than the
+database and the routed extraction; by the DEF reading it fails (67.1 and
+69.3 ps).
 
 The requirements estimate about 80,000 placed cells. The measured size is
 the planned size now: the synthesized netlist of release 1.0 holds 30,672
 cells in the synthesis report, which counts the 16 SRAMs, and 30,656 kit
 cells in the sign-off figure `synth_cells` (6,484 flops) at 8 lanes, the top
 of the allowed range. Release 1.0 has 36,670 standard cells after its ECO
-stage, release 1.1 37,051 and release 2.0 37,872 (taps and fill not
+stage, release 1.1 37,051 and release 2.0 37,761 (taps and fill not
 counted; 30,547 kit cells after synthesis). Nothing was padded or cut. The sign-off power takes each SRAM as its Liberty view states it
 plus the specification's 1.5 mW in func (0.2 mW in shift), which overstates
 the SRAMs, so the functional IR figure is pessimistic. Every figure that
@@ -145,9 +148,10 @@ an estimate.
 ## Closed and open
 
 Closed: release 2.0 is built by the whole flow, meets its power goals in
-both workloads (141.0 mW func, 14.5 mW shift) with every target and margin
-of release 1.1 kept but the two clock skews below, and gives SIGNOFF PASS
-in its whole and release runs; the equivalence checker proves its final
+both workloads (140.6 mW func, 14.27 mW shift) with every target and margin
+of release 1.1 kept, the core skew and the skew of each stagger group on
+the placed and the routed layout included, and gives SIGNOFF PASS in its
+whole and release runs; the equivalence checker proves its final
 netlist equal to its RTL and its RTL equal to release 1.1's with each SRAM
 gate's enable equal to its macro's (`runs/equivalence.rst`), and each job
 fails on a copy with one gate's enable cut; the locked bench passes on its
@@ -163,14 +167,18 @@ times as sign-off does and lists register and SRAM paths.
 
 Open items and known weaknesses:
 
-- Release 2.0's clock check (rows `func_core_skew` and `shift_skew_group_0`
-  of `signoff/pending`): core skew in func 62.2 ps routed and 65.3 ps placed,
-  group 0 skew in shift 62.2 and 63.1 ps, at SS with 5% OCV, against 60 ps.
-  The tree builder gave release 2.0's netlist a tree of 23.8 ps skew where
-  it gave release 1.0 12.7 ps, the trim added 652 pads (release 1.0: 26),
-  and the insertion grew from 288 to 299 ps; three attempts took the routed
-  core skew from 79.1 to 62.2 ps (`runs/power_recovery.rst`). Sign-off's own
-  clock checks pass.
+- Release 2.0's clock skews pass with little room: 2.4 ps on the routed
+  core skew and 3.0 ps on group 0's in shift, at SS with 5% OCV. The placed
+  layout's clock check reads the clock tree stage's database; read from the
+  stage's DEF on the LEFs, the same layout gives 10 to 20% more wire
+  capacitance on the long clock nets and fails (core skew 67.1 ps, group 0
+  69.3 ps). The routed extraction sides with the database on seven of nine
+  nets compared, but what in the DEF import makes the difference was not
+  found (`runs/clock_skew_2.0.rst`). Releases 1.0 and 1.1 keep their DEF
+  readings.
+- Release 2.0's worst functional setup path starts at `scan_in[2]`, which
+  the constraints bound by `set_max_delay` with clock latency ignored:
+  +23.4 ps at SS against the 20 ps kept (register to register +33.0 ps).
 - A software reachability write and a read of the same row at one edge may
   return the old or the new row. Release 2.0's design relies on the macro
   returning one of them whole; a macro that mixed bits is outside its model
