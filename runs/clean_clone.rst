@@ -438,3 +438,70 @@ are ``r13-*`` and ``r14-*`` (``runs/signoff.rst``).
 
 The same on a clean clone of ebd4fc1 (records only since e557fdd), with no
 other run on the machine: 73 passed, 0 failed in 18 minutes.
+
+Clean clones of 9497986 (the new release 2.0 layout)
+----------------------------------------------------
+
+``.ci/run`` on a clean clone of 9497986 with an empty HOME and
+``CI_JOBS=8``, beside the clean-clone ``make signoff`` below: 75 passed, 0
+failed in 19 minutes. The two new steps are the placed layout's clock check
+of release 2.0, which reads the clock tree stage's database (5 s), and its
+broken-tree case on a database (4 s). It rebuilt the release 2.0 final DEF of
+record (04f8d9acb591) and both older final DEFs, which matched their
+checksums.
+
+``make signoff SIGNOFF_JOBS=4`` on a clean clone of 9497986 with an empty
+HOME took 95 minutes and ended with exit status 0. It built release 1.0 (for
+the pins) and release 2.0 (final DEF 04f8d9acb591), wrote the views of
+release 2.0, and ran its whole sign-off runs and every check of our own:
+
+.. code-block:: text
+
+   == signoff-r2-func
+   SIGNOFF PASS mcp_top_r2-func: 30 passed; not applicable: lock, antenna, levels, faults
+   == signoff-r2-shift
+   SIGNOFF PASS mcp_top_r2-shift: 30 passed; not applicable: lock, antenna, levels, faults
+   == release2-checks-placed
+   PASS func core skew: 57.6 ps with 5% OCV and common path credit (20.6 ps without derate), limit 60
+   PASS shift skew group 0: 56.3 ps with 5% OCV and common path credit (16.9 ps without derate), limit 60
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   Scan check: passed
+   == release2-checks
+   PASS func core skew: 56.6 ps with 5% OCV and common path credit (18.3 ps without derate), limit 60
+   PASS shift skew group 0: 57.0 ps with 5% OCV and common path credit (17.5 ps without derate), limit 60
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   PASS hold buffer area: 4.28% of cell area, limit under 7%
+   PASS SLVT share: 10.21% of cells, limit 28%
+   Scan check: passed
+   == release2-scan-sim == release2-scan-sim-matrix
+   annotated runs: 10 of 10 passed, 870 s
+   == release2-scan-protocol-check
+   PASS scan protocol windows
+   == release2-check-views
+   1044 passed, 0 failed
+   timing model checks: 0 of 7 failed
+   18 passed, 0 failed
+   == release2-equiv == release2-sram-gates-check == release2-rtl-equiv
+   EQUIVALENT (exit 0), PASS SRAM gates, EQUIVALENT (exit 0) both ways round
+   SIGNOFF PASS or OPEN for both workloads of release 2.0, open in signoff/pending: signoff_mutant_survivors eco_placed_clock_check
+
+The whole runs in the clone passed ``record`` against the committed figures
+of ``r22-func`` and ``r22-shift``. Neither open row binds a release 2.0
+check: ``signoff_mutant_survivors`` binds release runs only, and
+``eco_placed_clock_check`` is release 1.1's. The earlier releases were not
+signed off in this run (``SIGNOFF_RELEASES`` was left at 2.0); their whole
+runs on this tree are ``r15-*`` (release 1.0) and ``r16-*`` (release 1.1),
+run beside it from the working tree at 9497986 without ``--record``, each
+passing ``record`` against its committed figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcp_top-func: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mcp_top_eco-func: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS mcp_top_eco-shift: 31 passed; not applicable: antenna, levels, faults
+
+Before this, CI had failed on the landing of 2962aa7 after 731 s: the
+machine's disk had 6.4 GB free, less than a clean build needs (about 7 GB).
+With old clones and run folders removed, a clean clone of the same commit
+passed 73 of 73 in 18 minutes.
