@@ -311,3 +311,5 @@ and ``r22-shift`` (recorded) give SIGNOFF PASS with 30 checks each, and its
 release runs ``release21-func`` and ``release21-shift`` with 31 each
 (``signoff.rst``). A flow run with the trim repeated after the clock tree
 stage's timing repair was not taken (:doc:`clock_skew_2.0`).
+``r15-*`` and ``r16-*`` repeat the whole runs of release 1.0 and 1.1 on the
+final tree (``signoff.rst``).

@@ -629,8 +629,14 @@ of 30, 20 of 20), the testbench alone 29 of 30 and 18 of 20. The figures of
 ``r21-func`` and ``r20-shift`` in ``runs/signoff.csv`` were replaced by
 these.
 
-Releases 1.0 and 1.1 were not run again on this tree: their final DEFs are
-unchanged (``make release-defs-check``, 1f100eb8433e and 93ba155bd230), and
-the sign-off inputs of both (RTL, bench, constraints, configurations, apart from
-release 2.0's rows of the pending list) did not change since ``r13-*`` and
-``r14-*``.
+Releases 1.0 and 1.1 keep their final DEFs (``make release-defs-check``,
+1f100eb8433e and 93ba155bd230). Their whole runs on this tree, ``r15-*``
+(release 1.0) and ``r16-*`` (release 1.1), from the working tree at 9497986
+without ``--record``, pass ``record`` against their committed figures:
+
+::
+
+  SIGNOFF PASS mcp_top-func: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top_eco-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_eco-shift: 31 passed; not applicable: antenna, levels, faults

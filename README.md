@@ -36,8 +36,12 @@ table against release 1.0 met) and in its release runs (`release21-func`,
 Every check of our own passes on the release 2.0 layout, the clock check on
 the placed and on the routed layout included (core skew 57.6 and 56.6 ps,
 group 0 skew in shift 56.3 and 57.0 ps, at SS with 5% OCV, against 60 ps).
-`make signoff` and `.ci/run` on a clean clone of the new layout's tree are
-recorded in `runs/clean_clone.rst`.
+`make signoff` on a clean clone of 9497986 built and signed off release 2.0
+with every check of our own in 95 minutes (exit 0, only rows of
+`signoff/pending` that bind no release 2.0 check open), and `.ci/run` on a
+clean clone of the same commit with an empty HOME passed 75 of 75 in 19
+minutes at 8 jobs (`runs/clean_clone.rst`). Later commits touch records
+only.
 
 Release 1.1 adds software link disable (two core-side registers,
 `LINK_DISABLE_LO` and `LINK_DISABLE_HI`, that take links out of the
@@ -63,11 +67,12 @@ checksums), `scripts/handoff.mk`, `scripts/ir_map.py`,
 `scripts/worst_paths.tcl` (register and SRAM paths, a port start without a
 clock), `scripts/check_clocks.tcl` and `tests/cases/clocks_bad.tcl` (a stage
 database as input), `flow/layout_picture.py` and `.ci/run`; each change to a
-layout script acts only under release 2.0's settings. On the final tree both older releases give SIGNOFF PASS
-again in whole runs (`r13-func` and `r13-shift` for release 1.0, 29 checks
-passed each, `r14-func` and `r14-shift` for release 1.1, 30 each, all
-recorded with their earlier figures, on the working tree at commits 6c90103
-to b9b2578).
+layout script acts only under release 2.0's settings. On the final tree
+both older releases give SIGNOFF PASS again in whole runs (`r15-func` and
+`r15-shift` for release 1.0, 30 checks passed each, `r16-func` and
+`r16-shift` for release 1.1, 31 each, each passing `record` against its
+committed figures, on the working tree at 9497986; earlier `r13-*` and
+`r14-*`).
 
 ## Targets and results
 
