@@ -37,8 +37,9 @@ Every check of our own passes on the release 2.0 layout, the clock check on
 the placed and on the routed layout included (core skew 57.6 and 56.6 ps,
 group 0 skew in shift 56.3 and 57.0 ps, at SS with 5% OCV, against 60 ps).
 `make signoff` on a clean clone of 9497986 built and signed off release 2.0
-with every check of our own in 95 minutes (exit 0, only rows of
-`signoff/pending` that bind no release 2.0 check open), and `.ci/run` on a
+with every check of our own in 95 minutes (exit 0; the two rows left in
+`signoff/pending`, the test-mode mutant survivors and release 1.1's placed
+clock reading, failed none of its checks), and `.ci/run` on a
 clean clone of the same commit with an empty HOME passed 75 of 75 in 19
 minutes at 8 jobs (`runs/clean_clone.rst`). Later commits touch records
 only.
