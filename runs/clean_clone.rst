@@ -505,3 +505,6 @@ Before this, CI had failed on the landing of 2962aa7 after 731 s: the
 machine's disk had 6.4 GB free, less than a clean build needs (about 7 GB).
 With old clones and run folders removed, a clean clone of the same commit
 passed 73 of 73 in 18 minutes.
+
+The same on a clean clone of b2b135a (records only since 9497986), with no
+other run on the machine: 75 passed, 0 failed in 19 minutes.
