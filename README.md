@@ -180,8 +180,9 @@ Open items and known weaknesses:
   capacitance on the long clock nets and fails (core skew 67.1 ps, group 0
   69.3 ps). The routed extraction sides with the database on seven of nine
   nets compared, but what in the DEF import makes the difference was not
-  found (`runs/clock_skew_2.0.rst`). Releases 1.0 and 1.1 keep their DEF
-  readings.
+  found (`runs/clock_skew_2.0.rst`); the DEF reading stands in
+  `signoff/pending` (`release2_placed_clock_def_reading`). Releases 1.0 and
+  1.1 keep their DEF readings.
 - Release 2.0's worst functional setup path starts at `scan_in[2]`, which
   the constraints bound by `set_max_delay` with clock latency ignored:
   +23.4 ps at SS against the 20 ps kept (register to register +33.0 ps).
