@@ -508,3 +508,6 @@ passed 73 of 73 in 18 minutes.
 
 The same on a clean clone of b2b135a (records only since 9497986), with no
 other run on the machine: 75 passed, 0 failed in 19 minutes.
+
+And on a clean clone of f2f31da (a row added to ``signoff/pending``, README),
+with no other run on the machine: 75 passed, 0 failed in 19 minutes.
