@@ -12,6 +12,12 @@ LANES     ?= 8
 FUNC_SDC  ?= constraints/mcp_top.func.sdc
 SHIFT_SDC ?= constraints/mcp_top.shift.sdc
 CAPT_SDC  ?= constraints/mcp_top.capture.sdc
+# The stem of the constraints of each mode, constraints/STEM.MODE.sdc: a
+# speed grade has its own.
+SDC_STEM  ?= $(DESIGN)
+export SDC_STEM
+# Files that a mode's constraints read, which its stages depend on too
+SDC_INCLUDES ?=
 TEST_SDC  := $(SHIFT_SDC) $(CAPT_SDC)
 RTL_LIST  := rtl/files.f
 
@@ -93,7 +99,7 @@ endef
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/config.tcl FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) tools/synth.tcl flow/config.tcl FORCE
 	$(content_stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -113,7 +119,7 @@ cell-counts: $(NETLIST)
 # FLOORPLAN, POWER GRID AND BUMPS
 floorplan: $(FLOOR_DB)
 
-$(FLOOR_DIR)/inputs.sha256: $(NETLIST) $(FUNC_SDC) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl $(FLOW_PIN_DEF) FORCE
+$(FLOOR_DIR)/inputs.sha256: $(NETLIST) $(FUNC_SDC) $(SDC_INCLUDES) $(FLOW_LIB) flow/floorplan.tcl flow/pdn.tcl $(FLOW_PIN_DEF) FORCE
 	$(content_stamp)
 
 $(FLOOR_DB): $(FLOOR_DIR)/inputs.sha256
@@ -133,7 +139,7 @@ $(FLOOR_DIR)/ir.log: $(FLOOR_DB) flow/ir.tcl
 # SCAN SWAP
 scan: $(SCAN_DB)
 
-$(SCAN_DIR)/inputs.sha256: $(FLOOR_DB) $(FUNC_SDC) $(FLOW_LIB) flow/scan_swap.tcl FORCE
+$(SCAN_DIR)/inputs.sha256: $(FLOOR_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(FLOW_LIB) flow/scan_swap.tcl FORCE
 	$(content_stamp)
 
 $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
@@ -144,7 +150,7 @@ $(SCAN_DB): $(SCAN_DIR)/inputs.sha256
 # PLACEMENT
 place: $(PLACE_DB)
 
-$(PLACE_DIR)/inputs.sha256: $(SCAN_DB) $(FUNC_SDC) $(FLOW_LIB) flow/place.tcl flow/stagger.tcl \
+$(PLACE_DIR)/inputs.sha256: $(SCAN_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(FLOW_LIB) flow/place.tcl flow/stagger.tcl \
                             flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
@@ -162,7 +168,7 @@ $(PLACE_DEF) $(PLACE_DIR)/$(DESIGN).place.v $(CHAINS): $(PLACE_DB)
 # both corners loaded.
 cts: $(CTS_DB)
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/cts.tcl flow/clock_trim.tcl FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(FLOW_LIB) flow/cts.tcl flow/clock_trim.tcl FORCE
 	$(content_stamp)
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
@@ -173,7 +179,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha256
 # Overflow must be 0 and timing nearly met before the detailed route.
 grt: $(GRT_DB)
 
-$(GRT_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/grt.tcl FORCE
+$(GRT_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(TEST_SDC) $(FLOW_LIB) flow/grt.tcl FORCE
 	$(content_stamp)
 
 $(GRT_DB): $(GRT_DIR)/inputs.sha256
@@ -185,7 +191,7 @@ $(GRT_DB): $(GRT_DIR)/inputs.sha256
 # DETAILED ROUTE AND FILL
 route: $(ROUTE_DB)
 
-$(ROUTE_DIR)/inputs.sha256: $(GRT_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/route.tcl FORCE
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(TEST_SDC) $(FLOW_LIB) flow/route.tcl FORCE
 	$(content_stamp)
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
@@ -197,7 +203,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 # in func at SS; no footprint changes, so no wire moves.
 trim: $(TRIM_DB)
 
-$(TRIM_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(FLOW_LIB) flow/trim.tcl flow/clock_trim.tcl FORCE
+$(TRIM_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(FLOW_LIB) flow/trim.tcl flow/clock_trim.tcl FORCE
 	$(content_stamp)
 
 $(TRIM_DB): $(TRIM_DIR)/inputs.sha256
@@ -210,7 +216,7 @@ $(TRIM_DB): $(TRIM_DIR)/inputs.sha256
 # nothing.
 eco: $(ECO_DB)
 
-$(ECO_DIR)/inputs.sha256: $(TRIM_DB) $(FUNC_SDC) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
+$(ECO_DIR)/inputs.sha256: $(TRIM_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
@@ -249,7 +255,7 @@ $(BUILD)/$(1)/$(DESIGN).$(1).png: $(BUILD)/$(1)/$(DESIGN).$(1).odb flow/image.tc
 $(BUILD)/$(1)/clocks.rpt: $(BUILD)/$(1)/$(DESIGN).$(1).odb flow/clock_report.tcl
 	@rm -f $$@.new
 	@for mode in func shift; do for corner in slow fast; do \
-	  FLOW_DB_IN=$(BUILD)/$(1)/$(DESIGN).$(1).odb FLOW_SDC=constraints/$(DESIGN).$$$$mode.sdc \
+	  FLOW_DB_IN=$(BUILD)/$(1)/$(DESIGN).$(1).odb FLOW_SDC=constraints/$(SDC_STEM).$$$$mode.sdc \
 	  FLOW_OUT=$(BUILD)/$(1)/clocks CLOCK_CORNER=$$$$corner CLOCK_REPORT=$$@.part \
 	    $(LAYOUT_CMD) flow/clock_report.tcl > $(BUILD)/$(1)/clocks.log 2>&1 || \
 	    { tail -20 $(BUILD)/$(1)/clocks.log; exit 1; }; \
@@ -484,7 +490,7 @@ PORT_TIMING     := $(foreach mode,capture shift,$(foreach corner,slow fast,$(POR
 $(PORT_TIMING_DIR)/%.log: $(TIMING_DB) $(TIMING_SPEF_IN) $(SHIFT_SDC) $(CAPT_SDC) $(FLOW_LIB) scripts/scan_port_timing.tcl
 	@mkdir -p $(@D)
 	TIMING_MODE=$(basename $*) TIMING_CORNER=$(subst .,,$(suffix $*)) TIMING_SPEF=$(TIMING_SPEF_IN) FLOW_DB_IN=$(TIMING_DB) \
-	  FLOW_SDC=constraints/$(DESIGN).$(basename $*).sdc $(LAYOUT_CMD) scripts/scan_port_timing.tcl > $@.new 2>&1 || \
+	  FLOW_SDC=constraints/$(SDC_STEM).$(basename $*).sdc $(LAYOUT_CMD) scripts/scan_port_timing.tcl > $@.new 2>&1 || \
 	  (tail -20 $@.new; false)
 	mv $@.new $@
 
@@ -532,6 +538,7 @@ include scripts/eco_layout.mk
 include scripts/release2.mk
 include scripts/release2_bench.mk
 include scripts/release2_equiv.mk
+include scripts/release3.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the

@@ -1,5 +1,12 @@
+# CORE PERIOD
+# Releases 1.0 to 2.0 run the core at 690 ps. A speed grade sets core_period
+# before it reads this file; the crossing bounds follow it.
+if {![info exists core_period]} {
+  set core_period 690
+}
+
 # CLOCKS
-create_clock -name clk -period 690 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_clk -period 5000 [get_ports apb_clk]
 # Only the scan enable registers of mcp_clocking sit on scan_clk in this mode.
 # It is declared so that they have a clock, and the mux selects keep it away
@@ -57,15 +64,19 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # SCAN PORTS
 # The chains are idle in this mode, so the chain ends get the general budget
-# of a quarter period.
+# of a quarter of the 690 ps period, which is more than a quarter of a faster
+# grade's.
 set_output_delay {*}$core -max 175 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # The scan inputs reach only scan-in pins and lockup latches, which no
 # register samples while scan_en is held low. They are bounded like the other
 # asynchronous inputs, without a hold check, because their hold buffers are
 # sized in shift, where the chains start up to three stagger steps after the
-# pin.
-set_max_delay 690 -ignore_clock_latency -from [get_ports scan_in*]
+# pin. Their bound stays 690 ps in every speed grade, because nothing samples
+# them while scan_en is low and a shorter bound would forbid those hold
+# buffers.
+set scan_in_bound 690
+set_max_delay $scan_in_bound -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 
 # RESETS
@@ -73,14 +84,14 @@ set_false_path -hold -from [get_ports scan_in*]
 # raw gates on hdr_ready and cp_valid get one core period, the port budget
 # included, and no hold check, because the level can change at any time
 # against either clock.
-set_max_delay 690 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # The raw gate of apb_rst_n on apb_pready sits in front of a 2.2 ns output
 # budget, which no bound of one core period to the port can include. The bound
 # therefore ends at the gate's input, and the gate to the port is timed as the
 # pready output path.
 set pready_gate [get_pins -of_objects [get_cells -hierarchical *u_pready_gate*] -filter "direction == input"]
-set_max_delay 690 -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
-set_max_delay 690 -ignore_clock_latency -from [get_ports apb_rst_n] -to $pready_gate
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_rst_n] -to [all_registers]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_rst_n] -to $pready_gate
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB TO CORE CROSSINGS
@@ -88,7 +99,7 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # levels and the reset copies cross through two-flop synchronizers, and the
 # address and data behind a toggle are held until it is seen. One core period
 # bounds every path between the clocks, and hold is not checked.
-set_max_delay 690 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
-set_max_delay 690 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -8,7 +8,9 @@ set stagger_groups    4
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set sdc_file constraints/$design_top.$mode.sdc
+# A speed grade names its own constraints by their stem.
+set sdc_stem [expr {[info exists ::env(SDC_STEM)] && $::env(SDC_STEM) ne "" ? $::env(SDC_STEM) : $design_top}]
+set sdc_file constraints/$sdc_stem.$mode.sdc
 
 # REPORT
 # The report holds the lines of this script alone, apart from the messages

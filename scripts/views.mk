@@ -51,16 +51,16 @@ views: $(VIEWS_FILES)
 # corner has its own file.
 define views_sdc
 $(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc: $(VIEWS_DIR)/$(DESIGN).def $(VIEWS_DIR)/$(DESIGN).$(2).spef \
-    constraints/$(DESIGN).$(1).sdc flow/views_sdc.tcl scripts/handoff_sdc.py flow/config.tcl
+    constraints/$(SDC_STEM).$(1).sdc flow/views_sdc.tcl scripts/handoff_sdc.py flow/config.tcl
 	@mkdir -p $$(@D) $(VIEWS_WORK)
 	VIEWS_DEF=$(VIEWS_DIR)/$(DESIGN).def VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN).$(2).spef \
-	  VIEWS_SDC=constraints/$(DESIGN).$(1).sdc VIEWS_CORNER=$(call upper,$(2)) \
+	  VIEWS_SDC=constraints/$(SDC_STEM).$(1).sdc VIEWS_CORNER=$(call upper,$(2)) \
 	  VIEWS_RAW=$(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
 	  $(VIEWS_TIMER_CMD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 || \
 	  (tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; false)
 	python3 scripts/handoff_sdc.py $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc \
 	  --ports $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.ports --registers $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.registers \
-	  --units $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.units --source constraints/$(DESIGN).$(1).sdc \
+	  --units $(VIEWS_WORK)/$(DESIGN).$(1).$(2).raw.sdc.units --source constraints/$(SDC_STEM).$(1).sdc \
 	  --layout $(VIEWS_DIR)/$(DESIGN).def --parasitics $(VIEWS_DIR)/$(DESIGN).$(2).spef --corner $(call upper,$(2)) --out $$@
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(mode),$(corner)))))
@@ -75,7 +75,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 PREADY_GATE_LINE := ^set pready_gate .*-filter "direction == input"\]$$
 PREADY_GATE_B    := -filter "lib_pin_name == B"]
 
-$(VIEWS_WORK)/$(DESIGN).%.model.sdc: constraints/$(DESIGN).%.sdc
+$(VIEWS_WORK)/$(DESIGN).%.model.sdc: constraints/$(SDC_STEM).%.sdc
 	@mkdir -p $(@D)
 	sed -e '/^set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' \
 	  -e '/$(PREADY_GATE_LINE)/s/-filter "direction == input"\]$$/$(PREADY_GATE_B)/' $< > $@.new
@@ -233,10 +233,10 @@ $(VIEWS_SDC_CHECK)/$(1).$(2).handoff.txt: $(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).s
 	@mkdir -p $$(@D)
 	@$$(call views_slacks,$(VIEWS_SDC_DIR)/$(DESIGN).$(1).$(2).sdc,$(2),$$@)
 
-$(VIEWS_SDC_CHECK)/$(1).$(2).project.txt: constraints/$(DESIGN).$(1).sdc $(VIEWS_DIR)/$(DESIGN).def \
+$(VIEWS_SDC_CHECK)/$(1).$(2).project.txt: constraints/$(SDC_STEM).$(1).sdc $(VIEWS_DIR)/$(DESIGN).def \
     $(VIEWS_DIR)/$(DESIGN).$(2).spef scripts/check_views_sdc.tcl flow/config.tcl
 	@mkdir -p $$(@D)
-	@$$(call views_slacks,constraints/$(DESIGN).$(1).sdc,$(2),$$@)
+	@$$(call views_slacks,constraints/$(SDC_STEM).$(1).sdc,$(2),$$@)
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc_tables,$(mode),$(corner)))))
 
