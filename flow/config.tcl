@@ -201,6 +201,10 @@ set slvt_share         28.0
 set global_route_iterations 100
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Each group's first chain starts at the later of its first flop and its
+# equal share of the flops (a later release may start it at its share)
+set scan_cut_at_share 0
+
 # Cells that the port register trace of the stagger grouping passes like
 # buffers (a later release names its reset gates on the handshake outputs)
 set stagger_port_gates {}

@@ -1,3 +1,10 @@
 # RELEASE 3.0
 # The clock rules and settings of release 2.0 carry over to the speed grade.
 source [file join [file dirname [info script]] release2.tcl]
+
+# PLACEMENT
+# The trial's stagger groups came out 1,660 and 1,582 flops at either end, so
+# group 0's chains ran 416 flops and group 3's 395, more than 5% apart. Every
+# group's first chain starts at its equal share, and a large group's last
+# flops go on into the next chain through a lockup latch.
+set scan_cut_at_share 1

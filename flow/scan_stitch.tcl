@@ -180,11 +180,19 @@ set total [llength $order]
 # Four chains start in each group. The first chain of a group starts at its
 # first flop or at its equal share of the total, whichever is later, so a
 # small group lets the chain before it run on through a lockup latch.
+#
+# With scan_cut_at_share set, every group's first chain starts at its equal
+# share, so a large group's last flops run on into the next group's first
+# chain through a lockup latch as well.
 set starts {}
 for {set g 0} {$g < $group_count} {incr g} {
   set first [lindex $group_start $g]
   set share [expr {round(double($g) * $total / $group_count)}]
-  lappend starts [expr {max($first, $share)}]
+  if {$scan_cut_at_share} {
+    lappend starts $share
+  } else {
+    lappend starts [expr {max($first, $share)}]
+  }
 }
 lappend starts $total
 set cuts {}

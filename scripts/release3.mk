@@ -54,12 +54,12 @@ release3-classes:
 	$(call slack_classes,$(R3_DIR),cts,1)
 
 # PLACED TRIAL
-# Release 2.0's source tree and flow settings at the speed grade's core
-# period, through the clock tree stage with its repairs, scan flops, clock
-# gates, variation and uncertainty, in a build folder of its own. Its slack
-# by class is the starting point of runs/speed_grade.rst.
+# Release 2.0's source tree at the speed grade's core period with release
+# 3.0's flow settings, through the clock tree stage with its repairs, scan
+# flops, clock gates, variation and uncertainty, in a build folder of its
+# own. Its slack by class is the starting point of runs/speed_grade.rst.
 R3_TRIAL_DIR  := $(BUILD)/release3-trial
-R3_TRIAL_VARS  = BUILD=$(R3_TRIAL_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R2_SETTINGS) \
+R3_TRIAL_VARS  = BUILD=$(R3_TRIAL_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R3_SETTINGS) \
                  FLOW_PIN_DEF=$(R3_PIN_DEF) $(R3_SDC_VARS)
 
 .PHONY: release3-trial
