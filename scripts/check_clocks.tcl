@@ -142,10 +142,16 @@ if {$spef ne "" && ![info exists ::env(CHECK_CASE)]} {
   file delete $extracted
   set parasitics "extracted from the routed wires"
 } else {
+  # The routing layers are set as the floorplan sets them, because a DEF
+  # carries none. Without them the clock trunks are priced at the M5 clock
+  # wire value instead of on the layers that they are routed on, about 20%
+  # over the routed wires (Release 2.0 clock skew, "DEF readings and the
+  # routing layers").
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, signal layers $signal_layers, clock layers $clock_layers"
 }
 say "Parasitics $parasitics"
 
