@@ -230,3 +230,257 @@ skew routed. It was made on the guess that the repair had moved the clock
 differed by 0.3 ps at the late end, and the failing placed reading came
 from the DEF estimate above. The setting was taken out again, and the
 layout of record is the one without it.
+
+DEF readings and the routing layers
+-----------------------------------
+
+The stage database keeps the routing layers that the floorplan sets (signal
+M2 to M7, clock M4 to M7), and a DEF carries none. The router's placement
+estimate prices a clock trunk, that is a clock net that reaches no register
+or macro clock pin, on those layers when the design has them, and at the
+check's clock wire value (M5: 0.172 fF/um, 19.3 ohm/um) when it has none.
+Nets that reach clock pins are priced alike in both readings. The routed
+layout has the trunks mostly on M6 and M7, whose resistance is 12 ohm/um
+and whose capacitance on M7 is 0.147 fF/um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets of the final layout
+     - Wire
+     - M2, M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Trunks with the non-default rule (19)
+     - 468 um
+     - 2%
+     - 1%
+     - 6%
+     - 55%
+     - 36%
+   * - Other trunks (487)
+     - 4,628 um
+     - 4%
+     - 14%
+     - 21%
+     - 26%
+     - 36%
+   * - Nets to clock pins (339)
+     - 9,953 um
+     - 49%
+     - 25%
+     - 11%
+     - 9%
+     - 7%
+
+We changed one thing at a time in a scratch copy of the check and read the
+clock tree stage of the new layout (DEF bf67ee017988, database
+a504bf9f5e60) at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading and change
+     - Func core skew
+     - Shift group 0 skew
+   * - DEF, as it was
+     - 67.1
+     - 69.3
+   * - DEF, the platform's layer values sourced again after the DEF
+     - 67.1
+     - 69.3
+   * - DEF, the flow's M8 and M9 values
+     - 67.1
+     - 69.3
+   * - DEF, signal layers M2 to M7
+     - 63.7
+     - 64.3
+   * - DEF, signal layers M2 to M7 and clock layers M4 to M7
+     - 57.6
+     - 56.3
+   * - Database, as it was
+     - 57.6
+     - 56.3
+   * - Database, clock layers cleared
+     - 63.7
+     - 64.3
+
+The layer values after the platform's script are the same in both readings
+on M1 to M7. Only M8 and M9 differ (the database keeps the flow's
+resistance, the DEF has none), and no clock net is estimated on them. Both
+readings have the non-default rule on the same 19 nets and 845 clock nets.
+With every routing layer cleared, the database gives the DEF's figures net
+for net.
+
+The check now sets the floorplan's routing layers before it estimates, for
+a DEF and for a database alike. The estimates of the two readings are then
+equal on all 36,318 nets, in capacitance and resistance. Wire capacitance
+(fF) and total wire resistance (ohm) of the nine nets, with the routed
+values from the ECO stage's SPEF of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - C, DEF before
+     - C, DEF and database after
+     - C, routed
+     - R, DEF before
+     - R, DEF and database after
+     - R, routed
+   * - ``clknet_0__07574_``
+     - 23.9
+     - 21.5
+     - 20.2
+     - 2818
+     - 2110
+     - 1849
+   * - ``clknet_leaf_0__07574_``
+     - 13.5
+     - 11.1
+     - 12.0
+     - 2086
+     - 1791
+     - 1709
+   * - ``clknet_0__07590_``
+     - 11.8
+     - 10.5
+     - 8.7
+     - 1459
+     - 1122
+     - 1002
+   * - ``clknet_leaf_0__07590_``
+     - 15.3
+     - 12.5
+     - 13.7
+     - 2033
+     - 1638
+     - 1517
+   * - ``clknet_0__07591_``
+     - 22.8
+     - 20.3
+     - 19.9
+     - 2687
+     - 2016
+     - 1917
+   * - ``clknet_0__07595_``
+     - 14.3
+     - 12.3
+     - 11.6
+     - 1730
+     - 1323
+     - 1235
+   * - ``clknet_2_0__f__07595_``
+     - 36.4
+     - 31.3
+     - 33.3
+     - 4724
+     - 3744
+     - 3471
+   * - ``clknet_leaf_10__07595_``
+     - 2.7
+     - 2.3
+     - 2.4
+     - 619
+     - 598
+     - 623
+   * - ``clknet_leaf_18__07590_``
+     - 3.2
+     - 3.2
+     - 2.9
+     - 928
+     - 881
+     - 1415
+
+A new extraction of the ECO database gives the same routed values. They
+differ from the routed column of the table in "Placed readings" by up to
+0.6 fF
+(``clknet_leaf_10__07595_``), whose source was not recorded. On these nine
+nets the database reading is nearer the routed capacitance on eight and
+ties on ``clknet_leaf_18__07590_``. Over every clock net, as the sum of the
+estimates against the sum of the routed values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - C, DEF before
+     - C, after
+     - R, DEF before
+     - R, after
+     - Nearer the routed C, before / after
+   * - Trunks with the non-default rule (19)
+     - 1.21
+     - 1.07
+     - 1.41
+     - 1.18
+     - 4 / 15
+   * - Other trunks (487)
+     - 1.10
+     - 0.95
+     - 1.34
+     - 1.27
+     - 210 / 277
+   * - Nets to clock pins (339)
+     - 1.02
+     - 1.02
+     - 0.73
+     - 0.70
+     - equal
+
+The routed extraction therefore supports the database's pricing. Release
+2.0's placed layout, every session of ``make check-clocks CLOCK_DEF=...
+CLOCK_SPEF=`` on the DEF and on the database, with 5% OCV, in ps (without
+derate in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Core skew, SS
+     - Group 0 skew, SS
+     - Core skew, TT / FF
+     - Sessions passed
+   * - Placed, DEF, before
+     - 67.1 (27.6)
+     - 69.3 (29.6)
+     - 57.9 / 53.2
+     - 7 of 9
+   * - Placed, DEF, after
+     - 57.6 (20.6)
+     - 56.3 (16.9)
+     - 47.0 / 42.5
+     - 9 of 9
+   * - Placed, database, after
+     - 57.6 (20.6)
+     - 56.3 (16.9)
+     - 47.0 / 42.5
+     - 9 of 9
+   * - Routed
+     - 56.6 (18.3)
+     - 57.0 (17.5)
+     - 45.5 / 41.0
+     - 9 of 9
+
+The DEF and database reports are the same line for line but for the file
+name, in all nine sessions, and the database reports are those of the
+placed table above. The broken-tree case still fails every rule that it
+breaks on the DEF, the database and the final DEF (``make
+check-clocks-bad``), and a DEF without tracks stops the check.
+
+Release 1.0's placed layout (clock tree stage DEF a7a068e22c41) failed on
+its DEF at SS with 62.8 ps core skew (25.2 ps without derate) and now
+passes all nine sessions with 52.9 ps, as its database does. Release 1.1's
+placed check (``make link-disable-checks-placed``) reads the merged SPEF of
+the release extraction and the global route's estimate, so the change
+leaves it as it was: 61.5 ps core skew at SS, still failing. Without that
+SPEF the check extracts the partly routed layout and stops on 768 faults
+that the change leaves in the old wires before routing, before and after.
+
+The estimate still puts the trunks' resistance above the routed values
+(1.18 on the trunks with the non-default rule), and the placed and routed
+skews at SS differ by 1.0 ps or less. We did not run ``make
+release2-checks-placed`` itself, which reads the database of the release
+2.0 build folder and is left as it was, nor CI.
