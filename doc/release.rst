@@ -411,6 +411,6 @@ every check of our own passes on its layout. Rows of our own in
 ``signoff/pending`` bind no sign-off run: the test-mode mutants survive the
 testbench alone at a release (``signoff_mutant_survivors``). The clock
 skews pass with 2.4 ps (core) and 3.0 ps (group 0 in shift) to spare at SS,
-and the placed reading takes the clock tree stage's database; read from its
-DEF, the placed layout fails them (67.1 and 69.3 ps,
-``runs/clock_skew_2.0.rst``).
+and the placed layout reads the same from the clock tree stage's DEF and
+database once the check sets the routing layers that a DEF does not carry
+(``runs/clock_skew_2.0.rst``).

@@ -38,9 +38,8 @@ release2-synth release2-place release2-cts release2-grt: release2-%: $(R2_PIN_DE
 # The project's clock and scan checks on the placed layout with its clock
 # tree, before routing, and the clock, cell and scan checks on the final one.
 # The placed layout's clock check reads the clock tree stage's database, as
-# the flow does: read from the stage's DEF on the LEFs, the same layout gave
-# 10 to 20% more wire capacitance on the long clock nets than the database
-# and the routed extraction (runs/clock_skew_2.0.rst).
+# the flow does. Its DEF reads the same, since the check sets the routing
+# layers that a DEF does not carry (runs/clock_skew_2.0.rst).
 .PHONY: release2-checks-placed release2-checks release2-checks-placed-bad
 
 R2_CTS_DB := $(R2_DIR)/cts/$(DESIGN).cts.odb

@@ -133,11 +133,11 @@ arrival of one less the early arrival of the other, with the common path
 credited back where the two paths part (`runs/stagger_ocv.rst`,
 `runs/clock_trim.rst`). Release 2.0's tree is 5 ps deeper than release
 1.1's, so 5% OCV leaves it little room: 2.4 ps on the routed core skew and
-3.0 ps on group 0's (`runs/clock_skew_2.0.rst`). Its placed layout is read
-from the clock tree stage's database, since the DEF reading of the same
-layout gave 10 to 20% more wire capacitance on the long clock nets than the
-database and the routed extraction; by the DEF reading it fails (67.1 and
-69.3 ps).
+3.0 ps on group 0's (`runs/clock_skew_2.0.rst`). The placed layout reads
+the same from the clock tree stage's DEF and from its database (57.6 and
+56.3 ps), since the check sets the floorplan's routing layers itself: a DEF
+carries none, and without them the estimate priced the clock trunks at the
+M5 clock wire value, about 20% over the routed wires (67.1 and 69.3 ps).
 
 The requirements estimate about 80,000 placed cells. The measured size is
 the planned size now: the synthesized netlist of release 1.0 holds 30,672
@@ -174,15 +174,7 @@ times as sign-off does and lists register and SRAM paths.
 Open items and known weaknesses:
 
 - Release 2.0's clock skews pass with little room: 2.4 ps on the routed
-  core skew and 3.0 ps on group 0's in shift, at SS with 5% OCV. The placed
-  layout's clock check reads the clock tree stage's database; read from the
-  stage's DEF on the LEFs, the same layout gives 10 to 20% more wire
-  capacitance on the long clock nets and fails (core skew 67.1 ps, group 0
-  69.3 ps). The routed extraction sides with the database on seven of nine
-  nets compared, but what in the DEF import makes the difference was not
-  found (`runs/clock_skew_2.0.rst`); the DEF reading stands in
-  `signoff/pending` (`release2_placed_clock_def_reading`). Releases 1.0 and
-  1.1 keep their DEF readings.
+  core skew and 3.0 ps on group 0's in shift, at SS with 5% OCV.
 - Release 2.0's worst functional setup path starts at `scan_in[2]`, which
   the constraints bound by `set_max_delay` with clock latency ignored:
   +23.4 ps at SS against the 20 ps kept (register to register +33.0 ps).
