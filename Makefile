@@ -12,6 +12,7 @@ LANES     ?= 8
 FUNC_SDC  ?= constraints/mcp_top.func.sdc
 SHIFT_SDC ?= constraints/mcp_top.shift.sdc
 CAPT_SDC  ?= constraints/mcp_top.capture.sdc
+SYNTH_SDC ?= $(FUNC_SDC)
 # The stem of the constraints of each mode, constraints/STEM.MODE.sdc: a
 # speed grade has its own.
 SDC_STEM  ?= $(DESIGN)
@@ -99,11 +100,12 @@ endef
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(SDC_INCLUDES) tools/synth.tcl flow/config.tcl FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_LIST) $(RTL_FILES) $(SYNTH_SDC) $(SDC_INCLUDES) tools/synth.tcl flow/config.tcl \
+                            $(FLOW_SETTINGS) FORCE
 	$(content_stamp)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(FUNC_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) LANES=$(LANES) \
+	SYNTH_FILE_LIST=$(RTL_LIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D) LANES=$(LANES) \
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	@grep -E '\[FLOW-040\]|^worst slack' $(@D)/synth.log
 

@@ -33,6 +33,12 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+# Synthesis counts port delays on a real clock from its source, which would
+# give every input the depth of the tree. A speed grade's synthesis
+# constraints therefore name a virtual copy of the core clock for the ports.
+if {[info exists port_clock]} {
+  set core [list -clock $port_clock]
+}
 set apb [at_mean_arrival apb_clk]
 
 # HEADERS, WEST

@@ -26,7 +26,7 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 690 ps
+     - Core clock, 690 ps (625 ps in the 1.6 GHz speed grade)
    * - ``rst_n``
      - in
      - async
@@ -482,3 +482,49 @@ types, so the sign-off mutant check, which simulates the design flattened,
 runs it as a second bench. The scan shift simulation of the laid-out
 netlist checks the chains, the stagger, the lockup latches and the switch
 to capture.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same function, ports and
+cycle timing. Releases 1.0 to 2.0 run the core clock at 690 ps and release
+3.0 at 625 ps, both at SS (0.63 V, 100 C). A cell takes two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.45 GHz grade
+     - 1.6 GHz grade
+   * - ``clk`` period at SS
+     - 690 ps
+     - 625 ps
+   * - Cells per second, every group present
+     - 725 M
+     - 800 M
+   * - ``hdr_valid``, ``hdr_data`` in
+     - 300 ps
+     - 300 ps
+   * - ``hdr_ready`` out
+     - 300 ps
+     - 300 ps
+   * - ``link_live``, ``link_deq`` in
+     - 380 ps
+     - 380 ps
+   * - ``cp_ready`` in
+     - 310 ps
+     - 310 ps
+   * - ``cp_valid``, ``cp_data`` out
+     - 310 ps
+     - 310 ps
+   * - APB in and out (``apb_clk``, 5 ns)
+     - 2.2 ns
+     - 2.2 ns
+   * - ``scan_clk`` period (shift)
+     - 4 ns
+     - 4 ns
+
+A budget is the share of the period that the chip takes outside the block,
+counted from the mean clock arrival at the block's registers. The budgets
+stay in picoseconds in the faster grade, because they are flight times and
+the neighbours' delays, so the block keeps 65 ps less on each edge.

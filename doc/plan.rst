@@ -788,3 +788,219 @@ most 28%. The skew and hold targets see two sinks per macro where there was
 one net. Release 2.0 has its own sign-off configuration with the same
 locked limits, a frozen table against release 1.0's final DEF that keeps
 ports, pins, pin order and outline, and its power goals.
+
+Release 3.0: a 1.6 GHz speed grade
+----------------------------------
+
+Release 3.0 is the fast bin of the block: the core clock at 625 ps at SS
+(0.63 V, 100 C), with the same 5% OCV and the same uncertainty (25 ps setup,
+8 ps hold). At two cycles a cell that is 800 Mcells/s, against 725 Mcells/s
+at 690 ps. The function, ports, pins, pin order, outline, SRAMs and the two
+clock gates per SRAM are release 2.0's, cycle for cycle at every port, so
+the chip can take release 3.0 in release 2.0's place. Releases 1.0, 1.1 and
+2.0 stay as they are, rebuild their final DEFs exactly and keep their limits.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0 (ps)
+     - Release 3.0 (ps)
+   * - ``clk``
+     - 690
+     - 625
+   * - ``scan_clk``
+     - 4,000
+     - 4,000
+   * - ``apb_clk``
+     - 5,000
+     - 5,000
+
+The port budgets are the chip's flight times and the neighbours' delays,
+which do not shrink with this block's clock, so they stay in picoseconds
+(:doc:`interface`, section "Speed grades"). What is left of the period
+after the budget and the 25 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Budget (ps)
+     - Left at 690 ps
+     - Left at 625 ps
+   * - West, headers in and ``hdr_ready`` out
+     - 300
+     - 365
+     - 300
+   * - North, link state in
+     - 380
+     - 285
+     - 220
+   * - East, copies out and ``cp_ready`` in
+     - 310
+     - 355
+     - 290
+   * - South, APB
+     - 2,200
+     - 2,775
+     - 2,775
+
+The clock targets stay in picoseconds: insertion at most 380 ps, core skew
+and skew within each stagger group at most 60 ps, stagger gap at least
+200 ps. The crossing and reset bounds follow the core period. The scan
+inputs keep their 690 ps bound in the functional mode, because nothing
+samples them while ``scan_en`` is low, and the chain heads of stagger
+groups 1 to 3 need their shift hold buffers on that path, which a 625 ps
+bound would forbid. The speed grade has limits of its own beside release
+1.x's, which only release 3.0's sign-off configuration includes, so the
+older releases keep 690 ps.
+
+Constraints. The core period is one variable of the functional
+constraints, ``core_period`` (690 ps unless set), and the crossing and reset
+bounds follow it. Release 3.0's constraints set it to 625 ps and read
+release 2.0's. The older releases' constraints keep their effect.
+
+Placed trial
+~~~~~~~~~~~~
+
+The release 2.0 RTL was placed and given its clock tree at 625 ps with
+release 2.0's flow settings, scan flops, clock gates, OCV and uncertainty
+(``make release3-trial`` at 0a787e5, before any change to the RTL). The
+slack of each class, func at SS after the clock tree stage's repair, with
+release 2.0's own layout at 690 ps beside it (the layout tool's estimate
+from placement, ``flow/slack_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 690 ps, release 2.0 (ps)
+     - 625 ps, trial (ps)
+   * - L1, register to register
+     - +29.3
+     - +43.1
+   * - L1, from a reachability SRAM
+     - +37.9
+     - +30.5
+   * - L1, from a usage SRAM
+     - +353.9
+     - +280.3
+   * - L2
+     - +3.5
+     - +5.2
+   * - L3
+     - +16.8
+     - +22.3
+   * - SRAM write data
+     - +76.9
+     - +77.2
+   * - SRAM write address
+     - +116.8
+     - +64.5
+   * - SRAM write enable
+     - +116.3
+     - +74.4
+   * - SRAM read address and enable
+     - +71.9
+     - +92.2
+   * - North edge (``link_live``, ``link_deq``)
+     - +65.3
+     - -4.2
+   * - West edge in (``hdr_valid``, ``hdr_data``)
+     - +19.2
+     - -1.9
+   * - East edge in (``cp_ready``)
+     - +27.5
+     - -29.1
+   * - East edge out (``cp_*``)
+     - +74.6
+     - +51.8
+   * - Scan inputs (690 ps bound)
+     - +425.5
+     - +550.1
+
+The clock tree stage repairs to 5 ps of setup, so the register classes
+read near that margin whatever their depth, and the edges read what the
+repair could not mend. The trial failed 27 endpoints, all at the edges:
+11 in the split unit behind ``cp_ready``, 15 north edge registers and one
+header path. The lane stages were 4 ps to 27 ps under their 690 ps slack
+after repair, with L2 the tightest. The routed layout of such a trial read
+-28.5 ps (release 2.0's RTL with the first edge fixes), with the north edge
+registers at -22 ps, the split unit's ``cp_ready`` paths at -28 ps and L2
+at -20 ps.
+
+Fixes
+~~~~~
+
+Each fix is judged at placement, with the clock tree, and entered with what
+it gained in the run record of the speed grade.
+
+- Synthesis. Synthesis counts the port delays on a real clock from its
+  source, so before the tree every input gained the depth of the tree and
+  the edge logic was built for area. Release 3.0's synthesis constraints
+  put the port budgets on a virtual copy of the core clock and add the
+  tree's 5% OCV (about 30 ps) to the setup uncertainty, and synthesis runs
+  at high effort. Sign-off and layout read the functional constraints
+  unchanged.
+- Header and output registers. ``hdr_valid`` and ``cp_ready`` reached the
+  enables of the clock gates of the 182 header registers and the 600
+  ``cp_data`` registers, whose clock comes high in the tree and whose setup
+  is 50 ps to 85 ps at SS. These gates now open on an enable that does not
+  wait for the port (``hdr_ready``, and a beat ready or a beat in the output
+  register), and the port selects new or held data at the registers.
+- Lane stages. The usage SRAM's read has about 280 ps to spare in L1, so the
+  replay of the two older bypass entries moves there and L2 keeps only the
+  newest. The live and load masks are formed in the registers that repeat
+  them to the lanes, so that L1 applies one mask pair to the read data. The
+  SRAM read is not moved into a bare register, which would only load L2
+  further.
+- Init fan-out. Every init register that reaches SRAM pins across the die,
+  the usage clear flag, the reachability clear flag (``init_busy``) and the
+  row counter, gets a copy per lane with the same reset value.
+- North edge. The link state registers are registered straight from the
+  pins, so the logic has no lever: they are placed at their pins, on a
+  short clock branch. Their clock may come no later than sign-off's
+  port-register window allows (5% of the period, 31 ps).
+- Scan chains. The trial's stagger groups came out 1,660 and 1,582 flops,
+  so the first chain of each group starts at its equal share of the flops.
+- SLVT and upsizing only after these, within 28% SLVT, reading the density
+  map before routing (66.5% in release 2.0).
+
+Equivalence
+~~~~~~~~~~~
+
+The final netlist is proved equal to the release 3.0 RTL as for the other
+releases. The release 3.0 RTL is proved equal to release 2.0's with the
+SRAM outputs as the same free inputs in both: combinationally where the
+registers match, and by a sequential proof from reset where a register was
+copied or moved. Each proof must fail once on a broken copy.
+
+Power budget
+~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by 690/625 = 1.104. From release 2.0's
+140.6 mW in the functional workload at TT that gives about 155 mW, with the
+leakage of more SLVT on top. The goal is at most 171.4 mW, release 1.1's
+power at 1.45 GHz, at which the grid and the chip's supply were signed off,
+so the fast bin needs no more supply than release 1.1. The functional drop
+should stay near 2.0% against the 2.4% limit. The shift workload runs the
+same scan clock and fill as release 2.0, so its goal is 15.0 mW, 5% over
+release 2.0's 14.27 mW for the extra leakage. Both goals are set in the
+release 3.0 configuration before its first whole run.
+
+Budgets and risks
+~~~~~~~~~~~~~~~~~
+
+Every target and margin of release 2.0 is kept: setup at least +20 ps at SS
+and hold at least +5 ps at FF in every mode, core skew and skew within each
+stagger group at most 60 ps on the placed and the routed layout, stagger gap
+at least 200 ps, insertion at most 380 ps, hold buffers under 7%, SLVT at
+most 28%, chains and groups within 5%. The north edge is the main risk: its
+inputs have no logic to restructure, and their hold buffers at FF cost about
+twice their delay at SS. If three attempts miss a margin, the figure stands
+in the pending list with what limits it. Release 3.0 has its own sign-off
+configuration with the speed grade's limits, a frozen table against release
+1.0's final DEF (ports, pins, pin order and outline) and its power goals.

@@ -201,6 +201,10 @@ set slvt_share         28.0
 set global_route_iterations 100
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# Registers that the placement moves to the core edge in front of the pin
+# they take their data from (a later release names its edge registers)
+set edge_registers {}
+
 # Each group's first chain starts at the later of its first flop and its
 # equal share of the flops (a later release may start it at its share)
 set scan_cut_at_share 0

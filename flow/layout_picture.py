@@ -5,6 +5,7 @@ import pya
 
 # KLayout passes the settings as globals (-rd NAME=VALUE).
 image_width = int(image_width)
+make_target = str(globals().get("target", ""))
 
 macro_master = "fakeregfile_128x64"
 physical_masters = r"TAPCELL.*"
@@ -138,8 +139,13 @@ for name, unit in guessed.items():
 # west and east and the legend beyond the east labels. Text is KLayout's
 # bitmap font, 8 x 18 pixels at resolution 1, so its size in microns
 # follows from the pixel size.
-margin_west, margin_east, legend_width = 22.0, 20.0, 46.0
+# The legend is as wide as its longest line, legend_chars characters, whose
+# width in microns grows as the image narrows.
+margin_west, margin_east = 22.0, 20.0
 margin_south, margin_north = 14.0, 9.0
+legend_chars = 46
+legend_share = legend_chars * 8 / (text_scale * image_width)
+legend_width = (legend_share * (die[2] - die[0] + margin_west + margin_east) + 2.0) / (1 - legend_share)
 view = pya.DBox(die[0] - margin_west, die[1] - margin_south,
                 die[2] + margin_east + legend_width, die[3] + margin_north)
 pixel = view.width() / image_width
@@ -187,12 +193,12 @@ for name, (master, x0, y0, x1, y1) in components.items():
     if name in macros:
         continue
     if name in physical:
-        target = physical_layer
+        layer = physical_layer
     elif name in unit_of:
-        target = unit_layers[unit_of[name]]
+        layer = unit_layers[unit_of[name]]
     else:
-        target = other_layer
-    box(target, x0, y0, x1, y1)
+        layer = other_layer
+    box(layer, x0, y0, x1, y1)
 
 
 # ECO CELLS
@@ -402,8 +408,7 @@ def legend_text(lines):
 
 
 legend_text(["%s final layout, %.3f x %.3f um" % (design, die[2] - die[0], die[3] - die[1]),
-             "made by make %s" % globals().get("target",
-                                               "link-disable-picture" if start_def else "layout-picture"),
+             "made by make %s" % (make_target or ("link-disable-picture" if start_def else "layout-picture")),
              "power grid not drawn", ""])
 legend_text(["Standard cells by unit"])
 counts = Counter(unit_of.values())
@@ -444,14 +449,14 @@ for name, (master, x0, y0, x1, y1) in components.items():
     if name in macros:
         continue
     if re.fullmatch(mux_pattern, name):
-        target = mux_layer
+        layer = mux_layer
     elif name in physical:
-        target = physical_layer
+        layer = physical_layer
     elif name in unit_of:
-        target = unit_layers[unit_of[name]]
+        layer = unit_layers[unit_of[name]]
     else:
-        target = other_layer
-    box(target, inset.left + (clipped.left - corner.left) * scale, inset.bottom + (clipped.bottom - corner.bottom) * scale,
+        layer = other_layer
+    box(layer, inset.left + (clipped.left - corner.left) * scale, inset.bottom + (clipped.bottom - corner.bottom) * scale,
         inset.left + (clipped.right - corner.left) * scale, inset.bottom + (clipped.top - corner.bottom) * scale)
 for side in ((inset.left, inset.bottom, inset.right, inset.bottom + bar), (inset.left, inset.top - bar, inset.right, inset.top),
              (inset.left, inset.bottom, inset.left + bar, inset.top), (inset.right - bar, inset.bottom, inset.right, inset.top)):

@@ -3,6 +3,34 @@ source [file join [file dirname [info script]] setup.tcl]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# EDGE REGISTERS
+# Registers named in edge_registers take their functional data straight from
+# a pin. Each is moved from its global place to the core edge in front of
+# that pin, before the stagger groups are cut, so that its data wire is a
+# few microns long.
+set edge_flops {}
+if {[llength $edge_registers] > 0} {
+  set core [$block getCoreArea]
+  foreach pattern $edge_registers {
+    foreach inst [get_cells -quiet $pattern] {
+      set flop [$block findInst [get_full_name $inst]]
+      set pin [lindex [get_ports -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "lib_pin_name == D"]]] 0]
+      if {$pin eq ""} {
+        error "edge register [get_full_name $inst] does not take its data from a pin"
+      }
+      set bterm [$block findBTerm [get_full_name $pin]]
+      set pin_box [$bterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$flop getMaster] getWidth])}]
+      set y [expr {$pin_y > ([$core yMin] + [$core yMax]) / 2 ? [$core yMax] - [[$flop getMaster] getHeight] : [$core yMin]}]
+      $flop setLocation $x $y
+      lappend edge_flops [list $flop $bterm]
+    }
+  }
+  puts "Edge registers: [llength $edge_flops] moved to their pins"
+}
+
 # STAGGER GROUPS AND CHAINS
 # Both read the global placement: the groups are cut west to east by flop
 # count, and the chains follow the flops' places. New lockup latches, ties
@@ -24,6 +52,18 @@ foreach {port cell} [list clk $clock_port_buffer apb_clk $clock_port_buffer \
   set buffer [insert_buffer -net $net -buffer_cell $cell \
     -buffer_name ${port}_port_buffer -net_name ${port}_port]
   set_dont_touch $buffer
+}
+
+# The port buffer of an edge register stands beside it.
+foreach entry $edge_flops {
+  lassign $entry flop bterm
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set buffer [$iterm getInst]
+      lassign [$flop getLocation] x y
+      $buffer setLocation $x $y
+    }
+  }
 }
 
 # ELECTRICAL REPAIR

@@ -8,3 +8,13 @@ source [file join [file dirname [info script]] release2.tcl]
 # group's first chain starts at its equal share, and a large group's last
 # flops go on into the next chain through a lockup latch.
 set scan_cut_at_share 1
+
+# The north edge registers take link_live and link_deq straight from their
+# pins, with 245 ps of the 625 ps period left after the port budget, so they
+# are placed at their pins.
+set edge_registers {u_link_in.live_edge* u_link_in.deq_edge*}
+
+# SYNTHESIS
+# The port paths and the fill counters missed the 625 ps clock by up to 30 ps
+# after routing on release 2.0's source, built at medium effort.
+set synth_effort high

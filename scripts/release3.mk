@@ -14,6 +14,7 @@ R3_SETTINGS   := flow/release3.tcl
 R3_SDC_STEM   := $(DESIGN)_r3
 R3_SDC_VARS    = FUNC_SDC=constraints/$(R3_SDC_STEM).func.sdc SHIFT_SDC=constraints/$(R3_SDC_STEM).shift.sdc \
                  CAPT_SDC=constraints/$(R3_SDC_STEM).capture.sdc SDC_STEM=$(R3_SDC_STEM) \
+                 SYNTH_SDC=constraints/$(R3_SDC_STEM).synth.sdc \
                  SDC_INCLUDES="$(foreach mode,func shift capture,constraints/$(DESIGN).$(mode).sdc)"
 # The signal pins are placed as in release 1.0's final DEF.
 R3_PIN_DEF    := $(FINAL_DEF)
@@ -38,26 +39,30 @@ release3-synth release3-place release3-cts release3-grt: release3-%: $(R3_PIN_DE
 	@$(MAKE) --no-print-directory $* $(R3_VARS)
 
 # SLACK BY CLASS
-# $(call slack_classes,BUILD,STAGE,PROPAGATED) writes BUILD/STAGE/classes.rpt
-# from the stage's database (flow/slack_classes.tcl).
+# $(call slack_classes,DATABASE,CONSTRAINTS,PROPAGATED,REPORT) writes the
+# setup slack by class of a stage database in func at SS
+# (flow/slack_classes.tcl).
 define slack_classes
-	FLOW_DB_IN=$(1)/$(2)/$(DESIGN).$(2).odb FLOW_SDC=constraints/$(R3_SDC_STEM).func.sdc \
-	  FLOW_OUT=$(1)/$(2)/classes CLASSES_PROPAGATED=$(3) CLASSES_REPORT=$(1)/$(2)/classes.rpt \
-	  $(LAYOUT_CMD) flow/slack_classes.tcl > $(1)/$(2)/classes.log 2>&1 || (tail -20 $(1)/$(2)/classes.log; false)
-	@cat $(1)/$(2)/classes.rpt
+	@mkdir -p $(dir $(4))
+	FLOW_DB_IN=$(1) FLOW_SDC=$(2) FLOW_OUT=$(basename $(4)) CLASSES_PROPAGATED=$(3) CLASSES_REPORT=$(4) \
+	  $(LAYOUT_CMD) flow/slack_classes.tcl > $(basename $(4)).log 2>&1 || (tail -20 $(basename $(4)).log; false)
+	@cat $(4)
 endef
+
+R3_FUNC_SDC := constraints/$(R3_SDC_STEM).func.sdc
 
 .PHONY: release3-classes
 
 release3-classes:
-	$(call slack_classes,$(R3_DIR),place,0)
-	$(call slack_classes,$(R3_DIR),cts,1)
+	$(call slack_classes,$(R3_DIR)/place/$(DESIGN).place.odb,$(R3_FUNC_SDC),0,$(R3_DIR)/place/classes.rpt)
+	$(call slack_classes,$(R3_DIR)/cts/$(DESIGN).cts.odb,$(R3_FUNC_SDC),1,$(R3_DIR)/cts/classes.rpt)
 
 # PLACED TRIAL
 # Release 2.0's source tree at the speed grade's core period with release
 # 3.0's flow settings, through the clock tree stage with its repairs, scan
 # flops, clock gates, variation and uncertainty, in a build folder of its
-# own. Its slack by class is the starting point of runs/speed_grade.rst.
+# own. Its slack by class, and that of release 2.0's own placed layout at
+# 690 ps, are the starting point of runs/speed_grade.rst.
 R3_TRIAL_DIR  := $(BUILD)/release3-trial
 R3_TRIAL_VARS  = BUILD=$(R3_TRIAL_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R3_SETTINGS) \
                  FLOW_PIN_DEF=$(R3_PIN_DEF) $(R3_SDC_VARS)
@@ -66,5 +71,8 @@ R3_TRIAL_VARS  = BUILD=$(R3_TRIAL_DIR) RTL_LIST=$(R2_RTL_LIST) FLOW_SETTINGS=$(R
 
 release3-trial: $(R3_PIN_DEF)
 	@$(MAKE) --no-print-directory cts $(R3_TRIAL_VARS)
-	$(call slack_classes,$(R3_TRIAL_DIR),place,0)
-	$(call slack_classes,$(R3_TRIAL_DIR),cts,1)
+	$(call slack_classes,$(R3_TRIAL_DIR)/place/$(DESIGN).place.odb,$(R3_FUNC_SDC),0,$(R3_TRIAL_DIR)/place/classes.rpt)
+	$(call slack_classes,$(R3_TRIAL_DIR)/cts/$(DESIGN).cts.odb,$(R3_FUNC_SDC),1,$(R3_TRIAL_DIR)/cts/classes.rpt)
+	@test -f $(R2_DIR)/cts/$(DESIGN).cts.odb || { echo "$(R2_DIR)/cts/$(DESIGN).cts.odb is missing, run make release2 first"; exit 1; }
+	$(call slack_classes,$(R2_DIR)/place/$(DESIGN).place.odb,$(FUNC_SDC),0,$(R3_TRIAL_DIR)/release2-690/place.rpt)
+	$(call slack_classes,$(R2_DIR)/cts/$(DESIGN).cts.odb,$(FUNC_SDC),1,$(R3_TRIAL_DIR)/release2-690/cts.rpt)
