@@ -205,6 +205,10 @@ set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
 # they take their data from (a later release names its edge registers)
 set edge_registers {}
 
+# Ports whose hold paths the clock tree and global route stages leave to
+# the routed repair (a later release names its north edge inputs)
+set early_hold_skip_ports {}
+
 # Each group's first chain starts at the later of its first flop and its
 # equal share of the flops (a later release may start it at its share)
 set scan_cut_at_share 0

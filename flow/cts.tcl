@@ -379,6 +379,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $early_hold_skip_ports] > 0} {
+  set_false_path -hold -from [get_ports $early_hold_skip_ports]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

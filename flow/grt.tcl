@@ -11,6 +11,13 @@ global_route -congestion_iterations $global_route_iterations -verbose \
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $early_hold_skip_ports] > 0} {
+  foreach mode $stage_modes {
+    set_mode $mode
+    set_false_path -hold -from [get_ports $early_hold_skip_ports]
+  }
+  set_mode [lindex $stage_modes 0]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -18,3 +18,10 @@ set edge_registers {u_link_in.live_edge* u_link_in.deq_edge*}
 # The port paths and the fill counters missed the 625 ps clock by up to 30 ps
 # after routing on release 2.0's source, built at medium effort.
 set synth_effort high
+
+# CLOCK TREE AND GLOBAL ROUTE
+# Before routing, the estimate put the north edge registers' clocks later at
+# FF than the routed wires do, and the hold buffers that it asked for left
+# 15 ps of hold over at FF and cost 30 ps of setup at SS. Their hold is
+# repaired on the routed layout alone.
+set early_hold_skip_ports {link_live* link_deq*}

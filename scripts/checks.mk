@@ -120,8 +120,8 @@ check-cells-bad:
 	done
 
 # SIGN-OFF
-# make signoff builds and signs off the current release, release 2.0, and
-# the earlier ones on request (SIGNOFF_RELEASES="1.0 1.1 2.0"). The layout
+# make signoff builds and signs off the current release, release 3.0, and
+# the earlier ones on request (SIGNOFF_RELEASES="1.0 1.1 2.0 3.0"). The layout
 # and the views, which sign-off compares with the committed ones, are built
 # first. Every step then runs even when one before it fails, and a release is
 # signed off only when both workloads give SIGNOFF PASS and every check of
@@ -129,7 +129,7 @@ check-cells-bad:
 # shift simulations, their broken case and the timing model check run here
 # and not in CI, since they take the most time.
 SIGNOFF_JOBS     ?= 4
-SIGNOFF_RELEASES ?= 2.0
+SIGNOFF_RELEASES ?= 3.0
 
 TOP_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
@@ -141,12 +141,11 @@ SIGNOFF_STEPS_1.0 := signoff-func signoff-shift check-clocks check-cells check-s
 SIGNOFF_VARS_1.0  := SCAN_NETLIST=$(FINAL_V)
 
 # Release 1.1 is the ECO stage on the release 1.0 database, with its own
-# views, sign-off configuration and checks. Its steps also compare the final
-# DEFs of both earlier releases with their checksums.
+# views, sign-off configuration and checks.
 SIGNOFF_BUILD_1.1 := $(FINAL_DEF) $(FINAL_V) eco-src link-disable link-disable-views
 SIGNOFF_STEPS_1.1 := signoff-eco-func signoff-eco-shift link-disable-checks link-disable-scan-sim \
                      link-disable-scan-sim-matrix link-disable-scan-protocol-check link-disable-check-views \
-                     link-disable-equiv link-disable-frozen-check release-defs-check
+                     link-disable-equiv link-disable-frozen-check
 
 # Release 2.0 is a whole layout of its own, whose bench is release 1.1's.
 SIGNOFF_BUILD_2.0 := eco-src release2 release2-views
@@ -155,6 +154,14 @@ SIGNOFF_STEPS_2.0 := signoff-r2-func signoff-r2-shift release2-checks-placed rel
                      release2-sram-gates-check \
                      release2-rtl-equiv
 
+# Release 3.0, the 1.6 GHz speed grade, is a whole layout of its own with
+# release 2.0's bench. Its steps also compare the final DEFs of the three
+# earlier releases with their checksums, so those are built as well.
+SIGNOFF_BUILD_3.0 := eco-src release3 release3-views link-disable release2
+SIGNOFF_STEPS_3.0 := signoff-r3-func signoff-r3-shift release3-checks-placed release3-checks release3-scan-sim \
+                     release3-scan-sim-matrix release3-scan-protocol-check release3-check-views release3-equiv \
+                     release3-sram-gates-check release3-rtl-equiv release-defs-check
+
 signoff:
 	@failed=""; \
 	for release in $(SIGNOFF_RELEASES); do \
@@ -162,6 +169,7 @@ signoff:
 	    1.0) build="$(SIGNOFF_BUILD_1.0)"; steps="$(SIGNOFF_STEPS_1.0)"; vars="$(SIGNOFF_VARS_1.0)";; \
 	    1.1) build="$(SIGNOFF_BUILD_1.1)"; steps="$(SIGNOFF_STEPS_1.1)"; vars="";; \
 	    2.0) build="$(SIGNOFF_BUILD_2.0)"; steps="$(SIGNOFF_STEPS_2.0)"; vars="";; \
+	    3.0) build="$(SIGNOFF_BUILD_3.0)"; steps="$(SIGNOFF_STEPS_3.0)"; vars="";; \
 	    *) echo "no release $$release"; exit 1;; \
 	  esac; \
 	  echo "==== release $$release"; \
@@ -196,7 +204,7 @@ signoff-eco-func signoff-eco-shift: signoff-eco-%:
 	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_eco-$*.log
 
 # FROZEN RELEASES
-# Release 1.0 and 1.1 must rebuild their final DEFs exactly from their
+# Releases 1.0, 1.1 and 2.0 must rebuild their final DEFs exactly from their
 # sources, whatever later releases change in the shared scripts.
 RELEASE_DEFS := tests/release_defs.sha256
 
