@@ -194,6 +194,10 @@ set eco_hold_margin    6
 # Sign-off asks for 20 ps of setup at SS. It read 10.4 ps where this stage
 # aimed at 0 (7.8 ps here), and 18.4 ps where it aimed at 20 (20.6 ps here).
 set eco_setup_margin   25
+# No threshold voltage balance of the edge registers' buffer chains after
+# the routed repair (a later release sets its setup and hold targets)
+set edge_balance_setup ""
+set edge_balance_hold  ""
 set hold_buffer_share  7.0
 set slvt_share         28.0
 

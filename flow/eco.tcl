@@ -17,6 +17,12 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > [stag
 remove_fillers
 layout_repair_routed $extraction [stage_dir]/route_drc.rpt $eco_setup_margin $eco_hold_margin
 
+# The edge registers' buffer chains trade setup and hold by threshold
+# voltage alone (a later release sets the targets).
+if {$edge_balance_setup ne ""} {
+  source [file join [file dirname [info script]] edge_balance.tcl]
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

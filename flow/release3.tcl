@@ -25,3 +25,11 @@ set synth_effort high
 # 15 ps of hold over at FF and cost 30 ps of setup at SS. Their hold is
 # repaired on the routed layout alone.
 set early_hold_skip_ports {link_live* link_deq*}
+
+# ECO
+# After the routed repair the north edge read +12.0 ps of setup where its
+# hold had 10 ps over, and 1.6 ps of hold where its setup had 33 ps over. The
+# buffers of each register's chain then take a faster or slower twin until
+# setup reaches 25 ps or hold 7 ps, whichever has room (flow/edge_balance.tcl).
+set edge_balance_setup 25
+set edge_balance_hold  7
