@@ -12,7 +12,9 @@ physical_masters = r"TAPCELL.*"
 fill_masters = r"FILLER.*"
 mux_pattern = r"u_clocking\.(?:g_group\[(\d)\]\.u_clock_mux|u_apb_clock_mux)\.u_mux"
 fanout_limit = 16
-text_scale = 0.5
+# The text keeps its size in microns at any image width, so that a narrower
+# picture is a scaled copy of the 3,600 pixel one and its legend still fits.
+text_scale = 0.5 * 3600 / image_width
 
 # CELL SIZES
 sizes = {}
@@ -139,13 +141,8 @@ for name, unit in guessed.items():
 # west and east and the legend beyond the east labels. Text is KLayout's
 # bitmap font, 8 x 18 pixels at resolution 1, so its size in microns
 # follows from the pixel size.
-# The legend is as wide as its longest line, legend_chars characters, whose
-# width in microns grows as the image narrows.
-margin_west, margin_east = 22.0, 20.0
+margin_west, margin_east, legend_width = 22.0, 20.0, 46.0
 margin_south, margin_north = 14.0, 9.0
-legend_chars = 46
-legend_share = legend_chars * 8 / (text_scale * image_width)
-legend_width = (legend_share * (die[2] - die[0] + margin_west + margin_east) + 2.0) / (1 - legend_share)
 view = pya.DBox(die[0] - margin_west, die[1] - margin_south,
                 die[2] + margin_east + legend_width, die[3] + margin_north)
 pixel = view.width() / image_width
