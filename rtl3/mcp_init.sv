@@ -1,0 +1,91 @@
+// SRAM clearing after a core reset and on a usage clear command.
+module mcp_init (
+  input  logic       clk,
+  input  logic       rst,
+  input  logic       usage_clear_start,
+  input  logic       pipeline_empty,
+  output logic       init_busy,
+  output logic       clear_busy,
+  output logic       issue_hold,
+  output logic       clear_valid,
+  output logic [6:0] clear_row,
+  output logic       clear_reach,
+  output logic       bypass_flush
+);
+
+  typedef enum logic [2:0] {
+    PHASE_IDLE,
+    PHASE_INIT,    // all 16 SRAMs after reset
+    PHASE_HOLD,    // issue stopped, first cycle
+    PHASE_SETTLE,  // issue stopped, second cycle
+    PHASE_DRAIN,   // wait for the last usage write
+    PHASE_CLEAR    // usage SRAMs only
+  } phase_t;
+
+  phase_t phase;
+  phase_t next_phase;
+  logic   last_row;
+
+  assign last_row = clear_valid && clear_row == 7'd127;
+
+  // A header accepted in the cycle the hold rises is still issued, one cycle
+  // later. The drain check starts two cycles after the hold so that such a
+  // header is already counted in pipeline_empty.
+  always_comb begin
+    next_phase = phase;
+    case (phase)
+      PHASE_IDLE: begin
+        if (usage_clear_start) begin
+          next_phase = PHASE_HOLD;
+        end
+      end
+      PHASE_INIT,
+      PHASE_CLEAR: begin
+        if (last_row) begin
+          next_phase = PHASE_IDLE;
+        end
+      end
+      PHASE_HOLD: next_phase = PHASE_SETTLE;
+      PHASE_SETTLE: next_phase = PHASE_DRAIN;
+      PHASE_DRAIN: begin
+        if (pipeline_empty) begin
+          next_phase = PHASE_CLEAR;
+        end
+      end
+      default: next_phase = PHASE_IDLE;
+    endcase
+  end
+
+  // Every output comes from its own register, because the busy levels cross to
+  // the APB side and must not glitch.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= PHASE_INIT;
+      init_busy <= 1'b1;
+      clear_busy <= 1'b0;
+      issue_hold <= 1'b1;
+      clear_valid <= 1'b0;
+      bypass_flush <= 1'b0;
+    end else begin
+      phase <= next_phase;
+      init_busy <= next_phase == PHASE_INIT;
+      clear_busy <= next_phase != PHASE_IDLE && next_phase != PHASE_INIT;
+      issue_hold <= next_phase != PHASE_IDLE;
+      clear_valid <= next_phase == PHASE_INIT || next_phase == PHASE_CLEAR;
+      bypass_flush <= next_phase == PHASE_CLEAR;
+    end
+  end
+
+  // ROW COUNTER
+  // Wraps to 0 after row 127, ready for the next clear.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_row <= '0;
+    end else if (clear_valid) begin
+      clear_row <= clear_row + 7'd1;
+    end
+  end
+
+  assign clear_reach = init_busy;
+
+endmodule
