@@ -121,11 +121,36 @@ module mcp_lane #(
   logic [63:0]         l1_usage;
   logic [ROW_BITS-1:0] l1_row;
   logic [5:0]          l1_offset;
-  logic                l1_hit [1:3];   // bypass entries on this row in L2
+  logic                l1_hit;         // entry 1 on this row in L2
 
   assign candidates = reach_read_data[bank_of(in_row)] & live;
   assign cool       = candidates & ~hot;
   assign loaded     = (|cool) ? cool : candidates;
+
+  // L1 OLDER USAGE WRITES
+
+  // The usage read of this row can miss the writes of the last three cycles,
+  // so they are replayed over it, oldest first, to leave the newest on top.
+  // The older two are applied here, where the SRAM read leaves time, and
+  // entry 1 in L2. Seen from L1, entry 3 is still the history register and
+  // entry 2 the pick register.
+  logic        older_hit     [2:3];
+  logic [5:0]  older_link    [2:3];
+  logic        older_restart [2:3];
+  logic [63:0] usage_replayed;
+
+  always_comb begin
+    usage_replayed = usage_read_data[bank_of(in_row)];
+    for (int entry = 3; entry >= 2; entry--) begin
+      if (older_hit[entry]) begin
+        if (older_restart[entry]) begin
+          usage_replayed = 64'd1 << older_link[entry];
+        end else begin
+          usage_replayed = usage_replayed | (64'd1 << older_link[entry]);
+        end
+      end
+    end
+  end
 
   mcp_clock_gate u_l1_gate (
     .clk       (clk),
@@ -144,18 +169,18 @@ module mcp_lane #(
 
   always_ff @(posedge l1_clk) begin
     l1_candidates <= loaded;
-    l1_usage      <= usage_read_data[bank_of(in_row)];
+    l1_usage      <= usage_replayed;
     l1_row        <= in_row;
     l1_offset     <= in_offset;
   end
 
   // L2 USAGE FILTER
 
-  // Usage writes of the last three cycles, newest first. Entry 1 is the pick
-  // register itself, whose row is written at the end of this cycle.
-  logic                entry_hit     [1:3];
-  logic [5:0]          entry_link    [1:3];
-  logic                entry_restart [1:3];
+  // Entry 1, the newest usage write, is the pick register itself, whose row
+  // is written at the end of this cycle. It goes over the older two.
+  logic                entry_hit;
+  logic [5:0]          entry_link;
+  logic                entry_restart;
 
   logic [63:0]         usage;
   logic [63:0]         fresh;
@@ -167,17 +192,13 @@ module mcp_lane #(
   logic [ROW_BITS-1:0] l2_row;
   logic [5:0]          l2_offset;
 
-  // The read of this row can miss any of these writes, so they are replayed
-  // over the read data, oldest first, to leave the newest on top.
   always_comb begin
     usage = l1_usage;
-    for (int entry = 3; entry >= 1; entry--) begin
-      if (entry_hit[entry]) begin
-        if (entry_restart[entry]) begin
-          usage = 64'd1 << entry_link[entry];
-        end else begin
-          usage = usage | (64'd1 << entry_link[entry]);
-        end
+    if (entry_hit) begin
+      if (entry_restart) begin
+        usage = 64'd1 << entry_link;
+      end else begin
+        usage = usage | (64'd1 << entry_link);
       end
     end
   end
@@ -258,8 +279,8 @@ module mcp_lane #(
 
   logic                history_valid;
   logic [ROW_BITS-1:0] history_row;
-  logic [5:0]          history_link    [2:3];
-  logic                history_restart [2:3];
+  logic [5:0]          history_link;
+  logic                history_restart;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -270,32 +291,30 @@ module mcp_lane #(
   end
 
   always_ff @(posedge clk) begin
-    history_row        <= pick_row;
-    history_link[2]    <= pick_link;
-    history_restart[2] <= pick_restart;
-    history_link[3]    <= history_link[2];
-    history_restart[3] <= history_restart[2];
+    history_row     <= pick_row;
+    history_link    <= pick_link;
+    history_restart <= pick_restart;
   end
 
-  // Row matches against the bypass entries are made one cycle ahead, on the
-  // registers that become those entries, to keep the compare out of L2.
+  // Rows are matched in L1, on the registers that hold or become the entries,
+  // to keep the compares out of L2.
+  always_comb begin
+    older_hit[2]     = pick_valid & ~bypass_flush & (pick_row == in_row);
+    older_link[2]    = pick_link;
+    older_restart[2] = pick_restart;
+    older_hit[3]     = history_valid & ~bypass_flush & (history_row == in_row);
+    older_link[3]    = history_link;
+    older_restart[3] = history_restart;
+  end
+
   always_ff @(posedge l1_clk) begin
-    l1_hit[1] <= l2_active & (l2_row == in_row);
-    l1_hit[2] <= pick_valid & ~bypass_flush & (pick_row == in_row);
-    l1_hit[3] <= history_valid & ~bypass_flush & (history_row == in_row);
+    l1_hit <= l2_active & (l2_row == in_row);
   end
 
   // Entry 1 was still in L3 when its row was matched, so its pick is checked here.
-  always_comb begin
-    entry_hit[1]     = l1_hit[1] & pick_valid;
-    entry_link[1]    = pick_link;
-    entry_restart[1] = pick_restart;
-    for (int entry = 2; entry <= 3; entry++) begin
-      entry_hit[entry]     = l1_hit[entry];
-      entry_link[entry]    = history_link[entry];
-      entry_restart[entry] = history_restart[entry];
-    end
-  end
+  assign entry_hit     = l1_hit & pick_valid;
+  assign entry_link    = pick_link;
+  assign entry_restart = pick_restart;
 
   // USAGE WRITE, CYCLE 5
 
