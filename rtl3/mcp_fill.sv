@@ -1,4 +1,4 @@
-// Pending counters, fill classes and the hot-link mask.
+// Pending counters, fill classes and the mask of live links that are not hot.
 module mcp_fill #(
   parameter  int LANES     = 8,
   localparam int PARTS     = 16 / LANES,
@@ -17,13 +17,16 @@ module mcp_fill #(
   // Dequeue strobes, cycle d + 2
   input  logic [63:0]           deq,
 
+  // Live mask that the link input registers at this edge
+  input  logic [63:0]           live_next,
+
   // Thresholds
   input  logic [7:0]            thresh1,
   input  logic [7:0]            thresh2,
   input  logic [7:0]            thresh3,
 
   output logic [127:0]          fill_class,   // link k at [2k+1:2k]
-  output logic [63:0]           hot
+  output logic [63:0]           cool          // live and not in class 3
 );
 
   // RAISES
@@ -125,15 +128,15 @@ module mcp_fill #(
     end
   end
 
-  // HOT MASK REPEAT
+  // COOL MASK REPEAT
 
+  // Live AND NOT hot is formed ahead of the register, from the live mask that
+  // the link input registers at the same edge and the class 3 flags, so that
+  // L1 applies one mask to the read data. The hot flags count as 0 in reset,
+  // where the live mask has no reset of its own.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hot <= '0;
-    end else begin
-      for (int link = 0; link < 64; link++) begin
-        hot[link] <= &fill_class[2 * link +: 2];
-      end
+    for (int link = 0; link < 64; link++) begin
+      cool[link] <= live_next[link] & (rst | ~&fill_class[2 * link +: 2]);
     end
   end
 

@@ -21,7 +21,7 @@ module mcp_lane #(
 
   // Link state
   input  logic [63:0]         live,
-  input  logic [63:0]         hot,
+  input  logic [63:0]         cool,          // live and not hot
 
   // Picks, registered at the end of cycle 4
   output logic                pick_valid,
@@ -112,8 +112,9 @@ module mcp_lane #(
 
   // L1 REACH AND LOAD FILTER
 
+  logic [63:0]         reach;
   logic [63:0]         candidates;
-  logic [63:0]         cool;
+  logic [63:0]         cool_candidates;
   logic [63:0]         loaded;
   logic                l1_clk;
   logic                l1_active;
@@ -123,9 +124,10 @@ module mcp_lane #(
   logic [5:0]          l1_offset;
   logic                l1_hit;         // entry 1 on this row in L2
 
-  assign candidates = reach_read_data[bank_of(in_row)] & live;
-  assign cool       = candidates & ~hot;
-  assign loaded     = (|cool) ? cool : candidates;
+  assign reach           = reach_read_data[bank_of(in_row)];
+  assign candidates      = reach & live;
+  assign cool_candidates = reach & cool;
+  assign loaded          = (|cool_candidates) ? cool_candidates : candidates;
 
   // L1 OLDER USAGE WRITES
 

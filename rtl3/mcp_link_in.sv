@@ -5,11 +5,14 @@ module mcp_link_in (
   input  logic [63:0] link_deq,
   input  logic [63:0] link_disable,
   output logic [63:0] live,
+  output logic [63:0] live_next,     // the value live takes at the next edge
   output logic [63:0] deq
 );
 
   logic [63:0] live_edge;
   logic [63:0] deq_edge;
+
+  assign live_next = live_edge & ~link_disable;
 
   // These registers load every cycle, so they carry port values again after
   // two cycles of any reset and need none of their own. The disable mask is
@@ -18,7 +21,7 @@ module mcp_link_in (
   always_ff @(posedge clk) begin
     live_edge <= link_live;
     deq_edge  <= link_deq;
-    live      <= live_edge & ~link_disable;
+    live      <= live_next;
     deq       <= deq_edge;
   end
 

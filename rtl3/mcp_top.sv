@@ -182,6 +182,7 @@ module mcp_top #(
   // LINK STATE
 
   logic [63:0] live;
+  logic [63:0] live_next;
   logic [63:0] deq;
 
   mcp_link_in u_link_in (
@@ -190,6 +191,7 @@ module mcp_top #(
     .link_deq     (link_deq),
     .link_disable (link_disable),
     .live         (live),
+    .live_next    (live_next),
     .deq          (deq)
   );
 
@@ -240,7 +242,7 @@ module mcp_top #(
 
   // LANES
 
-  logic [63:0]           hot;
+  logic [63:0]           cool;
   logic [LANES-1:0]      pick_valid;
   logic [LANES-1:0][5:0] pick_link;
   logic [LANES-1:0]      drop;
@@ -261,7 +263,7 @@ module mcp_top #(
       .issue_present  (issue_present[lane]),
       .issue_offset   (issue_offset[lane]),
       .live           (live),
-      .hot            (hot),
+      .cool           (cool),
       .pick_valid     (pick_valid[lane]),
       .pick_link      (pick_link[lane]),
       .drop           (drop[lane]),
@@ -295,11 +297,12 @@ module mcp_top #(
     .pick_valid (pick_valid),
     .pick_link  (pick_link),
     .deq        (deq),
+    .live_next  (live_next),
     .thresh1    (thresh1),
     .thresh2    (thresh2),
     .thresh3    (thresh3),
     .fill_class (fill_class),
-    .hot        (hot)
+    .cool       (cool)
   );
 
   // SPLIT
