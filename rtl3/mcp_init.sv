@@ -1,16 +1,20 @@
 // SRAM clearing after a core reset and on a usage clear command.
-module mcp_init (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       usage_clear_start,
-  input  logic       pipeline_empty,
-  output logic       init_busy,
-  output logic       clear_busy,
-  output logic       issue_hold,
-  output logic       clear_valid,
-  output logic [6:0] clear_row,
-  output logic       clear_reach,
-  output logic       bypass_flush
+module mcp_init #(
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  usage_clear_start,
+  input  logic                  pipeline_empty,
+  output logic                  init_busy,
+  output logic                  clear_busy,
+  output logic                  issue_hold,
+  output logic                  bypass_flush,
+
+  // Copies for the SRAM pins of each lane
+  output logic [LANES-1:0]      clear_valid_lane,
+  output logic [LANES-1:0][6:0] clear_row_lane,
+  output logic [LANES-1:0]      init_busy_lane     // clears reachability too
 );
 
   typedef enum logic [2:0] {
@@ -22,9 +26,12 @@ module mcp_init (
     PHASE_CLEAR    // usage SRAMs only
   } phase_t;
 
-  phase_t phase;
-  phase_t next_phase;
-  logic   last_row;
+  phase_t     phase;
+  phase_t     next_phase;
+  logic       clear_valid;
+  logic [6:0] clear_row;
+  logic [6:0] next_row;
+  logic       last_row;
 
   assign last_row = clear_valid && clear_row == 7'd127;
 
@@ -78,14 +85,32 @@ module mcp_init (
 
   // ROW COUNTER
   // Wraps to 0 after row 127, ready for the next clear.
+  assign next_row = clear_valid ? clear_row + 7'd1 : clear_row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_row <= '0;
-    end else if (clear_valid) begin
-      clear_row <= clear_row + 7'd1;
+    end else begin
+      clear_row <= next_row;
     end
   end
 
-  assign clear_reach = init_busy;
+  // LANE COPIES
+  // The clear flags and the row drive the SRAM pins of every lane across the
+  // die, so each lane gets its own copies. They load the same next values
+  // with the same resets as the originals, so they never differ from them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_valid_lane <= '0;
+      init_busy_lane   <= '1;
+      clear_row_lane   <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        clear_valid_lane[lane] <= next_phase == PHASE_INIT || next_phase == PHASE_CLEAR;
+        init_busy_lane[lane]   <= next_phase == PHASE_INIT;
+        clear_row_lane[lane]   <= next_row;
+      end
+    end
+  end
 
 endmodule

@@ -158,14 +158,16 @@ module mcp_top #(
 
   // INIT
 
-  logic       pipeline_empty;
-  logic       issue_hold;
-  logic       clear_valid;
-  logic [6:0] clear_row;
-  logic       clear_reach;
-  logic       bypass_flush;
+  logic                  pipeline_empty;
+  logic                  issue_hold;
+  logic                  bypass_flush;
+  logic [LANES-1:0]      clear_valid_lane;
+  logic [LANES-1:0][6:0] clear_row_lane;
+  logic [LANES-1:0]      init_busy_lane;
 
-  mcp_init u_init (
+  mcp_init #(
+    .LANES (LANES)
+  ) u_init (
     .clk               (group_clk[0]),
     .rst               (core_rst),
     .usage_clear_start (usage_clear_start),
@@ -173,10 +175,10 @@ module mcp_top #(
     .init_busy         (init_busy),
     .clear_busy        (clear_busy),
     .issue_hold        (issue_hold),
-    .clear_valid       (clear_valid),
-    .clear_row         (clear_row),
-    .clear_reach       (clear_reach),
-    .bypass_flush      (bypass_flush)
+    .bypass_flush      (bypass_flush),
+    .clear_valid_lane  (clear_valid_lane),
+    .clear_row_lane    (clear_row_lane),
+    .init_busy_lane    (init_busy_lane)
   );
 
   // LINK STATE
@@ -270,9 +272,9 @@ module mcp_top #(
       .reach_wr_valid (reach_wr_valid),
       .reach_wr_group (reach_wr_group),
       .reach_wr_data  (reach_wr_data),
-      .clear_valid    (clear_valid),
-      .clear_row      (clear_row),
-      .clear_reach    (clear_reach),
+      .clear_valid    (clear_valid_lane[lane]),
+      .clear_row      (clear_row_lane[lane]),
+      .clear_reach    (init_busy_lane[lane]),
       .bypass_flush   (bypass_flush)
     );
   end
