@@ -11,10 +11,10 @@ module mcp_init #(
   output logic                  issue_hold,
   output logic                  bypass_flush,
 
-  // Copies for the SRAM pins of each lane
-  output logic [LANES-1:0]      clear_valid_lane,
-  output logic [LANES-1:0][6:0] clear_row_lane,
-  output logic [LANES-1:0]      init_busy_lane     // clears reachability too
+  // Clear controls of the SRAM pins of each lane
+  output logic [LANES-1:0]      lane_clear_valid,
+  output logic [LANES-1:0][6:0] lane_clear_row,
+  output logic [LANES-1:0]      lane_clear_reach
 );
 
   typedef enum logic [2:0] {
@@ -99,18 +99,31 @@ module mcp_init #(
   // The clear flags and the row drive the SRAM pins of every lane across the
   // die, so each lane gets its own copies. They load the same next values
   // with the same resets as the originals, so they never differ from them.
+  logic [LANES-1:0] clear_valid_lane;
+  logic [LANES-1:0] init_busy_lane;
+  logic [6:0]       clear_row_lane [LANES];
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      clear_valid_lane <= '0;
-      init_busy_lane   <= '1;
-      clear_row_lane   <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst) begin
+        clear_valid_lane[lane] <= 1'b0;
+        init_busy_lane[lane]   <= 1'b1;
+        clear_row_lane[lane]   <= '0;
+      end else begin
         clear_valid_lane[lane] <= next_phase == PHASE_INIT || next_phase == PHASE_CLEAR;
         init_busy_lane[lane]   <= next_phase == PHASE_INIT;
         clear_row_lane[lane]   <= next_row;
       end
     end
   end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_clear_row[lane] = clear_row_lane[lane];
+    end
+  end
+
+  assign lane_clear_valid = clear_valid_lane;
+  assign lane_clear_reach = init_busy_lane;
 
 endmodule

@@ -161,9 +161,9 @@ module mcp_top #(
   logic                  pipeline_empty;
   logic                  issue_hold;
   logic                  bypass_flush;
-  logic [LANES-1:0]      clear_valid_lane;
-  logic [LANES-1:0][6:0] clear_row_lane;
-  logic [LANES-1:0]      init_busy_lane;
+  logic [LANES-1:0]      lane_clear_valid;
+  logic [LANES-1:0][6:0] lane_clear_row;
+  logic [LANES-1:0]      lane_clear_reach;
 
   mcp_init #(
     .LANES (LANES)
@@ -176,9 +176,9 @@ module mcp_top #(
     .clear_busy        (clear_busy),
     .issue_hold        (issue_hold),
     .bypass_flush      (bypass_flush),
-    .clear_valid_lane  (clear_valid_lane),
-    .clear_row_lane    (clear_row_lane),
-    .init_busy_lane    (init_busy_lane)
+    .lane_clear_valid  (lane_clear_valid),
+    .lane_clear_row    (lane_clear_row),
+    .lane_clear_reach  (lane_clear_reach)
   );
 
   // LINK STATE
@@ -272,9 +272,9 @@ module mcp_top #(
       .reach_wr_valid (reach_wr_valid),
       .reach_wr_group (reach_wr_group),
       .reach_wr_data  (reach_wr_data),
-      .clear_valid    (clear_valid_lane[lane]),
-      .clear_row      (clear_row_lane[lane]),
-      .clear_reach    (init_busy_lane[lane]),
+      .clear_valid    (lane_clear_valid[lane]),
+      .clear_row      (lane_clear_row[lane]),
+      .clear_reach    (lane_clear_reach[lane]),
       .bypass_flush   (bypass_flush)
     );
   end
