@@ -50,18 +50,22 @@ module mcp_ingress #(
 
   assign accept = hdr_valid & hdr_ready;
 
+  // hdr_valid arrives too late for a clock gate enable, so the gate opens on
+  // hdr_ready alone and hdr_valid loads the registers.
   mcp_clock_gate u_header_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (hdr_ready),
     .test_en   (test_en),
     .gated_clk (header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    segment   <= hdr_data[181:176];
-    bitmap    <= hdr_data[175:48];
-    flow_hash <= hdr_data[47:16];
-    handle    <= hdr_data[15:0];
+    if (hdr_valid) begin
+      segment   <= hdr_data[181:176];
+      bitmap    <= hdr_data[175:48];
+      flow_hash <= hdr_data[47:16];
+      handle    <= hdr_data[15:0];
+    end
   end
 
   // PART SEQUENCE

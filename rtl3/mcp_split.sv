@@ -389,6 +389,7 @@ module mcp_split #(
   logic out_moves;
   logic out_last;  // beat ends its header
   logic out_load;
+  logic out_open;  // out_load can be high
   logic out_clk;
 
   // Slot 0 alone marks a beat, since slots fill from 0 upward.
@@ -398,15 +399,22 @@ module mcp_split #(
   // Data changes only when a beat is loaded or leaves, and clears in reset.
   assign out_load = beat_go || out_moves || rst;
 
+  // cp_ready arrives too late for a clock gate enable, so the gate opens in
+  // every cycle in which a beat can load or leave, and cp_ready selects the
+  // new or the held data at the registers.
+  assign out_open = beat_ready || cp_valid[0] || rst;
+
   mcp_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (out_open),
     .test_en   (test_en),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    cp_data <= {slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
+    if (out_load) begin
+      cp_data <= {slot_data[3], slot_data[2], slot_data[1], slot_data[0]};
+    end
   end
 
   always_ff @(posedge clk) begin
