@@ -8,7 +8,10 @@ change section, and rows 20 to 27 come from a review of the fixed plan by a
 reviewer who had only the requirements and the plan. Release 2.0 (rows 28 to
 37) was reviewed the same way on its plan section by a fresh reviewer who had
 only the requirements and the plan; rows 28 and 29 are the two findings of
-the review of the change's first plan, in our terms. Each row gives the
+the review of the change's first plan, in our terms. Release 3.0, the
+1.6 GHz speed grade (rows 38 to 59), was reviewed the same way on its plan
+section by a fresh reviewer; rows 38 to 42 are the five findings of the
+review of the change's first plan, in our terms. Each row gives the
 failing case that was shown, its severity, the fix now in the plan (or why
 there is none) and the test or run that covers it.
 
@@ -351,3 +354,113 @@ there is none) and the test or run that covers it.
        the source of the pins; the frozen table compares them. Release 2.0 is
        named the current release, which ``make signoff`` builds by default.
      - frozen check of the release 2.0 configuration; CI run time
+   * - 38
+     - Moving the SRAM read into a bare register puts L1's live AND, load filter, OR and select into L2, already the tightest register stage (+3.5 ps at the clock tree stage at 690 ps), and leaves L1's spare time unused.
+     - serious
+     - The lanes are rebalanced by measured slack: the replay of the two older bypass entries moves into L1, where the usage read has about 280 ps to spare, and L2 keeps only the newest entry. The SRAM read is not moved.
+     - slack by class (``flow/slack_classes.tcl``) on the trial and on each release 3.0 layout; ``make release3-bench``; ``make release3-rtl-equiv``
+   * - 39
+     - ``init_busy`` drives the write data, address and enable of all eight reachability SRAMs, a second init fan-out besides the usage clear flag; copying only the usage flag leaves it.
+     - serious
+     - Every init register that reaches SRAM pins across the die, ``clear_valid``, ``init_busy`` and ``clear_row``, gets a copy per lane with the same reset value.
+     - worst paths into each SRAM pin class (write data, mask, address, enable) on the trial and the final layout; ``make release3-rtl-equiv``
+   * - 40
+     - ``link_live`` and ``link_deq`` are registered straight from the pins, so at 625 ps the north edge has no logic to restructure and sign-off's port-register window caps a later clock at 31 ps.
+     - serious
+     - The edge registers are placed at their pins (``edge_registers``); the north edge's slack is reported first, and if three attempts miss the margin the figure stands in the pending list with what limits it.
+     - north edge class in the slack by class and the worst-path report of the final layout
+   * - 41
+     - A bound of one core period on the scan inputs in the functional mode would forbid the shift hold buffers of chain heads in stagger groups 1 to 3 (``scan_in[2]`` would read -41.6 ps at 625 ps, +23.4 ps at 690 ps in ``r22-func``).
+     - moderate
+     - The scan inputs keep their 690 ps bound in every speed grade, written as its own value with the reason that nothing samples them while ``scan_en`` is low; the crossing and reset bounds follow the core period.
+     - sign-off's sdc and exceptions checks; hold at FF in shift
+   * - 42
+     - Setting a 625 ps period in the locked limits of releases 1.0 to 2.0 fails all three, whose constraints time ``clk`` at 690 ps, and a release 3.0 configuration cannot include that file and tighten it.
+     - moderate
+     - The speed grade has its own locked limits file, which only release 3.0's configuration includes.
+     - ``signoff lock``; whole runs of all four releases
+   * - 43
+     - The north edge has no fix that reaches +20 ps: a later clock buys a picosecond of setup for about a picosecond of hold buffers at FF, which cost twice that at SS, and the plan did not give the edge's budget line by line.
+     - serious
+     - The plan gives the north budget at SS and FF. The registers are placed at their pins, their hold is repaired on the routed layout alone (the estimate put their clocks later at FF than the routed wires), and their buffer chains trade setup for hold by threshold voltage. Clock delay is not used. What is missed stands in the pending list with the figure and what limits it.
+     - setup at SS and hold at FF of every north register on the final layout (``flow/edge_balance.tcl`` log, worst paths); sign-off timing; hold buffer share
+   * - 44
+     - If the port alone selected new or held data, a beat ready while ``cp_valid`` is low and ``cp_ready`` is low would not load, and a beat leaving with none behind would not clear ``cp_data``; a header gate enabled by the port ``hdr_ready`` would put the raw ``rst_n`` pin on a gate enable.
+     - serious
+     - The registers load on release 2.0's exact terms (``accept``; ``out_load = beat_go | out_moves | rst``), the gates open on registered supersets (the internal ``hdr_ready``; ``beat_ready | cp_valid[0] | rst``), as the plan now states.
+     - ``make release3-bench`` (back-pressure, reset and random runs); ``make release3-rtl-equiv``, which pairs every register
+   * - 45
+     - Only the three worst classes had fixes; L2 lost about 25 ps from placement to routing in the first routed trial, and L1, L3, the fill loop and the split stages had no routed figure.
+     - serious
+     - Routed slack by class is recorded for each fix in the run record; no register stage may be added anywhere, as the plan now states.
+     - slack by class and worst paths of the final layout; sign-off timing
+   * - 46
+     - Read as the buffer's two oldest entries at L1 time, the split of the bypass replay would miss the pick of a header three cycles earlier on the same row.
+     - moderate
+     - The plan defines the split by age: in cycle ``k-1`` L1 applies the picks registered at the ends of ``k-3`` and ``k-2``, each matched on its row in that cycle; L2 applies the pick of ``k-1``; ``bypass_flush`` drops both.
+     - ``make release3-bench`` (random and workload runs at full rate and with gaps), ``make release3-collision``; ``make release3-rtl-equiv`` and its broken replay order
+   * - 47
+     - The mask pair was not written down; a second mask of NOT hot alone would let a dead or disabled link be picked as a cool candidate.
+     - moderate
+     - ``cool = live & ~hot``, formed at the same edge from the value that the live register takes; L1 takes ``reach & cool`` unless empty, else ``reach & live``.
+     - ``make release3-bench`` (link disable and random runs); ``make release3-rtl-equiv``
+   * - 48
+     - ``cp_ready`` now selects 600 data registers along the east edge and ``hdr_valid`` 182, a fan-out the plan did not budget.
+     - moderate
+     - Judged on the routed layout: the east and west edge classes in the slack by class.
+     - slack by class and worst paths (east and west edges) of the final layout
+   * - 49
+     - The equivalence plan did not say which registers are paired and which are proved from reset, nor that the SRAM input pins are compared.
+     - moderate
+     - The plan lists them; every output and SRAM input pin, clock pins included, is compared, and each job must fail on a broken copy.
+     - ``make release3-rtl-equiv`` and ``release3-rtl-equiv-bad``; ``make release3-equiv`` and ``release3-equiv-bad``
+   * - 50
+     - Synthesis may join the per-lane copies of a register again, and the fix would vanish while equivalence still passes.
+     - moderate
+     - Synthesis keeps every register (``set_register_policy keep``); the copies are named ``*_lane`` and counted in the netlist.
+     - netlist count of the lane copies; placement of the copies by lane in the layout picture
+   * - 51
+     - A total power under release 1.1's does not bound the drop at each SRAM: a usage SRAM rises to about 10.2 mW against 9.4 mW.
+     - moderate
+     - The plan gives the per-SRAM estimate and takes the measured peak from sign-off's IR analysis on release 3.0's own activity.
+     - sign-off IR for both workloads on release 3.0
+   * - 52
+     - The stagger groups were 4.7% apart in the trial, with about five flops of room under 5%, and the chain start rule was ambiguous.
+     - minor
+     - The rule is stated (each group's first chain starts at its equal share of all flops); groups and chains are read on every layout.
+     - sign-off's scan balance; the scan check and the shift simulations of release 3.0
+   * - 53
+     - The extra synthesis uncertainty tightens every path, not only the port paths.
+     - minor
+     - Kept on every path: it stands for the clock tree's OCV, which every register pair sees, less the common part; synthesis area is recorded.
+     - synthesis report of release 3.0 (cells, area) against release 2.0's
+   * - 54
+     - The slack table compared release 2.0's layout at 690 ps with the trial at 625 ps after a repair that aims at 5 ps, so lane stages read better at 625 ps than at 690 ps.
+     - minor
+     - The plan says what the two columns are: each after the clock tree stage's repair, so slack near the margin says little about depth.
+     - the run record of the speed grade, which gives routed figures too
+   * - 55
+     - Release 2.0's checks were not listed for release 3.0, and synchronizers settle 65 ps less a stage.
+     - minor
+     - Every check of release 2.0 carries over (listed in the plan). The synchronizers keep their two flops; their settling time at 625 ps is not computed, which the README lists.
+     - the release 3.0 steps of ``make signoff`` and CI; sign-off's crossings check
+   * - 56
+     - The reason given for the scan inputs' 690 ps bound looked wrong, on a path estimate of about 265 ps that would leave room under 625 ps.
+     - minor
+     - The reason stands on the measured path: ``scan_in[2]`` reads +23.4 ps under 690 ps on release 2.0 (``r22-func``), so 625 ps would fail it by about 41.6 ps; the plan cites the figure.
+     - sign-off timing of release 3.0 in func (the scan input path)
+   * - 57
+     - Written through ``core_period``, the scan inputs' bound would silently become 625 ps in release 3.0.
+     - minor
+     - The scan bound is a value of its own (``scan_in_bound``, 690 ps); only the crossing and reset bounds follow ``core_period``.
+     - sign-off's sdc check; the final DEFs of releases 1.0 to 2.0 against their checksums
+   * - 58
+     - The time left of the period at each edge left out the clock OCV, the setup time and the hold buffers.
+     - minor
+     - The north budget in the plan gives each of them; the other edges are judged on their routed slack.
+     - slack by class of the final layout
+   * - 59
+     - It was unclear that the 625 ps period comes from the speed grade's locked limits and that 171.4 and 15.0 mW are goals of the configuration.
+     - minor
+     - The plan says so.
+     - ``signoff lock``; the release 3.0 configuration

@@ -935,37 +935,78 @@ at -20 ps.
 Fixes
 ~~~~~
 
-Each fix is judged at placement, with the clock tree, and entered with what
-it gained in the run record of the speed grade.
+No register stage is added or removed anywhere: the credit loop (six queue
+entries, no margin), the fill loop (four cycles from pick to hot mask) and
+the usage bypass window (three cycles) take exactly release 2.0's stages.
+Each fix is judged at placement with the clock tree, and on the routed
+layout, and entered with what it gained in the run record of the speed
+grade.
 
 - Synthesis. Synthesis counts the port delays on a real clock from its
   source, so before the tree every input gained the depth of the tree and
   the edge logic was built for area. Release 3.0's synthesis constraints
-  put the port budgets on a virtual copy of the core clock and add the
-  tree's 5% OCV (about 30 ps) to the setup uncertainty, and synthesis runs
-  at high effort. Sign-off and layout read the functional constraints
-  unchanged.
-- Header and output registers. ``hdr_valid`` and ``cp_ready`` reached the
-  enables of the clock gates of the 182 header registers and the 600
-  ``cp_data`` registers, whose clock comes high in the tree and whose setup
-  is 50 ps to 85 ps at SS. These gates now open on an enable that does not
-  wait for the port (``hdr_ready``, and a beat ready or a beat in the output
-  register), and the port selects new or held data at the registers.
-- Lane stages. The usage SRAM's read has about 280 ps to spare in L1, so the
-  replay of the two older bypass entries moves there and L2 keeps only the
-  newest. The live and load masks are formed in the registers that repeat
-  them to the lanes, so that L1 applies one mask pair to the read data. The
-  SRAM read is not moved into a bare register, which would only load L2
-  further.
+  put the port budgets on a virtual copy of the core clock, whose edge is
+  the registers' edge, and raise the setup uncertainty from 25 ps to 55 ps
+  on every path, which stands for the 5% OCV that ideal clocks do not show
+  (late and early derates on about 300 ps of insertion, less the common
+  part). Synthesis runs at high effort. Sign-off and the layout stages read
+  the functional constraints unchanged.
+- Header and output registers. In release 2.0 the 182 header registers are
+  clocked by a gate enabled by ``accept = hdr_valid & hdr_ready``, and the
+  600 ``cp_data`` registers by a gate enabled by
+  ``out_load = beat_go | out_moves | rst``, where
+  ``beat_go = beat_ready & out_free``, ``out_moves = cp_valid[0] & cp_ready``
+  and ``out_free = ~cp_valid[0] | cp_ready``. Both enables wait for a port,
+  and the gates take their clock high in the tree with a setup of 50 ps to
+  85 ps at SS. In release 3.0 the header gate is enabled by the internal
+  ``hdr_ready`` register (not the port, which is ANDed with the raw
+  ``rst_n`` pin) and the registers load when ``hdr_valid`` is high, and the
+  output gate is enabled by ``beat_ready | cp_valid[0] | rst``, a superset of
+  ``out_load``, and the registers load when ``out_load`` is high. Every
+  register therefore takes release 2.0's value in every cycle, including
+  ``cp_data`` clearing when the last beat leaves.
+- Lane stages. The usage SRAM's read has about 280 ps to spare in L1. A
+  half-cell in L2 in cycle ``k`` needs the writes whose picks were registered
+  at the ends of ``k-3``, ``k-2`` and ``k-1``. In release 3.0 L1, in cycle
+  ``k-1``, applies the first two over the read data, oldest first: the pick
+  registered at the end of ``k-3`` (then in the history register) and that of
+  ``k-2`` (then in the pick register), each matched on its row in the same
+  cycle and dropped by ``bypass_flush``. L2 applies only the pick registered
+  at the end of ``k-1``, over them, as before. A restart still replaces the
+  whole row. The SRAM read is not moved into a bare register, which would
+  only load L2 further.
+- Masks. The fill unit repeats ``cool = live & ~hot`` to the lanes instead
+  of ``hot``, formed at the same edge from the value that the live register
+  takes and the class 3 flags (``hot`` counts as 0 in reset, as before). L1
+  computes ``candidates = reach & live``, ``cool_candidates = reach & cool``
+  and takes ``cool_candidates`` unless it is empty, which is release 2.0's
+  load filter, since a hot or a dead link never enters either mask.
 - Init fan-out. Every init register that reaches SRAM pins across the die,
-  the usage clear flag, the reachability clear flag (``init_busy``) and the
-  row counter, gets a copy per lane with the same reset value.
-- North edge. The link state registers are registered straight from the
-  pins, so the logic has no lever: they are placed at their pins, on a
-  short clock branch. Their clock may come no later than sign-off's
-  port-register window allows (5% of the period, 31 ps).
-- Scan chains. The trial's stagger groups came out 1,660 and 1,582 flops,
-  so the first chain of each group starts at its equal share of the flops.
+  the usage clear flag (``clear_valid``), the reachability clear flag
+  (``init_busy``) and the row counter (``clear_row``), gets a copy per lane
+  (``*_lane``) with the same next-state logic and reset value, so a copy
+  never differs from its original. Synthesis keeps every register
+  (``set_register_policy keep``), so it does not join the copies again.
+- North edge. ``link_live`` and ``link_deq`` are registered straight from
+  the pins, so the logic has no lever. The registers are placed at their
+  pins. At SS a register has 625 - 380 - 25 = 220 ps, less the setup time
+  (about 18 ps) and the OCV between the budget's reference register and its
+  own clock (about 45 ps), for its port buffer and hold buffers. At FF the
+  same buffers must cover the minimum input delay of 0 ps, the 8 ps hold
+  uncertainty, the hold time (about 6 ps) and the lateness of its own clock
+  against the reference (up to 35 ps), and every picosecond of buffer delay
+  at FF costs about 2.3 ps at SS. Before routing the estimate put these
+  clocks later at FF than the routed wires do, so the north edge's hold is
+  repaired on the routed layout alone, and its buffer chains then trade
+  setup for hold by threshold voltage, which keeps every footprint and wire.
+  Clock delay does not help here: a picosecond added before a register
+  gives a picosecond of setup and costs about 0.7 ps of hold at FF, which
+  buys back less than it costs.
+- Scan chains. The trial's stagger groups came out 1,660 and 1,582 flops
+  (4.7% apart, within 5%), which left chains 5.3% apart, so the first chain
+  of each group starts at its equal share of all flops, and a large group's
+  last flops run on into the next group's first chain through a lockup
+  latch.
 - SLVT and upsizing only after these, within 28% SLVT, reading the density
   map before routing (66.5% in release 2.0).
 
@@ -974,22 +1015,36 @@ Equivalence
 
 The final netlist is proved equal to the release 3.0 RTL as for the other
 releases. The release 3.0 RTL is proved equal to release 2.0's with the
-SRAM outputs as the same free inputs in both: combinationally where the
-registers match, and by a sequential proof from reset where a register was
-copied or moved. Each proof must fail once on a broken copy.
+SRAMs as black boxes, their read data the same free inputs in both, and
+every output and every SRAM input pin compared, clock pins included. The
+registers that match keep their names and are paired one to one; the lane
+copies of the init registers, the cool mask register (moved across the AND
+of live and hot), and ``l1_usage`` with the history register (the replay
+moved into L1) are proved by a sequential proof from reset, with both
+resets held for their synchronizers and the test controls held low. Each
+proof must fail once on a broken copy. The raw reset gates on
+``hdr_ready``, ``cp_valid`` and ``apb_pready`` are unchanged and lie
+outside a proof from reset; the testbench's reset runs cover them.
 
 Power budget
 ~~~~~~~~~~~~
 
-Dynamic power rises with the clock, by 690/625 = 1.104. From release 2.0's
-140.6 mW in the functional workload at TT that gives about 155 mW, with the
-leakage of more SLVT on top. The goal is at most 171.4 mW, release 1.1's
-power at 1.45 GHz, at which the grid and the chip's supply were signed off,
-so the fast bin needs no more supply than release 1.1. The functional drop
-should stay near 2.0% against the 2.4% limit. The shift workload runs the
-same scan clock and fill as release 2.0, so its goal is 15.0 mW, 5% over
-release 2.0's 14.27 mW for the extra leakage. Both goals are set in the
-release 3.0 configuration before its first whole run.
+Dynamic power rises with the clock, by 690/625 = 1.104. Of release 2.0's
+140.6 mW in the functional workload at TT (``r22-func``), 24.0 mW is the
+specification's fixed 1.5 mW an SRAM, which does not scale, so the rest
+(116.6 mW) becomes about 128.7 mW and the total about 152.7 mW, with the
+leakage of more SLVT cells on top. The goal is at most 171.4 mW, release
+1.1's power at 1.45 GHz, at which the grid and the chip's supply were signed
+off. A total under release 1.1's does not bound the drop at each macro,
+though: a usage SRAM, read and written every cycle, rises from about 9.4 mW
+to about 10.2 mW, and the usage SRAMs were the second peak of release 2.0's
+drop (1.82% VDD, 1.81% VSS in ``r22-func``). We expect about 1.9% to 2.0%
+against the 2.4% limit, at the usage SRAMs or the reachability SRAMs of the
+south row, and sign-off's IR analysis on release 3.0's own activity gives
+the measured peak. The shift workload runs the same scan clock and fill as
+release 2.0 (14.27 mW in ``r22-shift``), and only leakage grows with the
+extra SLVT cells, a few percent at most, so its goal is 15.0 mW. Both goals
+are set in the release 3.0 configuration before its first whole run.
 
 Budgets and risks
 ~~~~~~~~~~~~~~~~~
@@ -1004,3 +1059,10 @@ twice their delay at SS. If three attempts miss a margin, the figure stands
 in the pending list with what limits it. Release 3.0 has its own sign-off
 configuration with the speed grade's limits, a frozen table against release
 1.0's final DEF (ports, pins, pin order and outline) and its power goals.
+Every check of release 2.0 carries over to release 3.0's layout: the two
+gates per SRAM side by side, the clock check on the placed and the routed
+layout at every corner and mode, the cell and scan checks, the shift
+simulation with unit delays and the annotated matrix at SS and FF, the scan
+protocol windows, the four-state reset check, the collision run, the views
+and both equivalence jobs. The bench's throughput run counts cycles, so
+800 Mcells/s follows from its two cycles a cell at 625 ps.
