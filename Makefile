@@ -218,7 +218,8 @@ $(TRIM_DB): $(TRIM_DIR)/inputs.sha256
 # nothing.
 eco: $(ECO_DB)
 
-$(ECO_DIR)/inputs.sha256: $(TRIM_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl FORCE
+$(ECO_DIR)/inputs.sha256: $(TRIM_DB) $(FUNC_SDC) $(SDC_INCLUDES) $(TEST_SDC) $(FLOW_LIB) flow/eco.tcl \
+                          flow/edge_balance.tcl FORCE
 	$(content_stamp)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256

@@ -90,18 +90,23 @@ proc edge_balance_flop {cell setup_target hold_target} {
   return $swaps
 }
 
+proc edge_balance_all {flops label} {
+  set swaps 0
+  set worst_setup Inf
+  set worst_hold Inf
+  foreach cell $flops {
+    incr swaps [edge_balance_flop $cell $::edge_balance_setup $::edge_balance_hold]
+    lassign [edge_slacks [get_pins -of_objects $cell -filter "lib_pin_name == D"]] setup hold
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  puts [format "Edge balance, %s: %d registers, %d threshold voltage swaps, worst setup %.1f ps, worst hold %.1f ps" \
+    $label [llength $flops] $swaps $worst_setup $worst_hold]
+}
+
+extract_parasitics -for_timing {*}$extraction
 set edge_flops {}
 foreach pattern $edge_registers {
   lappend edge_flops {*}[get_cells -quiet $pattern]
 }
-set edge_swaps 0
-set edge_worst_setup Inf
-set edge_worst_hold Inf
-foreach cell $edge_flops {
-  incr edge_swaps [edge_balance_flop $cell $edge_balance_setup $edge_balance_hold]
-  lassign [edge_slacks [get_pins -of_objects $cell -filter "lib_pin_name == D"]] setup hold
-  set edge_worst_setup [expr {min($edge_worst_setup, $setup)}]
-  set edge_worst_hold [expr {min($edge_worst_hold, $hold)}]
-}
-puts [format "Edge balance: %d registers, %d threshold voltage swaps, worst setup %.1f ps, worst hold %.1f ps" \
-  [llength $edge_flops] $edge_swaps $edge_worst_setup $edge_worst_hold]
+edge_balance_all $edge_flops "threshold voltages"
