@@ -75,14 +75,17 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 PREADY_GATE_LINE := ^set pready_gate .*-filter "direction == input"\]$$
 PREADY_GATE_B    := -filter "lib_pin_name == B"]
 
-$(VIEWS_WORK)/$(DESIGN).%.model.sdc: constraints/$(SDC_STEM).%.sdc
+# A speed grade's constraints source the mode's own file, which is written
+# in place first (scripts/inline_sdc.py).
+$(VIEWS_WORK)/$(DESIGN).%.model.sdc: constraints/$(SDC_STEM).%.sdc $(SDC_INCLUDES) scripts/inline_sdc.py
 	@mkdir -p $(@D)
+	python3 scripts/inline_sdc.py $< > $@.whole
 	sed -e '/^set_driving_cell /s/\[all_inputs\]/[all_inputs -no_clocks]/' \
-	  -e '/$(PREADY_GATE_LINE)/s/-filter "direction == input"\]$$/$(PREADY_GATE_B)/' $< > $@.new
+	  -e '/$(PREADY_GATE_LINE)/s/-filter "direction == input"\]$$/$(PREADY_GATE_B)/' $@.whole > $@.new
 	@grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]' $@.new || \
 	  { echo "no set_driving_cell on [all_inputs] in $<"; rm -f $@.new; exit 1; }
 	@if [ $* = func ]; then \
-	  grep -q '$(PREADY_GATE_LINE)' $< && grep -qF -- '$(PREADY_GATE_B)' $@.new || \
+	  grep -q '$(PREADY_GATE_LINE)' $@.whole && grep -qF -- '$(PREADY_GATE_B)' $@.new || \
 	  { echo "no pready gate pins to narrow in $<"; rm -f $@.new; exit 1; }; fi
 	@mv $@.new $@
 
