@@ -558,13 +558,15 @@ PATHS_OUT    ?= runs/worst_paths.txt
 # instead would hand the release 1.1 stages a wrong release layout.
 PATHS_DEF    ?= $(FINAL_DEF)
 PATHS_SPLITS := func:SS func:FF shift:FF capture:SS capture:FF
+# A speed grade's report adds the worst path of each edge and SRAM pin class.
+PATHS_CLASSES ?= 0
 
 worst-paths: $(PATHS_DEF)
 	@mkdir -p $(BUILD)/paths
 	@for split in $(PATHS_SPLITS); do \
 	  mode=$${split%:*}; corner=$${split#*:}; \
 	  rm -f $(BUILD)/paths/$$mode-$$corner.txt; \
-	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SPEF=$(PATHS_RUN)/parasitics/$$corner.spef PATHS_CLASSES=$(PATHS_CLASSES) \
 	    PATHS_DEF=$(PATHS_DEF) PATHS_REPORT=$(BUILD)/paths/$$mode-$$corner.txt \
 	    $(OPENROAD_CMD) scripts/worst_paths.tcl > $(BUILD)/paths/$$mode-$$corner.log 2>&1; \
 	  echo $$? > $(BUILD)/paths/$$mode-$$corner.status; \

@@ -108,6 +108,18 @@ signoff-r3-func signoff-r3-shift: signoff-r3-%:
 	  tail -25 $(BUILD)/signoff/$(DESIGN)_r3-$*.log; \
 	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff/$(DESIGN)_r3-$*.log
 
+# WORST PATHS
+# The worst paths of the release 3.0 layout with the parasitics of a whole
+# sign-off run of its own (make signoff-r3-func by default), each edge and
+# SRAM pin class included.
+R3_PATHS_RUN ?= $(BUILD)/signoff/$(DESIGN)_r3-func
+
+.PHONY: release3-worst-paths
+
+release3-worst-paths:
+	@$(MAKE) --no-print-directory worst-paths PATHS_DEF=$(R3_FINAL_DEF) PATHS_RUN=$(R3_PATHS_RUN) \
+	  PATHS_OUT=runs/worst_paths_3.0.txt PATHS_CLASSES=1 SDC_STEM=$(R3_SDC_STEM)
+
 # PICTURE
 # The release 3.0 layout by unit, for its run record. It is committed, so it
 # is made only on request.

@@ -4,8 +4,11 @@ set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set spef $::env(PATHS_SPEF)
 set report [open $::env(PATHS_REPORT) w]
+# A speed grade names its own constraints by their stem.
+set sdc_stem [expr {[info exists ::env(SDC_STEM)] && $::env(SDC_STEM) ne "" ? $::env(SDC_STEM) : $design_top}]
+set sdc_file constraints/$sdc_stem.$mode.sdc
 
-foreach file [list $::env(PATHS_DEF) $spef constraints/$design_top.$mode.sdc] {
+foreach file [list $::env(PATHS_DEF) $spef $sdc_file] {
   if {![file readable $file]} {
     puts $report "FAIL inputs: $file cannot be read"
     close $report
@@ -27,7 +30,7 @@ read_liberty $macro_lib
 read_def $::env(PATHS_DEF)
 read_spef $spef
 set clock_tree_built 1
-read_sdc constraints/$design_top.$mode.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # PATHS
@@ -71,6 +74,26 @@ proc sram_worst {srams} {
   }
 }
 
+# The worst path of each edge and of each SRAM pin class, for a speed grade
+# whose edges and SRAM pins were the risk.
+proc class_worst {srams} {
+  set pins [dict create]
+  foreach cell $srams {
+    foreach {kind pattern} {"write data" wdata_in* "write mask" wmask_in* "write address" waddr_in* \
+                            "write enable" wen_in "read address" raddr_in* "read enable" ren_in} {
+      dict lappend pins $kind {*}[get_pins [get_full_name $cell]/$pattern]
+    }
+  }
+  foreach kind {"write data" "write mask" "write address" "write enable" "read address" "read enable"} {
+    worst "setup to SRAM $kind" 1 -path_delay max -to [dict get $pins $kind]
+  }
+  worst "setup north edge" 1 -path_delay max -from [get_ports {link_live* link_deq*}]
+  worst "setup west edge in" 1 -path_delay max -from [get_ports {hdr_valid hdr_data*}]
+  worst "setup west edge out" 1 -path_delay max -to [get_ports hdr_ready]
+  worst "setup east edge in" 1 -path_delay max -from [get_ports cp_ready]
+  worst "setup east edge out" 1 -path_delay max -to [get_ports {cp_valid* cp_data*}]
+}
+
 if {$corner eq "SS"} {
   worst setup [expr {$mode eq "func" ? 3 : 1}] -path_delay max
   if {$mode eq "func"} {
@@ -83,6 +106,9 @@ if {$corner eq "SS"} {
     }
     worst "setup register to register" 3 -path_delay max -from $flops -to $flops
     sram_worst $srams
+    if {[info exists ::env(PATHS_CLASSES)] && $::env(PATHS_CLASSES)} {
+      class_worst $srams
+    }
   }
   if {$mode eq "capture"} {
     set enables [get_pins u_clocking.g_group*.u_scan_enable/Y]
@@ -90,5 +116,8 @@ if {$corner eq "SS"} {
   }
 } else {
   worst hold 1 -path_delay min
+  if {$mode eq "func" && [info exists ::env(PATHS_CLASSES)] && $::env(PATHS_CLASSES)} {
+    worst "hold north edge" 1 -path_delay min -from [get_ports {link_live* link_deq*}]
+  }
 }
 close $report
