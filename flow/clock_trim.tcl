@@ -382,7 +382,7 @@ proc trim_early {inst} {
   }
   if {[dict exists $::trim_latches $name]} {
     if {($::clock_trim_latch_pads > 1 || [trim_pad_of $inst] eq "NULL")
-        && $::trim_ceiling - $last >= $::clock_trim_pad_room} {
+        && $::trim_ceiling - $last >= $::clock_trim_latch_room} {
       trim_add_pad $inst
       dict incr ::trim_changes padded
     }

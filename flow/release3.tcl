@@ -33,3 +33,11 @@ set early_hold_skip_ports {link_live* link_deq*}
 # setup reaches 25 ps or hold 7 ps, whichever has room (flow/edge_balance.tcl).
 set edge_balance_setup 25
 set edge_balance_hold  7
+
+# CLOCK TRIM
+# Sign-off holds the registers on port paths, the lockup latches on the scan
+# inputs among them, within 5% of the period of the mean arrival, 31.25 ps
+# at 625 ps. With release 2.0's pads the latest latch read 32.8 ps over the
+# mean at SS (run r30-func). A latch leaf takes a pad only with 26 ps of
+# room below the window's end, so that it ends about 6 ps inside it.
+set clock_trim_latch_room 26.0
