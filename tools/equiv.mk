@@ -91,6 +91,12 @@ equiv-broken:
 # first bit stage (tools/equiv_gates.tcl). EQUIV_OLD_EDIT filters both texts
 # of the earlier release before the jobs. The SRAMs are compared at all of
 # their pins.
+#
+# Where registers were copied or moved, no pairing of the registers holds
+# from every power-up, so equiv_rtl3.yaml proves the releases alike from
+# reset instead. Both resets are held for 8 rounds of all three clocks, which
+# are not compared, and what a register without reset holds after them is
+# free. EQUIV_RTL_JOBS picks the sides that a release runs.
 EQUIV_GATES_CMD  = gatesyn tools/equiv_gates.tcl
 EQUIV_RTL_JOB   ?= tools/equiv_rtl.yaml
 EQUIV_OLD_FILES ?=
@@ -98,6 +104,7 @@ EQUIV_NEW_FILES ?=
 EQUIV_OLD_NAME  ?= the earlier RTL
 EQUIV_NEW_NAME  ?= the new RTL
 EQUIV_OLD_EDIT  ?= cat
+EQUIV_RTL_JOBS  ?= new_against_old old_against_new
 
 # $(call equiv_texts,SIDE,FILES) writes the reference and the generic gates
 # of one release.
@@ -126,7 +133,7 @@ equiv-rtl:
 	  || { echo "equivalence: the two releases have different black boxes"; exit 1; }
 	cp $(EQUIV_DIR)/old_reference.v.boxes $(EQUIV_DIR)/in/boxes
 	@failed=0; \
-	for job in new_against_old old_against_new; do \
+	for job in $(EQUIV_RTL_JOBS); do \
 	  case $$job in \
 	    new_against_old) golden=old_reference.v; candidate=new.gates.v; \
 	      text="$(EQUIV_NEW_NAME) against the golden $(EQUIV_OLD_NAME)";; \
