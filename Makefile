@@ -540,6 +540,7 @@ include scripts/release2_bench.mk
 include scripts/release2_equiv.mk
 include scripts/release3.mk
 include scripts/release3_bench.mk
+include scripts/release3_equiv.mk
 
 # WORST PATHS
 # The worst paths of the final layout for the run records, timed with the
