@@ -788,3 +788,281 @@ most 28%. The skew and hold targets see two sinks per macro where there was
 one net. Release 2.0 has its own sign-off configuration with the same
 locked limits, a frozen table against release 1.0's final DEF that keeps
 ports, pins, pin order and outline, and its power goals.
+
+Release 3.0: a 1.6 GHz speed grade
+----------------------------------
+
+Release 3.0 is the fast bin of the block: the core clock at 625 ps at SS
+(0.63 V, 100 C), with the same 5% OCV and the same uncertainty (25 ps setup,
+8 ps hold). At two cycles a cell that is 800 Mcells/s, against 725 Mcells/s
+at 690 ps. The function, ports, pins, pin order, outline, SRAMs and the two
+clock gates per SRAM are release 2.0's, cycle for cycle at every port, so
+the chip can take release 3.0 in release 2.0's place. Releases 1.0, 1.1 and
+2.0 stay as they are, rebuild their final DEFs exactly and keep their limits.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 2.0 (ps)
+     - Release 3.0 (ps)
+   * - ``clk``
+     - 690
+     - 625
+   * - ``scan_clk``
+     - 4,000
+     - 4,000
+   * - ``apb_clk``
+     - 5,000
+     - 5,000
+
+The port budgets are the chip's flight times and the neighbours' delays,
+which do not shrink with this block's clock, so they stay in picoseconds
+(:doc:`interface`, section "Speed grades"). What is left of the period
+after the budget and the 25 ps setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Budget (ps)
+     - Left at 690 ps
+     - Left at 625 ps
+   * - West, headers in and ``hdr_ready`` out
+     - 300
+     - 365
+     - 300
+   * - North, link state in
+     - 380
+     - 285
+     - 220
+   * - East, copies out and ``cp_ready`` in
+     - 310
+     - 355
+     - 290
+   * - South, APB
+     - 2,200
+     - 2,775
+     - 2,775
+
+The clock targets stay in picoseconds: insertion at most 380 ps, core skew
+and skew within each stagger group at most 60 ps, stagger gap at least
+200 ps. The crossing and reset bounds follow the core period. The scan
+inputs keep their 690 ps bound in the functional mode, because nothing
+samples them while ``scan_en`` is low, and the chain heads of stagger
+groups 1 to 3 need their shift hold buffers on that path, which a 625 ps
+bound would forbid. The speed grade has limits of its own beside release
+1.x's, which only release 3.0's sign-off configuration includes, so the
+older releases keep 690 ps.
+
+Constraints. The core period is one variable of the functional
+constraints, ``core_period`` (690 ps unless set), and the crossing and reset
+bounds follow it. Release 3.0's constraints set it to 625 ps and read
+release 2.0's. The older releases' constraints keep their effect.
+
+Placed trial
+~~~~~~~~~~~~
+
+The release 2.0 RTL was placed and given its clock tree at 625 ps with
+release 2.0's flow settings, scan flops, clock gates, OCV and uncertainty
+(``make release3-trial`` at 0a787e5, before any change to the RTL). The
+slack of each class, func at SS after the clock tree stage's repair, with
+release 2.0's own layout at 690 ps beside it (the layout tool's estimate
+from placement, ``flow/slack_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 690 ps, release 2.0 (ps)
+     - 625 ps, trial (ps)
+   * - L1, register to register
+     - +29.3
+     - +43.1
+   * - L1, from a reachability SRAM
+     - +37.9
+     - +30.5
+   * - L1, from a usage SRAM
+     - +353.9
+     - +280.3
+   * - L2
+     - +3.5
+     - +5.2
+   * - L3
+     - +16.8
+     - +22.3
+   * - SRAM write data
+     - +76.9
+     - +77.2
+   * - SRAM write address
+     - +116.8
+     - +64.5
+   * - SRAM write enable
+     - +116.3
+     - +74.4
+   * - SRAM read address and enable
+     - +71.9
+     - +92.2
+   * - North edge (``link_live``, ``link_deq``)
+     - +65.3
+     - -4.2
+   * - West edge in (``hdr_valid``, ``hdr_data``)
+     - +19.2
+     - -1.9
+   * - East edge in (``cp_ready``)
+     - +27.5
+     - -29.1
+   * - East edge out (``cp_*``)
+     - +74.6
+     - +51.8
+   * - Scan inputs (690 ps bound)
+     - +425.5
+     - +550.1
+
+The clock tree stage repairs to 5 ps of setup, so the register classes
+read near that margin whatever their depth, and the edges read what the
+repair could not mend. The trial failed 27 endpoints, all at the edges:
+11 in the split unit behind ``cp_ready``, 15 north edge registers and one
+header path. The lane stages were 4 ps to 27 ps under their 690 ps slack
+after repair, with L2 the tightest. The routed layout of such a trial read
+-28.5 ps (release 2.0's RTL with the first edge fixes), with the north edge
+registers at -22 ps, the split unit's ``cp_ready`` paths at -28 ps and L2
+at -20 ps.
+
+Fixes
+~~~~~
+
+No register stage is added or removed anywhere: the credit loop (six queue
+entries, no margin), the fill loop (four cycles from pick to hot mask) and
+the usage bypass window (three cycles) take exactly release 2.0's stages.
+Each fix is judged at placement with the clock tree, and on the routed
+layout, and entered with what it gained in the run record of the speed
+grade.
+
+- Synthesis. Synthesis counts the port delays on a real clock from its
+  source, so before the tree every input gained the depth of the tree and
+  the edge logic was built for area. Release 3.0's synthesis constraints
+  put the port budgets on a virtual copy of the core clock, whose edge is
+  the registers' edge, and raise the setup uncertainty from 25 ps to 55 ps
+  on every path, which stands for the 5% OCV that ideal clocks do not show
+  (late and early derates on about 300 ps of insertion, less the common
+  part). Synthesis runs at high effort. Sign-off and the layout stages read
+  the functional constraints unchanged.
+- Header and output registers. In release 2.0 the 182 header registers are
+  clocked by a gate enabled by ``accept = hdr_valid & hdr_ready``, and the
+  600 ``cp_data`` registers by a gate enabled by
+  ``out_load = beat_go | out_moves | rst``, where
+  ``beat_go = beat_ready & out_free``, ``out_moves = cp_valid[0] & cp_ready``
+  and ``out_free = ~cp_valid[0] | cp_ready``. Both enables wait for a port,
+  and the gates take their clock high in the tree with a setup of 50 ps to
+  85 ps at SS. In release 3.0 the header gate is enabled by the internal
+  ``hdr_ready`` register (not the port, which is ANDed with the raw
+  ``rst_n`` pin) and the registers load when ``hdr_valid`` is high, and the
+  output gate is enabled by ``beat_ready | cp_valid[0] | rst``, a superset of
+  ``out_load``, and the registers load when ``out_load`` is high. Every
+  register therefore takes release 2.0's value in every cycle, including
+  ``cp_data`` clearing when the last beat leaves.
+- Lane stages. The usage SRAM's read has about 280 ps to spare in L1. A
+  half-cell in L2 in cycle ``k`` needs the writes whose picks were registered
+  at the ends of ``k-3``, ``k-2`` and ``k-1``. In release 3.0 L1, in cycle
+  ``k-1``, applies the first two over the read data, oldest first: the pick
+  registered at the end of ``k-3`` (then in the history register) and that of
+  ``k-2`` (then in the pick register), each matched on its row in the same
+  cycle and dropped by ``bypass_flush``. L2 applies only the pick registered
+  at the end of ``k-1``, over them, as before. A restart still replaces the
+  whole row. The SRAM read is not moved into a bare register, which would
+  only load L2 further.
+- Masks. The fill unit repeats ``cool = live & ~hot`` to the lanes instead
+  of ``hot``, formed at the same edge from the value that the live register
+  takes and the class 3 flags (``hot`` counts as 0 in reset, as before). L1
+  computes ``candidates = reach & live``, ``cool_candidates = reach & cool``
+  and takes ``cool_candidates`` unless it is empty, which is release 2.0's
+  load filter, since a hot or a dead link never enters either mask.
+- Init fan-out. Every init register that reaches SRAM pins across the die,
+  the usage clear flag (``clear_valid``), the reachability clear flag
+  (``init_busy``) and the row counter (``clear_row``), gets a copy per lane
+  (``*_lane``) with the same next-state logic and reset value, so a copy
+  never differs from its original. Synthesis keeps every register
+  (``set_register_policy keep``), so it does not join the copies again.
+- North edge. ``link_live`` and ``link_deq`` are registered straight from
+  the pins, so the logic has no lever. The registers are placed at their
+  pins. At SS a register has 625 - 380 - 25 = 220 ps, less the setup time
+  (about 18 ps) and the OCV between the budget's reference register and its
+  own clock (about 45 ps), for its port buffer and hold buffers. At FF the
+  same buffers must cover the minimum input delay of 0 ps, the 8 ps hold
+  uncertainty, the hold time (about 6 ps) and the lateness of its own clock
+  against the reference (up to 35 ps), and every picosecond of buffer delay
+  at FF costs about 2.3 ps at SS. Before routing the estimate put these
+  clocks later at FF than the routed wires do, so the north edge's hold is
+  repaired on the routed layout alone, and its buffer chains then trade
+  setup for hold by threshold voltage, which keeps every footprint and wire.
+  Clock delay does not help here: a picosecond added before a register
+  gives a picosecond of setup and costs about 0.7 ps of hold at FF, which
+  buys back less than it costs.
+- Scan chains. The trial's stagger groups came out 1,660 and 1,582 flops
+  (4.7% apart, within 5%), which left chains 5.3% apart, so the first chain
+  of each group starts at its equal share of all flops, and a large group's
+  last flops run on into the next group's first chain through a lockup
+  latch.
+- SLVT and upsizing only after these, within 28% SLVT, reading the density
+  map before routing (66.5% in release 2.0).
+
+Equivalence
+~~~~~~~~~~~
+
+The final netlist is proved equal to the release 3.0 RTL as for the other
+releases. The release 3.0 RTL is proved equal to release 2.0's with the
+SRAMs as black boxes, their read data the same free inputs in both, and
+every output and every SRAM input pin compared, clock pins included. The
+registers that match keep their names and are paired one to one; the lane
+copies of the init registers, the cool mask register (moved across the AND
+of live and hot), and ``l1_usage`` with the history register (the replay
+moved into L1) are proved by a sequential proof from reset, with both
+resets held for their synchronizers and the test controls held low. Each
+proof must fail once on a broken copy. The raw reset gates on
+``hdr_ready``, ``cp_valid`` and ``apb_pready`` are unchanged and lie
+outside a proof from reset; the testbench's reset runs cover them.
+
+Power budget
+~~~~~~~~~~~~
+
+Dynamic power rises with the clock, by 690/625 = 1.104. Of release 2.0's
+140.6 mW in the functional workload at TT (``r22-func``), 24.0 mW is the
+specification's fixed 1.5 mW an SRAM, which does not scale, so the rest
+(116.6 mW) becomes about 128.7 mW and the total about 152.7 mW, with the
+leakage of more SLVT cells on top. The goal is at most 171.4 mW, release
+1.1's power at 1.45 GHz, at which the grid and the chip's supply were signed
+off. A total under release 1.1's does not bound the drop at each macro,
+though: a usage SRAM, read and written every cycle, rises from about 9.4 mW
+to about 10.2 mW, and the usage SRAMs were the second peak of release 2.0's
+drop (1.82% VDD, 1.81% VSS in ``r22-func``). We expect about 1.9% to 2.0%
+against the 2.4% limit, at the usage SRAMs or the reachability SRAMs of the
+south row, and sign-off's IR analysis on release 3.0's own activity gives
+the measured peak. The shift workload runs the same scan clock and fill as
+release 2.0 (14.27 mW in ``r22-shift``), and only leakage grows with the
+extra SLVT cells, a few percent at most, so its goal is 15.0 mW. Both goals
+are set in the release 3.0 configuration before its first whole run.
+
+Budgets and risks
+~~~~~~~~~~~~~~~~~
+
+Every target and margin of release 2.0 is kept: setup at least +20 ps at SS
+and hold at least +5 ps at FF in every mode, core skew and skew within each
+stagger group at most 60 ps on the placed and the routed layout, stagger gap
+at least 200 ps, insertion at most 380 ps, hold buffers under 7%, SLVT at
+most 28%, chains and groups within 5%. The north edge is the main risk: its
+inputs have no logic to restructure, and their hold buffers at FF cost about
+twice their delay at SS. If three attempts miss a margin, the figure stands
+in the pending list with what limits it. Release 3.0 has its own sign-off
+configuration with the speed grade's limits, a frozen table against release
+1.0's final DEF (ports, pins, pin order and outline) and its power goals.
+Every check of release 2.0 carries over to release 3.0's layout: the two
+gates per SRAM side by side, the clock check on the placed and the routed
+layout at every corner and mode, the cell and scan checks, the shift
+simulation with unit delays and the annotated matrix at SS and FF, the scan
+protocol windows, the four-state reset check, the collision run, the views
+and both equivalence jobs. The bench's throughput run counts cycles, so
+800 Mcells/s follows from its two cycles a cell at 625 ps.

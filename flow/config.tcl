@@ -194,12 +194,24 @@ set eco_hold_margin    6
 # Sign-off asks for 20 ps of setup at SS. It read 10.4 ps where this stage
 # aimed at 0 (7.8 ps here), and 18.4 ps where it aimed at 20 (20.6 ps here).
 set eco_setup_margin   25
+# No threshold voltage balance of the edge registers' buffer chains after
+# the routed repair (a later release sets its setup and hold targets)
+set edge_balance_setup ""
+set edge_balance_hold  ""
 set hold_buffer_share  7.0
 set slvt_share         28.0
 
 # ROUTING
 set global_route_iterations 100
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Registers that the placement moves to the core edge in front of the pin
+# they take their data from (a later release names its edge registers)
+set edge_registers {}
+
+# Ports whose hold paths the clock tree and global route stages leave to
+# the routed repair (a later release names its north edge inputs)
+set early_hold_skip_ports {}
 
 # Each group's first chain starts at the later of its first flop and its
 # equal share of the flops (a later release may start it at its share)

@@ -5,13 +5,16 @@ import pya
 
 # KLayout passes the settings as globals (-rd NAME=VALUE).
 image_width = int(image_width)
+make_target = str(globals().get("target", ""))
 
 macro_master = "fakeregfile_128x64"
 physical_masters = r"TAPCELL.*"
 fill_masters = r"FILLER.*"
 mux_pattern = r"u_clocking\.(?:g_group\[(\d)\]\.u_clock_mux|u_apb_clock_mux)\.u_mux"
 fanout_limit = 16
-text_scale = 0.5
+# The text keeps its size in microns at any image width, so that a narrower
+# picture is a scaled copy of the 3,600 pixel one and its legend still fits.
+text_scale = 0.5 * 3600 / image_width
 
 # CELL SIZES
 sizes = {}
@@ -187,12 +190,12 @@ for name, (master, x0, y0, x1, y1) in components.items():
     if name in macros:
         continue
     if name in physical:
-        target = physical_layer
+        layer = physical_layer
     elif name in unit_of:
-        target = unit_layers[unit_of[name]]
+        layer = unit_layers[unit_of[name]]
     else:
-        target = other_layer
-    box(target, x0, y0, x1, y1)
+        layer = other_layer
+    box(layer, x0, y0, x1, y1)
 
 
 # ECO CELLS
@@ -402,8 +405,7 @@ def legend_text(lines):
 
 
 legend_text(["%s final layout, %.3f x %.3f um" % (design, die[2] - die[0], die[3] - die[1]),
-             "made by make %s" % globals().get("target",
-                                               "link-disable-picture" if start_def else "layout-picture"),
+             "made by make %s" % (make_target or ("link-disable-picture" if start_def else "layout-picture")),
              "power grid not drawn", ""])
 legend_text(["Standard cells by unit"])
 counts = Counter(unit_of.values())
@@ -444,14 +446,14 @@ for name, (master, x0, y0, x1, y1) in components.items():
     if name in macros:
         continue
     if re.fullmatch(mux_pattern, name):
-        target = mux_layer
+        layer = mux_layer
     elif name in physical:
-        target = physical_layer
+        layer = physical_layer
     elif name in unit_of:
-        target = unit_layers[unit_of[name]]
+        layer = unit_layers[unit_of[name]]
     else:
-        target = other_layer
-    box(target, inset.left + (clipped.left - corner.left) * scale, inset.bottom + (clipped.bottom - corner.bottom) * scale,
+        layer = other_layer
+    box(layer, inset.left + (clipped.left - corner.left) * scale, inset.bottom + (clipped.bottom - corner.bottom) * scale,
         inset.left + (clipped.right - corner.left) * scale, inset.bottom + (clipped.top - corner.bottom) * scale)
 for side in ((inset.left, inset.bottom, inset.right, inset.bottom + bar), (inset.left, inset.top - bar, inset.right, inset.top),
              (inset.left, inset.bottom, inset.left + bar, inset.top), (inset.right - bar, inset.bottom, inset.right, inset.top)):
