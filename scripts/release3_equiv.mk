@@ -25,15 +25,21 @@ release3-rtl-equiv:
 	  EQUIV_NEW_FILES="$(R3_RTL_FILES)" EQUIV_NEW_NAME="release 3.0"
 
 # Broken copies of rtl3, made in the build folder. In valid_copy_reset the
-# lane 5 copy of the usage clear flag leaves reset at 1. In replay_order the
-# L1 replay applies the two older entries newest first, so that the older
-# one ends on top.
+# lane 5 copy of the usage clear flag leaves reset at 1. In row_copy_late the
+# lane 2 copy of the clear row loads the row counter itself, one row behind.
+# A copy with the L1 replay in the wrong order (replay_order) is not a case,
+# because it shows only after the init sweep and the search gave no answer
+# in 1,200 s.
 R3_BAD_RTL_DIR  := $(R3_EQUIV_DIR)/broken_rtl
-R3_BAD_RTL_CASES := valid_copy_reset replay_order
+R3_BAD_RTL_CASES := valid_copy_reset row_copy_late
 
 R3_BREAK_FILE_valid_copy_reset := mcp_init.sv
 R3_BREAK_OLD_valid_copy_reset  := clear_valid_lane[lane] <= 1'b0;
 R3_BREAK_NEW_valid_copy_reset  := clear_valid_lane[lane] <= lane == 5;
+
+R3_BREAK_FILE_row_copy_late := mcp_init.sv
+R3_BREAK_OLD_row_copy_late  := clear_row_lane[lane]   <= next_row;
+R3_BREAK_NEW_row_copy_late  := clear_row_lane[lane]   <= lane == 2 ? clear_row : next_row;
 
 R3_BREAK_FILE_replay_order := mcp_lane.sv
 R3_BREAK_OLD_replay_order  := for (int entry = 3; entry >= 2; entry--) begin
@@ -48,6 +54,8 @@ release3-rtl-equiv-bad:
 	  case $$case in \
 	    valid_copy_reset) file="$(R3_BREAK_FILE_valid_copy_reset)"; \
 	      old="$(R3_BREAK_OLD_valid_copy_reset)"; new="$(R3_BREAK_NEW_valid_copy_reset)";; \
+	    row_copy_late) file="$(R3_BREAK_FILE_row_copy_late)"; \
+	      old="$(R3_BREAK_OLD_row_copy_late)"; new="$(R3_BREAK_NEW_row_copy_late)";; \
 	    replay_order) file="$(R3_BREAK_FILE_replay_order)"; \
 	      old="$(R3_BREAK_OLD_replay_order)"; new="$(R3_BREAK_NEW_replay_order)";; \
 	  esac; \
