@@ -229,11 +229,14 @@ proc trim_pad_of {driver} {
   return [expr {[string match clock_trim* [$pad getName]] ? $pad : "NULL"}]
 }
 
-proc trim_add_pad {driver} {
+proc trim_add_pad {driver {cell ""}} {
+  if {$cell eq ""} {
+    set cell [lindex $::clock_trim_pad_cells 0]
+  }
   set input [trim_input $driver]
   set pin [get_pins [$driver getName]/[[$input getMTerm] getName]]
   lassign [$driver getLocation] x y
-  insert_buffer -load_pins $pin -buffer_cell [lindex $::clock_trim_pad_cells 0] \
+  insert_buffer -load_pins $pin -buffer_cell $cell \
     -location [list [to_um $x] [to_um $y]] -buffer_name clock_trim -net_name clock_trim
 }
 
@@ -382,8 +385,8 @@ proc trim_early {inst} {
   }
   if {[dict exists $::trim_latches $name]} {
     if {($::clock_trim_latch_pads > 1 || [trim_pad_of $inst] eq "NULL")
-        && $::trim_ceiling - $last >= $::clock_trim_latch_room} {
-      trim_add_pad $inst
+        && $::trim_ceiling - $last >= $::clock_trim_pad_room} {
+      trim_add_pad $inst $::clock_trim_latch_pad_cell
       dict incr ::trim_changes padded
     }
     return

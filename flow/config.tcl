@@ -173,11 +173,10 @@ set clock_trim_over          1.0
 set clock_trim_pad_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_trim_small_cells   {BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_trim_latch_cells   {DLL* DHL*}
-# A latch leaf takes one pad at most (a later release may allow more), with
-# the room below the window's end that any leaf needs for a pad (a later
-# release may ask more of a latch leaf)
+# A latch leaf takes one pad at most (a later release may allow more), of
+# the first pad cell (a later release may give latch leaves a faster one)
 set clock_trim_latch_pads    1
-set clock_trim_latch_room    18.0
+set clock_trim_latch_pad_cell ""
 # A late SLVT leaf is left as it is (a later release may give it a larger cell)
 set clock_trim_upsize        0
 # A late SLVT clock gate keeps its size (a later release may give it a larger one)

@@ -37,7 +37,8 @@ set edge_balance_hold  7
 # CLOCK TRIM
 # Sign-off holds the registers on port paths, the lockup latches on the scan
 # inputs among them, within 5% of the period of the mean arrival, 31.25 ps
-# at 625 ps. With release 2.0's pads the latest latch read 32.8 ps over the
-# mean at SS (run r30-func). A latch leaf takes a pad only with 26 ps of
-# room below the window's end, so that it ends about 6 ps inside it.
-set clock_trim_latch_room 26.0
+# at 625 ps. With release 2.0's pads (BUFx2 LVT, about 20 ps at SS) the
+# latest latch read 32.8 ps over the mean at SS (run r30-func), and without
+# its last pad group 0's shift skew read 64.1 ps. A latch leaf's pad is the
+# SLVT buffer, about 13 ps at SS.
+set clock_trim_latch_pad_cell BUFx2_ASAP7_75t_SL
