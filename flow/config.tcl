@@ -200,6 +200,11 @@ set eco_setup_margin   25
 # the routed repair (a later release sets its setup and hold targets)
 set edge_balance_setup ""
 set edge_balance_hold  ""
+# A register short of hold takes this cell in front of D where its setup is
+# this much over the target, enough to win the cell's delay back by turning
+# one RVT buffer of its chain into SLVT
+set edge_hold_cell       BUFx2_ASAP7_75t_SL
+set edge_hold_cell_setup 6.0
 set hold_buffer_share  7.0
 set slvt_share         28.0
 

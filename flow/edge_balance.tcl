@@ -110,3 +110,41 @@ foreach pattern $edge_registers {
   lappend edge_flops {*}[get_cells -quiet $pattern]
 }
 edge_balance_all $edge_flops "threshold voltages"
+
+# HOLD CELLS
+# A register whose chain is RVT throughout and whose hold is still short
+# takes one more buffer in front of D where its setup has room for it, and
+# its chain is balanced again. The new cells are legalized with every other
+# cell locked, and only the nets that changed are routed again.
+set edge_short {}
+foreach cell $edge_flops {
+  lassign [edge_slacks [get_pins -of_objects $cell -filter "lib_pin_name == D"]] setup hold
+  if {$hold < $edge_balance_hold && $setup > $edge_balance_setup + $edge_hold_cell_setup} {
+    lappend edge_short $cell
+  }
+}
+if {[llength $edge_short] > 0} {
+  set placed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed_cells $inst
+    }
+  }
+  global_route -start_incremental
+  foreach cell $edge_short {
+    insert_buffer -buffer_cell $edge_hold_cell -load_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"] \
+      -buffer_name edge_hold -net_name edge_hold
+  }
+  foreach inst $placed_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [stage_dir]/edge_hold_drc.rpt -verbose 1
+  layout_finish_route
+  extract_parasitics -for_timing {*}$extraction
+  edge_balance_all $edge_short "after [llength $edge_short] hold cells"
+}
