@@ -596,9 +596,9 @@ layout-picture: flow/layout_picture.py
 
 # README PICTURE
 # A small copy of a picture by unit for the README, by default that of the
-# current release, release 2.0 (make release2-picture). Both pictures are
+# current release, release 3.0 (make release3-picture). Both pictures are
 # committed, so they are made only on request.
-README_PICTURE_FROM ?= runs/release2.png
+README_PICTURE_FROM ?= runs/release3.png
 
 readme-picture:
 	@test -f $(README_PICTURE_FROM) || { echo "$(README_PICTURE_FROM) is missing"; exit 1; }
