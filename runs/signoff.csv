@@ -113,3 +113,43 @@ mcp_top_r2-shift,setup_slack_ns,0.023363
 mcp_top_r2-shift,synth_cells,30547
 mcp_top_r2-shift,timed_endpoints,49423
 mcp_top_r2-shift,wire_length_um,302024
+mcp_top_r3-func,bench_cycles_per_cell,2
+mcp_top_r3-func,bench_first_copy_cycles,9
+mcp_top_r3-func,bench_shift_end_ns,2704
+mcp_top_r3-func,bench_shift_start_ns,1104
+mcp_top_r3-func,bench_workload_end_ns,6180.81
+mcp_top_r3-func,bench_workload_start_ns,4301.56
+mcp_top_r3-func,cell_area_um2,5583.22
+mcp_top_r3-func,core_area_um2,14903.3
+mcp_top_r3-func,die_area_um2,15437.5
+mcp_top_r3-func,excepted_endpoints,32908
+mcp_top_r3-func,exceptions,24
+mcp_top_r3-func,hold_slack_ns,0.007275
+mcp_top_r3-func,max_delays_ns,1.315
+mcp_top_r3-func,mcells_per_s,800
+mcp_top_r3-func,period_ns,0.625
+mcp_top_r3-func,power_mw,151.655
+mcp_top_r3-func,setup_slack_ns,0.021291
+mcp_top_r3-func,synth_cells,31865
+mcp_top_r3-func,timed_endpoints,50015
+mcp_top_r3-func,wire_length_um,287193
+mcp_top_r3-shift,bench_cycles_per_cell,2
+mcp_top_r3-shift,bench_first_copy_cycles,9
+mcp_top_r3-shift,bench_shift_end_ns,2704
+mcp_top_r3-shift,bench_shift_start_ns,1104
+mcp_top_r3-shift,bench_workload_end_ns,6180.81
+mcp_top_r3-shift,bench_workload_start_ns,4301.56
+mcp_top_r3-shift,cell_area_um2,5583.22
+mcp_top_r3-shift,core_area_um2,14903.3
+mcp_top_r3-shift,die_area_um2,15437.5
+mcp_top_r3-shift,excepted_endpoints,32908
+mcp_top_r3-shift,exceptions,24
+mcp_top_r3-shift,hold_slack_ns,0.007275
+mcp_top_r3-shift,max_delays_ns,1.315
+mcp_top_r3-shift,mcells_per_s,800
+mcp_top_r3-shift,period_ns,0.625
+mcp_top_r3-shift,power_mw,14.4042
+mcp_top_r3-shift,setup_slack_ns,0.021291
+mcp_top_r3-shift,synth_cells,31865
+mcp_top_r3-shift,timed_endpoints,50015
+mcp_top_r3-shift,wire_length_um,287193
