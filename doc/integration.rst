@@ -102,7 +102,7 @@ block at that corner, and every tree starts at its mux.
      - Period
      - Used in
    * - ``clk``
-     - 690 ps
+     - 690 ps (625 ps in the 1.6 GHz speed grade, release 3.0)
      - functional mode, every core register and SRAM
    * - ``apb_clk``
      - 5 ns
@@ -136,6 +136,16 @@ so those clocks must be held low:
 
 ``scan_mode`` is static. A functional reset of both domains is needed after
 test mode (:doc:`interface`, section "Modes").
+
+The 1.6 GHz speed grade (release 3.0) has the same pins, pin order,
+outline, modes and port budgets in picoseconds as release 2.0, so the chip
+can take it in release 2.0's place with a 625 ps ``clk``. Its timing models
+(``views/3.0``) are written at 625 ps. Its insertion delay is about 302 ps
+at SS with the late derate, and the registers on port paths, the lockup
+latches on the scan inputs among them, lie within 31.25 ps (5% of the
+period) of the mean arrival at every corner. Its functional power stays
+under release 1.1's 171.4 mW, at which the grid and the supply were signed
+off (:doc:`power`, section "Release 3.0").
 
 Resets
 ------
@@ -356,6 +366,6 @@ Known limits
   release 2.0). The bench wrapper catches them, but it counts in the
   sign-off mutant check only outside a release. Release 2.0's core skew in
   func and its group 0 skew in shift read 56.6 and 57.0 ps at SS with 5%
-  OCV against the project's 60 ps; the clock latencies that the timing
-  models give already include them. The known weaknesses are listed in the
-  README.
+  OCV against the project's 60 ps, and release 3.0's 55.7 and 56.4 ps; the
+  clock latencies that the timing models give already include them. The
+  known weaknesses are listed in the README.

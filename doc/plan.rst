@@ -950,7 +950,9 @@ grade.
   on every path, which stands for the 5% OCV that ideal clocks do not show
   (late and early derates on about 300 ps of insertion, less the common
   part). Synthesis runs at high effort. Sign-off and the layout stages read
-  the functional constraints unchanged.
+  the functional constraints unchanged. Gained: the clock tree stage of a
+  trial went from -30.4 ps to -1.1 ps, and its routed layout from -28.5 ps
+  to +8.5 ps, every class but the north edge at +14.1 ps or better.
 - Header and output registers. In release 2.0 the 182 header registers are
   clocked by a gate enabled by ``accept = hdr_valid & hdr_ready``, and the
   600 ``cp_data`` registers by a gate enabled by
@@ -964,7 +966,10 @@ grade.
   output gate is enabled by ``beat_ready | cp_valid[0] | rst``, a superset of
   ``out_load``, and the registers load when ``out_load`` is high. Every
   register therefore takes release 2.0's value in every cycle, including
-  ``cp_data`` clearing when the last beat leaves.
+  ``cp_data`` clearing when the last beat leaves. Gained: the gate enable
+  paths (-29.1 ps at the trial's clock tree stage) are gone; with the
+  synthesis fix the east and west inputs read +25.5 ps and +21.3 ps on the
+  release 3.0 layout at sign-off's parasitics.
 - Lane stages. The usage SRAM's read has about 280 ps to spare in L1. A
   half-cell in L2 in cycle ``k`` needs the writes whose picks were registered
   at the ends of ``k-3``, ``k-2`` and ``k-1``. In release 3.0 L1, in cycle
@@ -974,19 +979,27 @@ grade.
   cycle and dropped by ``bypass_flush``. L2 applies only the pick registered
   at the end of ``k-1``, over them, as before. A restart still replaces the
   whole row. The SRAM read is not moved into a bare register, which would
-  only load L2 further.
+  only load L2 further. Gained: L2's worst path no longer starts at the
+  third entry's history register; routed, L2 reads +25.2 ps at 625 ps
+  against +27.8 ps on release 2.0 at 690 ps, and the usage read into L1
+  keeps +76.1 ps.
 - Masks. The fill unit repeats ``cool = live & ~hot`` to the lanes instead
   of ``hot``, formed at the same edge from the value that the live register
   takes and the class 3 flags (``hot`` counts as 0 in reset, as before). L1
   computes ``candidates = reach & live``, ``cool_candidates = reach & cool``
   and takes ``cool_candidates`` unless it is empty, which is release 2.0's
   load filter, since a hot or a dead link never enters either mask.
+  Gained: L1 register to register reads +35.7 ps routed.
 - Init fan-out. Every init register that reaches SRAM pins across the die,
   the usage clear flag (``clear_valid``), the reachability clear flag
   (``init_busy``) and the row counter (``clear_row``), gets a copy per lane
   (``*_lane``) with the same next-state logic and reset value, so a copy
   never differs from its original. Synthesis keeps every register
   (``set_register_policy keep``), so it does not join the copies again.
+  Gained: the worst paths into the SRAM write pins start at a lane copy or a
+  pick register and read +45.8 ps (enable) to +108.1 ps (mask) at sign-off's
+  parasitics, where the trial's write address read +64.5 ps at its clock
+  tree stage.
 - North edge. ``link_live`` and ``link_deq`` are registered straight from
   the pins, so the logic has no lever. The registers are placed at their
   pins. At SS a register has 625 - 380 - 25 = 220 ps, less the setup time
@@ -1001,14 +1014,26 @@ grade.
   setup for hold by threshold voltage, which keeps every footprint and wire.
   Clock delay does not help here: a picosecond added before a register
   gives a picosecond of setup and costs about 0.7 ps of hold at FF, which
-  buys back less than it costs.
+  buys back less than it costs. Registers whose chain is RVT throughout and
+  whose hold stays short take one more SLVT buffer where their setup has
+  room, and are balanced again. Gained, on the routed layouts of the
+  trials: +7.6 ps to +12.0 ps from leaving the hold to the routed repair,
+  +22.0 ps with the balance, and on release 3.0 +25.9 ps of setup with
+  +8.9 ps of hold at FF at sign-off's parasitics.
 - Scan chains. The trial's stagger groups came out 1,660 and 1,582 flops
   (4.7% apart, within 5%), which left chains 5.3% apart, so the first chain
   of each group starts at its equal share of all flops, and a large group's
   last flops run on into the next group's first chain through a lockup
-  latch.
+  latch. Gained: chains of 408 to 409 flops.
+- Lockup latches. Sign-off holds every register on a port path within 5% of
+  the period of the mean arrival, 31.25 ps at 625 ps, and the lockup latches
+  on the scan inputs count. With release 2.0's clock trim the latest latch
+  read 32.8 ps over the mean; a latch leaf's pad is now the SLVT buffer
+  (about 13 ps at SS against 20 ps). Gained: 22.8 ps over the mean, with
+  group 0's shift skew at 56.4 ps.
 - SLVT and upsizing only after these, within 28% SLVT, reading the density
-  map before routing (66.5% in release 2.0).
+  map before routing (66.5% in release 2.0). The routed repair did the rest:
+  16.5% SLVT on the final layout, and no upsizing by hand.
 
 Equivalence
 ~~~~~~~~~~~
