@@ -143,3 +143,32 @@ The tables and maps of release 2.0 are made by
 
 and the split of the functional power by class against release 1.1 is in
 the run record of the power recovery (``runs/power_recovery.rst``).
+
+Release 3.0
+-----------
+
+Release 3.0 runs release 2.0's clocking and activity on a 625 ps core clock,
+so its dynamic power rises by 690/625 in the functional workload; the
+specification's 1.5 mW a SRAM does not scale. The power of the release 3.0
+layout, from its whole sign-off runs ``r31-func`` and ``r31-shift`` (layout
+of commit 24e8051, DEF b0eecddce551) and our timing session at each corner:
+
+.. include:: handoff/3.0/power.rst
+
+The functional power, 151.7 mW at TT, stays under release 1.1's 171.4 mW, at
+which the grid and the chip's supply were signed off; the plan expected
+about 152.7 mW. The drop peaks at the usage SRAMs, as in release 2.0, now
+at 1.93% and 1.96% against 2.4%:
+
+.. include:: handoff/3.0/ir_func.rst
+
+Shift workload:
+
+.. include:: handoff/3.0/ir_shift.rst
+
+The tables and maps of release 3.0 are made by
+
+.. code-block:: sh
+
+   make power-handoff HANDOFF_DOC=doc/handoff/3.0 HANDOFF_DIR=build/handoff-3.0 \
+     FUNC_RUN=build/lead/r31-func SHIFT_RUN=build/lead/r31-shift
