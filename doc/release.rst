@@ -253,7 +253,7 @@ these two rows open (``runs/clean_clone.rst``).
 Release 2.0
 -----------
 
-Release 2.0 is the current release. It has release 1.1's function, ports,
+Release 2.0 has release 1.1's function, ports,
 pins, pin order, outline, SRAMs and clocks, and gives each SRAM's read and
 write clock a gate of its own, enabled by that port's enable and held off by
 ``scan_mode`` (plan, section "Release 2.0: power recovery on the SRAM
@@ -414,3 +414,163 @@ skews pass with 2.4 ps (core) and 3.0 ps (group 0 in shift) to spare at SS,
 and the placed layout reads the same from the clock tree stage's DEF and
 database once the check sets the routing layers that a DEF does not carry
 (``runs/clock_skew_2.0.rst``).
+
+Release 3.0
+-----------
+
+Release 3.0 is the current release, the 1.6 GHz speed grade: release 2.0's
+function cycle for cycle at every port, with its SRAMs, ports, pins, pin
+order and outline, on a core clock of 625 ps at SS, so 800 Mcells/s (plan,
+section "Release 3.0: a 1.6 GHz speed grade"). The RTL is its own source
+tree, ``rtl3/``: the bypass replay split between L1 and L2, the cool mask,
+the lane copies of the init registers, and the header and copy output
+registers' data enables. The layout is built by ``make release3`` at commit
+24e8051 (8 threads, final DEF sha256 b0eecddce551) by the whole flow in
+release 1.0's floorplan, with release 1.0's pins and release 2.0's clock
+rules, under release 3.0's settings (``flow/release3.tcl``) and constraints
+(``constraints/mcp_top_r3.*.sdc``, which set the core period and read
+release 2.0's, and ``constraints/mcp_top_r3.synth.sdc`` for synthesis).
+Releases 1.0, 1.1 and 2.0 keep rebuilding their final DEFs exactly, which
+``make release-defs-check`` compares with their checksums in CI and in
+``make signoff``. The record of the speed grade (``runs/speed_grade.rst``)
+gives the placed trial, each fix with its gain and what was dropped.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Check
+   * - RTL
+     - ``rtl3/``, ``rtl3/design.json``
+     - sign-off ``design``, ``bench``, ``coverage``, ``mutants``,
+       ``gatesim``; ``make release3-bench`` (the locked bench at 625 ps under
+       release 2.0's wrapper), ``make release3-collision``, ``make
+       release3-xcheck``, ``make release3-rtl-equiv`` (against release 2.0)
+   * - Layout
+     - ``make release3`` into ``build/release3/``, settings
+       ``flow/release3.tcl``
+     - sign-off ``frozen`` against release 1.0 (ports, pins, pin order,
+       outline), ``goals`` (power, cells per second), ``equiv``, ``rtl``;
+       ``make release3-checks-placed release3-checks release3-equiv
+       release3-sram-gates-check``
+   * - LEF abstract and Liberty timing models at 625 ps
+     - ``views/3.0/`` (``make release3-views``)
+     - ``make release3-check-views``, sign-off ``rebuilt``
+   * - SDC of each mode and corner, netlist, SPEF, GDS, DEF, chain
+       description
+     - ``build/release3/views/`` (not committed)
+     - ``make release3-check-views``
+   * - Scan protocol
+     - ``doc/scan_protocol_3.0.json``
+     - ``make release3-scan-protocol-check``, ``make
+       release3-scan-sim-matrix``
+   * - Sign-off configuration
+     - ``signoff/mcp_top_r3.toml`` with the speed grade's locked limits
+       (``signoff/mcp_top_r3.limits.toml``), goals in
+       ``signoff/release3-func.toml`` and ``signoff/release3-shift.toml``
+     - ``make signoff`` (release 3.0 by default)
+
+Figures
+~~~~~~~
+
+From the whole sign-off runs ``r31-func`` and ``r31-shift`` of the release
+3.0 layout (SIGNOFF PASS, 30 checks passed each), the project's own checks
+on it and its worst paths (``runs/worst_paths_3.0.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 2.0
+   * - Core clock, cells per second
+     - 625 ps, 800 M
+     - 690 ps, 725 M
+   * - Power, TT
+     - 151.7 mW func (goal 171.4), 14.40 mW shift (goal 15.0)
+     - 140.6 and 14.27 mW
+   * - Setup, worst, SS
+     - +21.3 ps func (from ``hdr_valid``; register to register +31.4 ps),
+       +576.2 ps shift, +71.9 ps capture
+     - +23.4, +551.3, +81.5 ps
+   * - Edges, setup, SS
+     - north +25.9 ps, west in +21.3 ps, east in +25.5 ps, outputs +76.5
+       ps (``hdr_ready``) and +82.5 ps (copies)
+     - 
+   * - Hold, worst, FF
+     - +7.3 ps in every mode (north edge +8.9 ps)
+     - +7.9 ps
+   * - SRAM paths, SS
+     - read +39.9 ps; write data +73.1, mask +108.1, address +50.6, enable
+       +45.8 ps
+     - read +53.7 ps
+   * - Core insertion and skew, func, SS, 5% OCV
+     - 302.0 ps and 55.7 ps (56.2 ps placed)
+     - 299.0 and 56.6 ps
+   * - Skew in shift group 0 and groups 1 to 3, SS, 5% OCV
+     - 56.4 ps (57.0 ps placed), and at most 41.3 ps
+     - 57.0 and 38.9 ps
+   * - Port registers against the mean arrival, func, SS
+     - 22.8 ps (at most 31.25)
+     - within 34.5 ps
+   * - Stagger gap, least, FF, 5% OCV
+     - 224.1 ps
+     - 222.0 ps
+   * - Static IR drop, func and shift (VDD / VSS)
+     - 1.93% / 1.96% and 0.19% / 0.18%
+     - 1.82% / 1.81% and 0.19% / 0.17%
+   * - Cells after the last stage, hold buffers, SLVT
+     - 38,919, 4.74%, 16.51%
+     - 37,761, 4.28%, 10.21%
+   * - Chains and groups
+     - 408 to 409 and 1,604 to 1,678 flops
+     - 408 to 409 and 1,617 to 1,683
+   * - Annotated shift runs, SS and FF, five start states
+     - 10 of 10 pass, no edge on either SRAM clock pin
+     - 10 of 10
+   * - Mutants, testbench alone and with the wrapper
+     - 29 of 30 and 18 of 20; 30 of 30 and 20 of 20
+     - the same
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run signoff/mcp_top_r3.toml -D workload=func --release`` and the
+same for the shift workload, on the release 3.0 layout of 24e8051 from the
+working tree at 5856bc3 (runs ``release30-func`` and ``release30-shift``):
+
+::
+
+  PASS  rebuilt      8 of 8 items passed, 18 s
+  PASS  frozen       4 of 4 items passed, 134 s
+  PASS  mutants      2 of 2 items passed, 2197 s
+          note: survivor 9 (all): rtl3/mcp_clocking.sv:47: u_clocking.g_group[2].shift_enable stuck at 0
+          note: survivor 102 (control): rtl3/mcp_clock_mux.sv:23: ... in the logic of u_clocking.g_group[1].u_clock_mux.select_shift
+          note: survivor 104 (control): rtl3/mcp_sram_2p.sv:26: '~test_mode' stuck at 1, in the logic of g_lane[4].u_lane.g_bank[0].u_reach.read_clock_enable
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS mcp_top_r3-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_r3-shift: 31 passed; not applicable: antenna, levels, faults
+
+``record`` compares the figures of ``r31-func`` and ``r31-shift``, and
+``rebuilt`` the views of ``views/3.0``. The three mutants that survive the
+testbench at a release are release 2.0's, in the row
+``signoff_mutant_survivors``.
+
+Open items
+~~~~~~~~~~
+
+Release 3.0 is signed off: SIGNOFF PASS in its whole runs and its release
+runs for both workloads, with the speed grade's limits, its power goals and
+its frozen table, and every check of our own passes on its layout. Rows of
+our own in ``signoff/pending`` bind no sign-off run: the test-mode mutants
+survive the testbench alone at a release (``signoff_mutant_survivors``), and
+the RTL proof against release 2.0 is one sequential proof from reset with
+free registers, in one direction, which no broken copy of a moved register
+was seen to fail (``release3_rtl_equiv_pairing``). Its margins are thin:
++21.3 ps of setup on the header inputs against the 20 ps kept, and 55.7 ps
+of core skew against 60 ps.
