@@ -313,3 +313,16 @@ release runs ``release21-func`` and ``release21-shift`` with 31 each
 stage's timing repair was not taken (:doc:`clock_skew_2.0`).
 ``r15-*`` and ``r16-*`` repeat the whole runs of release 1.0 and 1.1 on the
 final tree (``signoff.rst``).
+
+Release 3.0, the 1.6 GHz speed grade, is the record of :doc:`speed_grade`:
+the placed trial ``release3-trial`` of release 2.0's RTL at 625 ps, the
+experiments that followed in build folders of their own, the first release
+3.0 layout (whole runs ``r30-func`` and ``r30-shift``, which failed only the
+port registers' window on a lockup latch), and the layout of record of
+24e8051, whose whole runs ``r31-func`` and ``r31-shift`` (recorded) give
+SIGNOFF PASS with 30 checks each and whose release runs ``release30-func``
+and ``release30-shift`` give it with 31 (``signoff.rst``). ``r23-*``,
+``r17-*`` and ``r18-*`` repeat the whole runs of releases 2.0, 1.0 and 1.1
+on the final tree. The placed clock check's reading of a DEF is in
+:doc:`clock_skew_2.0`, and the release 3.0 equivalence jobs in
+:doc:`equivalence`.

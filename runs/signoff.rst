@@ -640,3 +640,68 @@ without ``--record``, pass ``record`` against their committed figures:
   SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
   SIGNOFF PASS mcp_top_eco-func: 31 passed; not applicable: antenna, levels, faults
   SIGNOFF PASS mcp_top_eco-shift: 31 passed; not applicable: antenna, levels, faults
+
+r30, r31 and release30 runs (release 3.0, the 1.6 GHz speed grade)
+-------------------------------------------------------------------
+
+Whole runs of ``signoff/mcp_top_r3.toml``, which includes the speed grade's
+locked limits (625 ps core period, at least 800 Mcells/s) and release 3.0's
+power goals (at most 171.4 mW func, 15.0 mW shift), side by side at 4 cores
+each. ``r30-func`` and ``r30-shift`` (``--record``, working tree at f788ebd,
+first layout, DEF 86ebb2b0c76b) failed one item each:
+
+::
+
+  FAIL  clocks       38 of 39 items passed, 2666 s
+          fail port_skew/func/SS/clk: 0.032846 ns (at most 0.03125), scan_lockup_chain8_0/CLK at 0.3024, mean 0.2695; 3 of 980 port registers over
+  SIGNOFF FAIL mcp_top_r3-func (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+The lockup latch leaves now take an SLVT pad (``runs/speed_grade.rst``).
+``r31-func`` and ``r31-shift`` (``--record``, working tree at 47d4d06, layout
+of 24e8051, DEF b0eecddce551):
+
+::
+
+  PASS  frozen       4 of 4 items passed, 174 s
+  PASS  slack        48 of 48 items passed, 674 s
+  PASS  power        4 of 4 items passed, 1053 s
+  PASS  ir           2 of 2 items passed, 1267 s
+  PASS  mutants      2 of 2 items passed, 2274 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  clocks       39 of 39 items passed, 2333 s
+  PASS  goals        5 of 5 items passed, 0 s
+  figures: ... power_mw=151.66 period_ns=0.625 setup_slack_ns=0.021291 hold_slack_ns=0.007275 ... mcells_per_s=800
+  SIGNOFF PASS mcp_top_r3-func: 30 passed; not applicable: antenna, levels, faults, record
+  figures: ... power_mw=14.404 ...
+  SIGNOFF PASS mcp_top_r3-shift: 30 passed; not applicable: antenna, levels, faults, record
+
+The port registers' window reads 22.8 ps against 31.25 ps (the latch of
+chain 8, func at SS). The worst setup slack, +21.3 ps at SS in func, is on
+the header inputs into the header registers' data enables; the worst hold
+slack is +7.3 ps at FF in every mode. IR is 1.93% / 1.96% in func and
+0.19% / 0.18% in shift. Coverage is 99.8% of lines and 99.5% of branches;
+the bench wrapper catches every mutant (30 of 30, 20 of 20), the testbench
+alone 29 of 30 and 18 of 20. The figures of ``r30-*`` in
+``runs/signoff.csv`` were replaced by these.
+
+The release runs ``release30-func`` and ``release30-shift``
+(``--release``, working tree at 5856bc3) give SIGNOFF PASS with 31 checks
+each; ``record`` passes (22 of 22 items) and the mutants that survive the
+testbench alone are release 2.0's three (``doc/release.rst``).
+
+Releases 1.0, 1.1 and 2.0 keep their final DEFs (``make
+release-defs-check``, 1f100eb8433e, 93ba155bd230 and 04f8d9acb591). Their
+whole runs on this tree, without ``--record``, pass ``record`` against their
+committed figures: ``r23-*`` (release 2.0, working tree at 47d4d06),
+``r17-*`` (release 1.0, 5856bc3) and ``r18-*`` (release 1.1, 2bb23bf), at 3
+cores each beside the release 3.0 runs:
+
+::
+
+  SIGNOFF PASS mcp_top_r2-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_r2-shift: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top-func: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top-shift: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS mcp_top_eco-func: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS mcp_top_eco-shift: 31 passed; not applicable: antenna, levels, faults
