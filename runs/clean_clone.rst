@@ -511,3 +511,79 @@ other run on the machine: 75 passed, 0 failed in 19 minutes.
 
 And on a clean clone of f2f31da (a row added to ``signoff/pending``, README),
 with no other run on the machine: 75 passed, 0 failed in 19 minutes.
+
+Release 3.0
+-----------
+
+``.ci/run`` on a clean clone of d7408db (release 3.0's flow, bench,
+equivalence jobs and checks added to CI), empty HOME, ``CI_JOBS=8``, beside
+the clean-clone ``make signoff`` below and two whole sign-off runs of
+release 1.1: 92 passed, 0 failed in 27 minutes. The machine's memory peaked
+at 40.4 GB of 47 GB in use. An earlier attempt on d7408db's parent, started
+beside five whole sign-off runs, had one layout session killed for lack of
+memory and was stopped; it judged nothing. The release 3.0 steps:
+
+.. code-block:: text
+
+   PASS  release 3.0 testbench                       385 s
+   PASS  release 3.0 wrapper on broken SRAM gating    322 s
+   PASS  release 3.0 new row on collision            413 s
+   PASS  release 3.0 collision run on a broken model    159 s
+   PASS  release 3.0 four-state reset check            0 s
+   PASS  release 3.0 RTL equivalence with release 2.0    282 s
+   PASS  release 3.0 RTL equivalence on broken copies     24 s
+   PASS  release 3.0 flow                            605 s
+   PASS  release 3.0 checks                           10 s
+   PASS  release 3.0 checks of the placed layout       8 s
+   PASS  release 3.0 SRAM gates                        6 s
+   PASS  release 3.0 equivalence with the RTL          7 s
+   PASS  release 3.0 equivalence on a broken netlist     30 s
+   PASS  release 3.0 shift simulation, unit delays    123 s
+   PASS  release 3.0 scan protocol                    17 s
+   PASS  release 3.0 sign-off layout                 268 s
+   PASS  release 1.0, 1.1 and 2.0 final DEFs           0 s
+   PASS  release 3.0 report check                      0 s
+
+``make signoff SIGNOFF_JOBS=4`` on a clean clone of 5856bc3 (the release
+3.0 records committed), empty HOME, took 145 minutes beside other runs
+(CI, and the whole runs of releases 1.0 and 1.1) and ended with exit status
+0. It built release 1.0 (for the pins), release 3.0 (final DEF
+b0eecddce551, the layout of record rebuilt exactly), its views, release 1.1
+and release 2.0 (for the checksums), and ran release 3.0's whole sign-off
+runs and every check of our own:
+
+.. code-block:: text
+
+   == signoff-r3-func
+   SIGNOFF PASS mcp_top_r3-func: 30 passed; not applicable: lock, antenna, levels, faults
+   == signoff-r3-shift
+   SIGNOFF PASS mcp_top_r3-shift: 30 passed; not applicable: lock, antenna, levels, faults
+   == release3-checks-placed
+   PASS func core skew: 56.2 ps with 5% OCV and common path credit (18.5 ps without derate), limit 60
+   PASS shift skew group 0: 57.0 ps with 5% OCV and common path credit (17.8 ps without derate), limit 60
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   Scan check: passed
+   == release3-checks
+   PASS func core skew: 55.7 ps with 5% OCV and common path credit (17.3 ps without derate), limit 60
+   PASS shift skew group 0: 56.4 ps with 5% OCV and common path credit (14.7 ps without derate), limit 60
+   clock check sessions: 9 passed, 0 failed only on rows of signoff/pending, 0 failed
+   == release3-scan-sim == release3-scan-sim-matrix
+   annotated runs: 10 of 10 passed, 992 s
+   == release3-scan-protocol-check == release3-check-views
+   timing model checks: 0 of 7 failed
+   == release3-equiv == release3-sram-gates-check == release3-rtl-equiv
+   EQUIVALENT (exit 0), PASS SRAM gates, EQUIVALENT (exit 0) from reset
+   == release-defs-check
+   build/final/mcp_top.final.def: OK
+   build/link_disable/final/mcp_top.final.def: OK
+   build/release2/final/mcp_top.final.def: OK
+   SIGNOFF PASS or OPEN for both workloads of release 3.0, open in signoff/pending: signoff_mutant_survivors eco_placed_clock_check release3_rtl_equiv_pairing
+
+The whole runs in the clone passed ``record`` against the committed figures
+of ``r31-func`` and ``r31-shift``. No open row binds a release 3.0 check
+there: ``signoff_mutant_survivors`` binds release runs only,
+``eco_placed_clock_check`` is release 1.1's, and
+``release3_rtl_equiv_pairing`` records the shape of a proof that passes.
+The earlier releases were not signed off in this run (``SIGNOFF_RELEASES``
+was left at 3.0); their whole runs on this tree are ``r23-*``, ``r17-*`` and
+``r18-*`` (``signoff.rst``). Later commits touch records only.
