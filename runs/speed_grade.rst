@@ -363,3 +363,44 @@ Not done or not checked:
   layout tool, +29.5 ps on the first layout at sign-off) is the worst
   register path and was not changed; splitting its compare by step gave
   nothing on a trial.
+
+Quick sign-off runs
+-------------------
+
+``signoff run signoff/mcp_top_r3.toml -D workload=func --only ...`` between
+layouts, each deciding the next step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout (DEF)
+     - Items
+     - Result
+     - Decided
+   * - ``r3q-func``
+     - 86ebb2b0c76b
+     - slack, electrical
+     - pass; setup +25.7 ps at SS, hold +7.5 ps at FF (north edge)
+     - no hold cells on that layout, since the flow's session read the
+       north hold 6 ps low
+   * - ``r3q2-func``
+     - 0f17364d816f (26 ps latch room)
+     - slack
+     - pass; the project's clock check failed group 0's shift skew
+       (64.1 ps)
+     - the SLVT latch pad instead of more room
+   * - ``r3q3-func``
+     - 2ee0a02972ee (SLVT latch pads)
+     - slack
+     - pass; setup +21.3 ps, hold +4.9 ps at FF on ``link_live[46]``,
+       under the 5 ps kept
+     - the hold cells of the ECO stage (layout of record)
+   * - ``r3q4-func``
+     - b0eecddce551
+     - slack
+     - pass; setup +21.3 ps, hold +7.3 ps at FF in every mode
+     - the whole runs ``r31-*``
+
+The ``clocks`` item of these runs had not finished when they were stopped,
+so the port registers' window was first read in the whole runs.

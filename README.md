@@ -94,7 +94,8 @@ workload (`signoff run signoff/mcp_top_r3.toml -D workload=func|shift
 release3-checks-placed release3-checks release3-scan-sim
 release3-scan-sim-matrix release3-scan-protocol-check release3-equiv
 release3-rtl-equiv release3-sram-gates-check release3-check-views` on the
-working trees of 47d4d06 to 5856bc3). Release 2.0's figures are
+working trees of 24e8051 to 2bb23bf, and again in the clean-clone `make
+signoff` of 5856bc3). Release 2.0's figures are
 those of its runs `r22-func`, `r22-shift` and its checks. The worst paths
 are in `runs/worst_paths_3.0.txt` (each edge and SRAM pin class included),
 the record of the speed grade in `runs/speed_grade.rst`, its picture in
