@@ -587,3 +587,7 @@ there: ``signoff_mutant_survivors`` binds release runs only,
 The earlier releases were not signed off in this run (``SIGNOFF_RELEASES``
 was left at 3.0); their whole runs on this tree are ``r23-*``, ``r17-*`` and
 ``r18-*`` (``signoff.rst``). Later commits touch records only.
+
+The same on a clean clone of cf1a0f5 (records only since d7408db), empty
+HOME, ``CI_JOBS=8``, with no other run on the machine: 92 passed, 0 failed in
+21 minutes.

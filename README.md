@@ -40,8 +40,8 @@ func and 15.0 mW shift) and the frozen table against release 1.0. Every
 check of our own passes on its layout. `make signoff` on a clean clone of
 5856bc3 built and signed off release 3.0 with every check of our own in 145
 minutes (exit 0, the layout rebuilt exactly), and `.ci/run` on a clean clone
-of d7408db with an empty HOME passed 92 of 92 in 27 minutes at 8 jobs
-(`runs/clean_clone.rst`). Later commits touch records only.
+of d7408db with an empty HOME passed 92 of 92 in 27 minutes at 8 jobs beside
+other runs, and on cf1a0f5 in 21 minutes alone (`runs/clean_clone.rst`). Later commits touch records only.
 
 Release 2.0 has release 1.1's function, ports, pins, pin order, outline,
 SRAMs and clocks, and gives each SRAM's read clock and write clock a clock
