@@ -96,6 +96,9 @@ check-clocks-bad:
 # CELL MIX
 CELLS_DEF    ?= $(FINAL_DEF)
 CELLS_MISSES := 'FAIL hold buffer area' 'FAIL SLVT share'
+# The second case holds an edge balance hold cell, which alone is over the
+# limit, and a buffer under a name of no listed step.
+CELLS_NAME_MISSES := 'FAIL hold buffer area' 'FAIL inserted buffers of known steps'
 
 check-cells:
 	@mkdir -p $(BUDGET_DIR)
@@ -117,6 +120,15 @@ check-cells-bad:
 	@touch $(BUDGET_DIR)/cells-bad.rpt; grep -E '^(FAIL|[0-9]+ passed)' $(BUDGET_DIR)/cells-bad.rpt
 	@for miss in $(CELLS_MISSES); do \
 	  grep -q "^$$miss" $(BUDGET_DIR)/cells-bad.rpt || { echo "not caught: $$miss"; exit 1; }; \
+	done
+	@rm -f $(BUDGET_DIR)/cells-names.rpt
+	@if CHECK_DEF=tests/cases/cells_hold_names.def CHECK_REPORT=$(BUDGET_DIR)/cells-names.rpt \
+	    $(LAYOUT_CMD) scripts/check_cells.tcl > $(BUDGET_DIR)/cells-names.log 2>&1; then \
+	  echo "cell check passed a layout whose hold cells are not named hold"; exit 1; \
+	fi
+	@touch $(BUDGET_DIR)/cells-names.rpt; grep -E '^(FAIL|[0-9]+ passed)' $(BUDGET_DIR)/cells-names.rpt
+	@for miss in $(CELLS_NAME_MISSES); do \
+	  grep -q "^$$miss" $(BUDGET_DIR)/cells-names.rpt || { echo "not caught: $$miss"; exit 1; }; \
 	done
 
 # SIGN-OFF
