@@ -23,6 +23,7 @@ LINK_CHECK_DIR   := $(LINK_LAYOUT_DIR)/checks
 
 LINK_EDITS       := $(LINK_PLACE_DIR)/edits.tcl
 LINK_PLACE_DB    := $(LINK_PLACE_DIR)/$(DESIGN).place.odb
+LINK_PLACE_DEF   := $(LINK_PLACE_DIR)/$(DESIGN).place.def
 LINK_CHAINS      := $(LINK_PLACE_DIR)/$(DESIGN).chains.json
 LINK_ROUTE_DB    := $(LINK_ROUTE_DIR)/$(DESIGN).route.odb
 LINK_REPAIR_DB   := $(LINK_REPAIR_DIR)/$(DESIGN).repair.odb

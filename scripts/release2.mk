@@ -19,6 +19,7 @@ R2_FINAL_V    := $(R2_FINAL_DIR)/$(DESIGN).final.v
 R2_FINAL_GDS  := $(R2_FINAL_DIR)/$(DESIGN).final.gds
 R2_NETLIST    := $(R2_DIR)/synth/$(DESIGN).synth.v
 R2_CHAINS     := $(R2_DIR)/place/$(DESIGN).chains.json
+R2_PLACE_DEF  := $(R2_DIR)/place/$(DESIGN).place.def
 R2_ECO_DB     := $(R2_DIR)/eco/$(DESIGN).eco.odb
 R2_ECO_SPEF   := $(R2_DIR)/eco/$(DESIGN).eco.spef
 

@@ -26,6 +26,7 @@ R3_FINAL_DEF  := $(R3_FINAL_DIR)/$(DESIGN).final.def
 R3_FINAL_V    := $(R3_FINAL_DIR)/$(DESIGN).final.v
 R3_FINAL_GDS  := $(R3_FINAL_DIR)/$(DESIGN).final.gds
 R3_NETLIST    := $(R3_DIR)/synth/$(DESIGN).synth.v
+R3_PLACE_DEF  := $(R3_DIR)/place/$(DESIGN).place.def
 R3_CHAINS     := $(R3_DIR)/place/$(DESIGN).chains.json
 
 .PHONY: release3 release3-synth release3-place release3-cts release3-grt

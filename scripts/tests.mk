@@ -26,10 +26,12 @@ test:
 REPORT_EARLY   ?= $(BUILD)/ci/early/report.json
 REPORT_LAYOUT  ?=
 REPORT_SUMMARY ?=
+REPORT_NAMES   ?=
 
 check-reports:
 	tclsh scripts/check_reports.tcl --early $(REPORT_EARLY) \
-	  $(if $(REPORT_LAYOUT),--layout $(REPORT_LAYOUT)) $(if $(REPORT_SUMMARY),--summary $(REPORT_SUMMARY))
+	  $(if $(REPORT_LAYOUT),--layout $(REPORT_LAYOUT)) $(if $(REPORT_SUMMARY),--summary $(REPORT_SUMMARY)) \
+	  $(if $(REPORT_NAMES),--names "$(REPORT_NAMES)")
 
 # The check must fail on this case, which breaks every rule once.
 check-reports-bad:
