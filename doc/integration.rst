@@ -130,9 +130,11 @@ The constraints of each mode hold the clocks that it does not use at 0, and a
 clock mux changes its select without a glitch only while its clocks are low,
 so those clocks must be held low:
 
-- In functional mode ``scan_clk`` must be held low, and ``scan_mode`` and
-  ``scan_en`` low.
+- In functional mode ``scan_clk`` and ``scan_mode`` must be held low, and
+  ``scan_en`` and ``scan_in`` are ignored.
 - In shift and capture ``clk`` and ``apb_clk`` must be held low.
+
+In functional mode ``apb_clk`` may stop low while no APB transfer is open.
 
 ``scan_mode`` is static. A functional reset of both domains is needed after
 test mode (:doc:`interface`, section "Modes").
@@ -162,17 +164,23 @@ it is in reset, because ``hdr_ready`` and ``cp_valid`` are gated by the raw
    * - Reset
      - Minimum low time
    * - ``rst_n``
-     - 20 ns (4 ``apb_clk`` cycles, 29 ``clk`` cycles)
+     - 20 ns
    * - ``apb_rst_n``
      - 20 ns
    * - both together
      - 20 ns
 
-After ``rst_n`` rises the core clears all 16 SRAMs in 128 cycles before it
-raises ``hdr_ready``, and software polls ``STATUS`` until core ready is 1.
-The effect of each reset alone is given in :doc:`interface`, section
-"Resets". In shift the tester must hold both resets high, as the shift
-constraints assume.
+After ``rst_n`` rises the core clears all 16 SRAMs before it raises
+``hdr_ready``, and software polls ``STATUS`` until core ready is 1. The
+effect of each reset alone and the cycle counts are given in
+:doc:`interface`, section "Resets". In shift the tester must hold both
+resets high, as the shift constraints assume.
+
+``rst_n`` zeroes the 64 pending counters, but copies sent before the reset
+can still wait in the link queues, and their ``link_deq`` strobes then lower
+the counters of later picks (down to 0), so links read cooler than they are
+until those copies drain. The chip should flush its link queues with a core
+reset, or else accept the low reading until they drain.
 
 Registers
 ---------

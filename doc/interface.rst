@@ -163,6 +163,11 @@ cycle in which ``cp_ready`` is high and ``cp_valid`` is not zero. Until it
 moves, the beat holds: ``cp_valid`` and ``cp_data`` do not change.
 ``cp_valid`` never depends on ``cp_ready`` in the same cycle.
 
+After ``rst_n`` falls, ``cp_valid`` is 0 at once but ``cp_data`` can keep a
+waiting beat. The zero rule starts at the third rising edge of ``clk`` after
+the fall (the fourth if the reset synchronizer takes the fall a cycle late),
+at which the synchronized reset clears the output register.
+
 Header handshake
 ----------------
 
@@ -170,7 +175,9 @@ Header handshake
 is low in the cycle after each handshake, so at most one header is accepted in
 any two consecutive cycles. It is also low while the core is in reset,
 initializing or clearing the usage masks, and while the copy queue lacks room
-for one more cell beyond those already accepted and not yet sent. A header
+for one more cell beyond those already accepted and not yet sent. A queue
+entry counts as free from the second cycle after its header's last beat
+moves. ``hdr_valid`` may fall again before a handshake. A header
 accepted in cycle ``c`` is always issued to the lanes in cycle ``c+1``; the
 block never holds an accepted header back.
 
@@ -252,7 +259,8 @@ The APB slave answers a transfer after ``apb_pready``; it inserts wait states
 while a core-side register is reached. Core-side registers cross to ``clk``
 through a request and acknowledge toggle with held address and data. Bits not
 listed read 0 and ignore writes. A write to a read-only register is ignored
-and completes without error. An address that is not listed completes with
+and completes without error. Reads of ``CTRL`` and ``REACH_WRITE`` return 0
+and have no effect. An address that is not listed completes with
 ``apb_pslverr`` and has no effect.
 
 .. list-table::
@@ -276,8 +284,9 @@ and completes without error. An address that is not listed completes with
      - RO
      - APB
      - 0
-     - [0] core ready (out of reset, initialized, not clearing); [1] init busy;
-       [2] usage clear busy. Levels synchronized from ``clk``
+     - [0] core ready (out of reset, initialized, not clearing); [1] init busy,
+       also while ``rst_n`` is low; [2] usage clear busy. Levels synchronized
+       from ``clk``
    * - 0x008
      - ``CTRL``
      - WO
@@ -366,10 +375,10 @@ Where requests meet
    * - Case
      - Outcome
    * - Reachability write and a header reading the same row
-     - A header accepted after the APB write completes reads the new row. One
-       accepted before the write's setup phase reads the old row. For a header
-       accepted during the transfer the order is free: it reads the old or the
-       new row, whole.
+     - A header accepted after the write's ``apb_pready`` rises uses the new
+       value. One accepted before the write's setup phase reads the old row.
+       For a header accepted during the transfer the order is free: it reads
+       the old or the new row, whole.
    * - Back-to-back headers on the same usage row
      - The later header sees the earlier one's usage write, at any spacing
        (bypass, see "Picking").
@@ -380,8 +389,8 @@ Where requests meet
    * - Two groups of one header picking one link
      - One copy, whose sub-bitmap holds both groups; the counter rises by one.
    * - ``FILL_THRESH`` write during traffic
-     - Headers accepted after the write completes use the new thresholds; for
-       those accepted during the transfer the order is free.
+     - A header accepted after the write's ``apb_pready`` rises uses the new
+       value. For those accepted during the transfer the order is free.
    * - APB access to a core-side register while the core is in reset or
        initializing
      - Completes with ``apb_pslverr`` and has no effect. ``ID`` and ``STATUS``
@@ -391,15 +400,17 @@ Where requests meet
        before the ``CTRL`` write completes are processed and write their usage
        before the clear; headers accepted after it see cleared usage rows.
        Reachability rows and counters are kept. No header is accepted until
-       the clear ends (at least 128 cycles), which is after the write
-       completes.
+       the clear ends, which is after the write completes. ``hdr_ready`` is
+       high again at most 146 ``clk`` cycles at 625 ps (145 at 690 ps) after
+       the rising edge of ``apb_clk`` that starts the write's setup phase,
+       one more if a synchronizer takes the request a cycle late.
    * - ``CTRL`` write while a clear runs
      - Ignored; completes without error.
    * - ``LINK_DISABLE_LO`` or ``LINK_DISABLE_HI`` write during traffic
        (release 1.1)
-     - A header accepted after the write's ``apb_pready`` uses the new mask in
-       both half-cells. One accepted before the write's setup phase uses the
-       old mask in both. For a header accepted during the transfer the
+     - A header accepted after the write's ``apb_pready`` rises uses the new
+       value in both half-cells. One accepted before the write's setup phase
+       uses the old mask in both. For a header accepted during the transfer the
        outcome is free for each half-cell, except that half-cell 1 uses the
        new mask whenever half-cell 0 does. Picks made with the old mask send
        their copies.
@@ -415,13 +426,16 @@ Resets
 ------
 
 ``rst_n`` resets the core: pipelines, the copy queue, counters, thresholds,
-the link disable registers (release 1.1), status counters and the core side
-of the APB handshake. After it rises the
-core clears all 16 SRAMs (every reachability and usage row becomes 0) in 128
-cycles and then raises ``hdr_ready``. While ``rst_n`` is low ``hdr_ready`` and
-``cp_valid`` are low. Copies that had not moved are lost. The APB side sees
-the reset through a synchronizer: a transfer to a core-side register that is
-waiting then completes with ``apb_pslverr``, and the handshake starts afresh.
+the staging registers ``REACH_LO`` and ``REACH_HI``, the link disable
+registers (release 1.1), status counters and the core side of the APB
+handshake. After it rises the core clears all 16 SRAMs (every reachability
+and usage row becomes 0) in 128 cycles, and ``hdr_ready`` is first high 132
+cycles after the cycle in which ``rst_n`` rises (133 if the reset
+synchronizer takes the rise a cycle late). While ``rst_n`` is low
+``hdr_ready`` and ``cp_valid`` are low. Copies that had not moved are lost.
+The APB side sees the reset through a synchronizer: a transfer to a
+core-side register that is waiting then completes with ``apb_pslverr``, and
+the handshake starts afresh.
 
 ``apb_rst_n`` resets the APB side and the core side of the handshake. Core
 configuration, the link disable registers included, counters and traffic are
@@ -436,7 +450,7 @@ done once; a request that had not is dropped; no reset ever makes a request.
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 20 ns (4 ``apb_clk`` cycles, 29 ``clk`` cycles)
+     - 20 ns (4 ``apb_clk`` cycles, 29 ``clk`` cycles at 690 ps, 32 at 625 ps)
      - two-flop synchronizers in both domains, one more cycle to reset the
        handshake state, one cycle of margin
    * - ``apb_rst_n``

@@ -140,8 +140,8 @@ links unless that leaves none; the usage filter removes links already in the
 group's usage row unless that leaves none, and then the usage row restarts
 from the new pick alone; the pick is the first remaining link at or after the
 start offset. The offset of group ``g`` is bits [5:0] of the flow hash rotated
-right by ``2g``, so each group of a flow starts at its own place and a flow
-keeps its links while they stay live and cool. A group with no candidate is
+right by ``2g``, so each group of a flow starts at its own place, and the
+usage filter spreads the cells of a group over its links. A group with no candidate is
 dropped and counted. :doc:`interface` gives the exact rule.
 
 Fill loop
