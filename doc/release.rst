@@ -524,7 +524,7 @@ on it and its worst paths (``runs/worst_paths_3.0.txt``):
      - 1.93% / 1.96% and 0.19% / 0.18%
      - 1.82% / 1.81% and 0.19% / 0.17%
    * - Cells after the last stage, hold buffers, SLVT
-     - 38,919, 4.74%, 16.51%
+     - 38,919, 4.79% (every hold step), 16.51%
      - 37,761, 4.28%, 10.21%
    * - Chains and groups
      - 408 to 409 and 1,604 to 1,678 flops

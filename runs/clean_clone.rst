@@ -591,3 +591,115 @@ was left at 3.0); their whole runs on this tree are ``r23-*``, ``r17-*`` and
 The same on a clean clone of cf1a0f5 (records only since d7408db), empty
 HOME, ``CI_JOBS=8``, with no other run on the machine: 92 passed, 0 failed in
 21 minutes.
+
+Early sign-off of every release in CI
+-------------------------------------
+
+Until 0367a8a the only early sign-off in CI ran release 1.0's configuration
+on release 1.0's placed DEF, and the report checks of releases 1.1, 2.0 and
+3.0 read that report, so CI never held release 3.0's constraints to its
+limits: with ``set core_period 625`` removed from release 3.0's functional
+constraints, the layout is placed and repaired at 690 ps and every CI step
+still passed. Nor did CI run release 3.0's function sign-off. Each release
+now gets ``signoff run --early`` with its own configuration on its own
+placed DEF, each report check reads its own release's early and layout
+reports (and fails where one is missing), and release 3.0's function
+sign-off (lock, design, bench, coverage, mutants) runs in CI.
+
+Adding them took CI over its 30-minute aim, and three runs went into the
+lanes. Every run was ``.ci/run`` on a clean clone with an empty HOME,
+``CI_JOBS=8`` and no other run on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Longest lanes
+     - Change after it
+   * - 687a706
+     - 96 of 96 in 32 minutes
+     - function lane of releases 1.0 and 1.1, 1,941 s (``make test`` 162 s,
+       release 1.0 function sign-off 706 s, release 1.1 testbench 340 s,
+       release 1.1 function sign-off 733 s)
+     - release 1.1's function sign-off left to ``make signoff``
+   * - 2660303
+     - 95 of 95 in 36 minutes
+     - release 1.1 layout lane, about 2,150 s (ECO stage 1,052 s, then both
+       sign-off runs one after the other); release 3.0 function lane
+       2,041 s
+     - each release's early and layout runs beside its checks; release 3.0's
+       simulations in two lanes; release 2.0's bench, wrapper and collision
+       runs (about 1,560 s) out of CI
+   * - 0adbd45
+     - 91 of 91 in 31 minutes
+     - layout lanes (ECO stage 1,021 s, release 3.0 flow 789 s) at a load
+       of about 22 on 15 cores
+     - function lanes at nice 10
+   * - feda57a
+     - 91 of 91 in 26 minutes
+     - release 3.0 function sign-off 1,259 s, release 1.0's 1,073 s; ECO
+       stage 758 s, release 3.0 flow 599 s
+     -
+
+The new steps of the run on feda57a:
+
+.. code-block:: text
+
+   PASS  early sign-off                              397 s
+   PASS  release 2.0 early sign-off                  436 s
+   PASS  release 3.0 early sign-off                  390 s
+   PASS  release 1.1 early sign-off                  331 s
+   PASS  release 3.0 sign-off function              1259 s
+   PASS  release 2.0 report check                      1 s
+   PASS  release 3.0 report check                      0 s
+   PASS  release 1.1 report check                      0 s
+   91 passed, 0 failed in 26 minutes
+
+It rebuilt the final DEFs of releases 1.0, 1.1 and 2.0, which matched their
+checksums, and release 3.0's layout of record (b0eecddce551), whose cell
+check counted 3,419 hold cells (40 of them the edge balance's), 4.79% of
+cell area. CI now leaves out the function sign-off of releases 1.1 and 2.0
+and release 2.0's bench, wrapper and collision runs; the README lists what
+runs where.
+
+The failing case: release 3.0 without its core period
+-----------------------------------------------------
+
+``.ci/run`` on a scratch clone of feda57a with the line ``set core_period
+625`` deleted from release 3.0's functional constraints (uncommitted), empty
+HOME, ``CI_JOBS=8``: exit status 1, 87 passed and 4 failed in 23 minutes.
+Synthesis kept 625 ps from its own constraints, and the layout was placed,
+repaired and checked at 690 ps. The failures:
+
+.. code-block:: text
+
+   FAIL  release 3.0 equivalence with the RTL          4 s
+   FAIL  release 3.0 equivalence on a broken netlist      7 s
+   FAIL  release 3.0 scan protocol                    15 s
+   FAIL  release 3.0 early sign-off                  379 s
+
+The early sign-off of release 3.0 failed on the period, as intended:
+
+.. code-block:: text
+
+   FAIL  sdc          32 of 34 items passed, 377 s
+           fail period/func: clk: 0.69 ns (at most 0.625, [[timing.clock]] period_ns)
+           fail target/clk: 0.69 ns (at most 0.625), the shortest period of any mode, against the design's target_ns
+
+The release 3.0 report check passed, since it judges only unconstrained
+endpoints, unmatched constraints and exceptions from the early report; the
+period is the early run's own item. The scan protocol check failed because
+the committed protocol's windows no longer match the new layout, as it
+should.
+
+The two equivalence failures are not caused by the period. The layout at
+690 ps clocks some scan flops directly from a net with an escaped name
+(``\g_lane[0].u_lane.u_l1_gate.u_icg_group1_clock``), and our script that
+writes scan flops as plain flops for the equivalence checker
+(``scripts/plain_scan_flops.tcl``) trims the space that ends an escaped
+name, so the checker refused the netlist as unparsable (exit 3). The final
+netlist itself is written correctly. The rewritten netlists of the four
+layouts of record parse and are proved, so the script's fault does not
+reach them; it is listed as a weakness in the README and was not changed
+here.

@@ -39,9 +39,11 @@ Release 3.0 gives SIGNOFF PASS in its whole sign-off runs (`r31-func`,
 func and 15.0 mW shift) and the frozen table against release 1.0. Every
 check of our own passes on its layout. `make signoff` on a clean clone of
 5856bc3 built and signed off release 3.0 with every check of our own in 145
-minutes (exit 0, the layout rebuilt exactly), and `.ci/run` on a clean clone
-of d7408db with an empty HOME passed 92 of 92 in 27 minutes at 8 jobs beside
-other runs, and on cf1a0f5 in 21 minutes alone (`runs/clean_clone.rst`). Later commits touch records only.
+minutes (exit 0, the layout rebuilt exactly). `.ci/run` on a clean clone
+of feda57a with an empty HOME, which runs the early sign-off of every
+release and release 3.0's function sign-off, passed 91 of 91 in 26 minutes
+at 8 jobs with no other run on the machine, rebuilding the layout of record
+exactly (`runs/clean_clone.rst`). Later commits touch records only.
 
 Release 2.0 has release 1.1's function, ports, pins, pin order, outline,
 SRAMs and clocks, and gives each SRAM's read clock and write clock a clock
@@ -122,7 +124,7 @@ the record of the speed grade in `runs/speed_grade.rst`, its picture in
 | Gap between stagger groups, every corner, 5% OCV | at least 200 ps | 224.1 ps (FF) | checks (clocks) | 222.0 ps |
 | Static IR drop, functional workload | at most 2.4% at its power | 1.93% VDD, 1.96% VSS at 151.7 mW | r31-func (ir) | 1.82%, 1.81% |
 | Static IR drop, shift workload | at most 2.4% at its power | 0.19% VDD, 0.18% VSS at 14.40 mW | r31-shift (ir) | 0.19%, 0.17% |
-| Hold buffers | under 7% of cell area | 4.74% | checks (cells) | 4.28% |
+| Hold cells, every hold step | under 7% of cell area | 4.79% (3,419 cells, the edge balance's 40 among them) | checks (cells, at 0b4b137) | 4.28% |
 | SLVT cells | at most 28% | 16.51% | checks (cells) | 10.21% |
 | Chains balanced | within 5% | 408 to 409 flops | checks (scan) | 408 to 409 |
 | Stagger groups balanced | within 5% | 1,604 to 1,678 flops (4.4%) | checks (scan) | 1,617 to 1,683 flops |
@@ -180,7 +182,12 @@ every check of our own passes on its layout. Releases 1.0, 1.1 and 2.0
 still rebuild their final DEFs exactly and pass whole runs on this tree.
 The placed clock check reads a DEF and a database alike (the routing
 layers, `runs/clock_skew_2.0.rst`), and the layout pictures name the target
-that drew them and fit their legends.
+that drew them and fit their legends. CI runs the early sign-off of every
+release on its own placed DEF with its own configuration, each report check
+reads its own release's reports, and release 3.0's function sign-off with
+coverage and mutants runs in CI. The cell check counts the cells of every
+hold step, the edge balance's included, and fails on an inserted buffer
+under a name of no listed step.
 
 Open items and known weaknesses:
 
@@ -239,6 +246,17 @@ Open items and known weaknesses:
   timer they pick other reference registers and differ at the ports by up
   to 3.6 ps (`runs/views_sdc.rst`).
 - The timing model check compares setup, hold and clock-to-output only.
+- The script that writes scan flops as plain flops for the equivalence
+  checker (`scripts/plain_scan_flops.tcl`) drops the space that ends an
+  escaped net name on a scan flop pin, so the checker refuses such a
+  netlist (exit 3, a failure). A release 3.0 layout placed at 690 ps had
+  such a net (`runs/clean_clone.rst`, "The failing case"); the layouts of
+  record have none on those pins.
+- The cell check tells hold cells by the names that the hold steps give
+  them. A buffer added for hold under a name of a listed step that is not a
+  hold step would count under that step, and a buffer added by editing the
+  database directly carries no mark of an inserted cell, so under an
+  unlisted name it would be neither counted nor flagged.
 
 ## Using it
 
@@ -262,16 +280,38 @@ current release from a clean checkout and runs the sign-off command for
 both workloads with the project's clock, cell, scan and view checks, the
 scan shift simulations, both equivalence jobs and the checksums of the
 three older final DEFs; `make signoff SIGNOFF_RELEASES="1.0 1.1 2.0 3.0"`
-signs off the earlier releases as well. `.ci/run` is what CI runs: the
-tests, the function sign-off with coverage and mutants, the benches,
-collision runs, reset checks and RTL equivalence of releases 2.0 and 3.0,
-the flow to the final layout of all four releases with their checks and the
-checksums of the three older final DEFs, the early and layout sign-off, the
-unit-delay shift simulations, the views and their checks, and the
-equivalence checks (`runs/clean_clone.rst` gives its step times). It leaves
-to `make signoff` the whole sign-off runs of the layouts, the annotated
-shift simulations, the placed clock check of release 1.1 and the timing
-model checks.
+signs off the earlier releases as well. `.ci/run` is what CI runs, release
+by release (`runs/clean_clone.rst` gives its step times):
+
+| Check in CI | 1.0 | 1.1 | 2.0 | 3.0 |
+|---|---|---|---|---|
+| Testbench (`make test`, `make eco-bench`, `make release3-bench`) | yes | yes | no | yes, at 625 ps |
+| Function sign-off with coverage and mutants (`--only lock,design,bench,coverage,mutants`), its own configuration | yes | no | no | yes |
+| Four-state reset check | yes (in `make test`) | no | yes | yes |
+| Bench wrapper on broken SRAM gating, collision run and its broken model | no | no | no | yes |
+| RTL equivalence with the previous release, with broken copies | no | no | yes | yes |
+| Flow to the final layout | yes | yes (ECO stage) | yes | yes |
+| Early sign-off (`--early`) with its own configuration on its own placed DEF | yes | yes | yes | yes |
+| Layout sign-off (`--only placement,macros,grid,routing`, with `frozen` after 1.0) | yes | yes | yes | yes |
+| Report check on its own early and layout reports and its stage summary | yes | yes | yes | yes |
+| Clock, cell and scan checks of the final layout | yes, with the broken cases | yes | yes | yes |
+| Clock and scan checks of the placed layout, SRAM gate check | no | no | yes | yes |
+| Wiring stage on broken reports, frozen list against the placement | no | yes | no | no |
+| Equivalence checker, final netlist against the RTL | yes, with broken netlists | yes | yes, with a broken netlist | yes, with a broken netlist |
+| Sign-off equivalence (`--only equiv,rtl`) | yes | no | no | no |
+| Unit-delay shift simulation and scan protocol | yes | yes | yes | yes |
+| Hand-off views and their abstract and SDC checks | yes | no | no | no |
+| Final DEF against its release checksum | yes | yes | yes | no (the current layout) |
+
+CI leaves out, for the 30-minute aim (runs with some of them took 32 and 36
+minutes), the function sign-off of releases 1.1 and 2.0 and release 2.0's
+testbench, which `make signoff SIGNOFF_RELEASES="1.1 2.0"` runs in the whole
+sign-off runs, and release 2.0's wrapper and collision runs, which have
+their own targets (`make release2-bench-wrapper-bad release2-collision
+release2-collision-bad`). It leaves to `make signoff` the whole sign-off
+runs of every release, the hand-off views of releases 1.1 to 3.0, the
+annotated shift simulations, the placed clock check of release 1.1 and the
+timing model checks.
 
 The project needs the installed tools named in `tools/README.rst`, which
 also says which tool runs each step, the sign-off command `signoff`, and
