@@ -326,3 +326,8 @@ and ``release30-shift`` give it with 31 (``signoff.rst``). ``r23-*``,
 on the final tree. The placed clock check's reading of a DEF is in
 :doc:`clock_skew_2.0`, and the release 3.0 equivalence jobs in
 :doc:`equivalence`.
+
+The reset and usage clear timing that the interface gives was measured on
+the RTL of every release in :doc:`interface_figures`. The CI runs that set
+CI's lanes, and the run that CI failed without release 3.0's core period,
+are in ``clean_clone.rst``.
