@@ -163,10 +163,12 @@ cycle in which ``cp_ready`` is high and ``cp_valid`` is not zero. Until it
 moves, the beat holds: ``cp_valid`` and ``cp_data`` do not change.
 ``cp_valid`` never depends on ``cp_ready`` in the same cycle.
 
-After ``rst_n`` falls, ``cp_valid`` is 0 at once but ``cp_data`` can keep a
-waiting beat. The zero rule starts at the third rising edge of ``clk`` after
-the fall (the fourth if the reset synchronizer takes the fall a cycle late),
-at which the synchronized reset clears the output register.
+After ``rst_n`` falls, ``cp_valid`` is 0 at once, but until the zero rule
+starts ``cp_data`` can carry a beat: the one waiting at the fall or, while
+``cp_ready`` is high, a later one. None of these beats moves. The zero rule
+starts at the third rising edge of ``clk`` after the fall (the fourth if the
+reset synchronizer takes the fall a cycle late), at which the synchronized
+reset clears the output register.
 
 Header handshake
 ----------------
@@ -401,9 +403,13 @@ Where requests meet
        before the clear; headers accepted after it see cleared usage rows.
        Reachability rows and counters are kept. No header is accepted until
        the clear ends, which is after the write completes. ``hdr_ready`` is
-       high again at most 146 ``clk`` cycles at 625 ps (145 at 690 ps) after
+       high again at most one ``apb_clk`` cycle and 142 ``clk`` cycles after
        the rising edge of ``apb_clk`` that starts the write's setup phase,
-       one more if a synchronizer takes the request a cycle late.
+       which is 150 ``clk`` cycles at 625 ps and 149.25 at 690 ps, one more
+       if a synchronizer takes the request a cycle late. The bound covers
+       headers accepted up to the last cycle before the core stops issue. If
+       the copy queue lacks room when the clear ends, ``hdr_ready`` rises
+       once it has room.
    * - ``CTRL`` write while a clear runs
      - Ignored; completes without error.
    * - ``LINK_DISABLE_LO`` or ``LINK_DISABLE_HI`` write during traffic

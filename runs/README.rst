@@ -327,7 +327,8 @@ on the final tree. The placed clock check's reading of a DEF is in
 :doc:`clock_skew_2.0`, and the release 3.0 equivalence jobs in
 :doc:`equivalence`.
 
-The reset and usage clear timing that the interface gives was measured on
-the RTL of every release in :doc:`interface_figures`. The CI runs that set
+The reset and usage clear timing that the interface gives is counted from
+the RTL stages and measured on the RTL of every release, with headers
+offered in every cycle, in :doc:`interface_figures`. The CI runs that set
 CI's lanes, and the run that CI failed without release 3.0's core period,
 are in ``clean_clone.rst``.

@@ -44,7 +44,7 @@ of feda57a with an empty HOME, which runs the early sign-off of every
 release and release 3.0's function sign-off, passed 91 of 91 in 26 minutes
 at 8 jobs with no other run on the machine, rebuilding the layout of record
 exactly, and again on eafffc3 (records only since) in 25 minutes
-(`runs/clean_clone.rst`). Later commits touch records only.
+(`runs/clean_clone.rst`). Later commits touch documents and records only.
 
 Release 2.0 has release 1.1's function, ports, pins, pin order, outline,
 SRAMs and clocks, and gives each SRAM's read clock and write clock a clock
@@ -253,6 +253,13 @@ Open items and known weaknesses:
   netlist (exit 3, a failure). A release 3.0 layout placed at 690 ps had
   such a net (`runs/clean_clone.rst`, "The failing case"); the layouts of
   record have none on those pins.
+- The testbench bounds the end of a core reset at 180 cycles and a usage
+  clear at 400 cycles from the command, counting only cycles in which fewer
+  than three cells wait for their copies. Both are looser than the
+  interface's figures (132 cycles; one `apb_clk` cycle and 142 `clk`
+  cycles from the setup phase). The interface's figures rest on a count of
+  the RTL stages and a measurement with a testbench kept outside the
+  project (`runs/interface_figures.rst`).
 - The cell check tells hold cells by the names that the hold steps give
   them. A buffer added for hold under a name of a listed step that is not a
   hold step would count under that step, and a buffer added by editing the
