@@ -636,8 +636,8 @@ lanes. Every run was ``.ci/run`` on a clean clone with an empty HOME,
      - layout lanes (ECO stage 1,021 s, release 3.0 flow 789 s) at a load
        of about 22 on 15 cores
      - function lanes at nice 10
-   * - feda57a, and eafffc3 (records only since)
-     - 91 of 91 in 26 minutes, and in 25 minutes
+   * - feda57a, and eafffc3 and 3513cd0 (records and documents only since)
+     - 91 of 91 in 26 minutes, then in 25 and in 27 minutes
      - release 3.0 function sign-off 1,259 s, release 1.0's 1,073 s; ECO
        stage 758 s, release 3.0 flow 599 s
      -

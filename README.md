@@ -43,8 +43,9 @@ minutes (exit 0, the layout rebuilt exactly). `.ci/run` on a clean clone
 of feda57a with an empty HOME, which runs the early sign-off of every
 release and release 3.0's function sign-off, passed 91 of 91 in 26 minutes
 at 8 jobs with no other run on the machine, rebuilding the layout of record
-exactly, and again on eafffc3 (records only since) in 25 minutes
-(`runs/clean_clone.rst`). Later commits touch documents and records only.
+exactly, and again on eafffc3 and 3513cd0 (records and documents only
+since) in 25 and 27 minutes, the latter rebuilding b0eecddce551 again
+(`runs/clean_clone.rst`). Later commits touch records only.
 
 Release 2.0 has release 1.1's function, ports, pins, pin order, outline,
 SRAMs and clocks, and gives each SRAM's read clock and write clock a clock
